@@ -22,6 +22,9 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(sort $(wildcard constraints/*.sdc))
+# The stages read the flow's SDC, which shares the interface budgets with the
+# modes; the mode SDCs reach only the timing reports
+FLOW_SDC := flow/dxu_flow.sdc constraints/dxu_interfaces.sdc
 FLOW_TCL := flow/platform.tcl flow/settings.tcl flow/checks.tcl
 
 ORFS_WORK := $(abspath $(BUILD))/orfs
@@ -36,7 +39,7 @@ STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(RUN_ENV) $(OPENROAD_RUN)
 RUN_ENV = DONT_USE_CELLS="$(DONT_USE_CELLS)" DXU_ROOT=$(CURDIR) DXU_BUILD=$(abspath $(BUILD)) SRAM_LIB=$(abspath $(SRAM_LIB))
 
 .PHONY: all synth floorplan pdn global_place place timing check_floorplan ci-flow clean-flow FORCE
-.PHONY: cts route final signoff
+.PHONY: cts global_route route final signoff
 all: place timing
 
 # CONTENT STAMPS
@@ -51,15 +54,17 @@ endef
 
 $(eval $(call stamp,lib,scripts/strip_macro_power.py $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib))
 $(eval $(call stamp,synth,$(RTL) flow/config.mk $(SRAM_LIB),$(DONT_USE_CELLS)))
-$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(SDC) $(FLOW_TCL) flow/dxu_flow.sdc flow/scan.tcl flow/floorplan.tcl $(SRAM_LIB)))
+$(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_TCL) flow/scan.tcl flow/floorplan.tcl $(SRAM_LIB)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb $(FLOW_TCL) flow/pdn.tcl))
-$(eval $(call stamp,global_place,$(BUILD)/3_pdn.odb $(SDC) $(FLOW_TCL) flow/dxu_flow.sdc flow/scan.tcl flow/global_place.tcl))
-$(eval $(call stamp,place,$(BUILD)/4_1_global_place.odb $(SDC) $(FLOW_TCL) flow/dxu_flow.sdc flow/place.tcl))
+$(eval $(call stamp,global_place,$(BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_TCL) flow/scan.tcl flow/global_place.tcl))
+$(eval $(call stamp,place,$(BUILD)/4_1_global_place.odb $(FLOW_SDC) $(FLOW_TCL) flow/place.tcl))
 $(eval $(call stamp,timing,$(BUILD)/4_place.odb $(SDC) $(FLOW_TCL) flow/report_timing.tcl))
-$(eval $(call stamp,cts,$(BUILD)/4_place.odb $(SDC) $(FLOW_TCL) flow/dxu_flow.sdc flow/scan.tcl flow/cts.tcl $(SRAM_LIB)))
-$(eval $(call stamp,route,$(BUILD)/5_cts.odb $(SDC) $(FLOW_TCL) flow/dxu_flow.sdc flow/route.tcl $(SRAM_LIB)))
-$(eval $(call stamp,final,$(BUILD)/6_route.odb $(FLOW_TCL) flow/final.tcl))
-$(eval $(call stamp,final_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(FLOW_TCL) flow/final.tcl $(SRAM_LIB)))
+POST_PLACE_TCL := $(FLOW_TCL) flow/corners.tcl
+$(eval $(call stamp,cts,$(BUILD)/4_place.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/scan.tcl flow/cts.tcl $(SRAM_LIB)))
+$(eval $(call stamp,global_route,$(BUILD)/5_cts.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/global_route.tcl $(SRAM_LIB)))
+$(eval $(call stamp,route,$(BUILD)/5_grt.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/route.tcl $(SRAM_LIB)))
+$(eval $(call stamp,final,$(BUILD)/6_route.odb $(POST_PLACE_TCL) flow/final.tcl))
+$(eval $(call stamp,final_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(POST_PLACE_TCL) flow/final.tcl $(SRAM_LIB)))
 
 # SRAM TIMING VIEW
 $(SRAM_LIB): $(BUILD)/lib.hash
@@ -105,6 +110,10 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.hash
 	$(STAGE) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/5_cts.log
 
 # ROUTING
+global_route: $(BUILD)/5_grt.odb
+$(BUILD)/5_grt.odb: $(BUILD)/global_route.hash
+	$(STAGE) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_grt.log
+
 route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/route.hash
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
@@ -117,6 +126,21 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.g
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 $(BUILD)/reports/final_timing_%.rpt: $(BUILD)/final_timing.hash
 	mkdir -p $(BUILD)/reports && DXU_MODE=$* $(RUN_ENV) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final_timing_$*.log
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty at both corners, netlist, parasitics and the three modes'
+# constraints, in build/flow/views
+VIEWS := $(BUILD)/views
+CORNERS := slow fast
+.PHONY: views
+views: $(foreach corner,$(CORNERS),$(VIEWS)/dxu_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/dxu_$(mode).sdc)
+	cp $(BUILD)/6_final.gds $(VIEWS)/dxu.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/dxu.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/dxu.spef
+$(VIEWS)/dxu_%.lib: $(BUILD)/final_timing.hash flow/views.tcl
+	mkdir -p $(@D) && DXU_CORNER=$* $(RUN_ENV) $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
+$(VIEWS)/dxu_%.sdc: $(BUILD)/final_timing.hash flow/views.tcl
+	mkdir -p $(@D) && DXU_MODE=$* $(RUN_ENV) $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
 
 # CHECKS
 check_floorplan: $(BUILD)/4_1_global_place.odb
@@ -182,7 +206,7 @@ SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
 SLVT_DESIGN ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-sim xcheck slvt
+.PHONY: scan-sim xcheck slvt clock-skew clock-skew-fault
 scan-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_OUT)/scan_shift_sim
 
@@ -192,10 +216,31 @@ xcheck:
 slvt:
 	$(PYTHON) scripts/slvt_share $(SLVT_DESIGN)
 
+# SRAM clock pins against the registers' mean latency at both corners. An
+# empty CLOCK_SPEF times on placement estimates, for a database that has no
+# parasitics yet (CLOCK_DB=$(BUILD)/5_cts.odb CLOCK_SPEF=).
+CLOCK_DB ?= $(BUILD)/6_final.odb
+CLOCK_SPEF ?= $(BUILD)/6_final.spef
+CLOCK_OUT := $(CHECK_OUT)/clock_skew
+CLOCK_RUN = $(RUN_ENV) $(OPENROAD) -threads 4 -no_init -no_splash -exit
+clock-skew:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_REPORT=$(abspath $(CLOCK_OUT))/clock_skew.rpt \
+	  $(CLOCK_RUN) scripts/clock_skew.tcl 2>&1 | tee $(CLOCK_OUT)/clock_skew.log
+
+# The same check on a copy of CLOCK_DB with bank A0 two buffers late
+clock-skew-fault:
+	mkdir -p $(CLOCK_OUT)
+	CLOCK_DB=$(CLOCK_DB) BAD_DB=$(CLOCK_OUT)/bad.odb $(CLOCK_RUN) tests/cases/late_sram_clock.tcl > $(CLOCK_OUT)/late_sram_clock.log 2>&1
+	if CLOCK_DB=$(CLOCK_OUT)/bad.odb CLOCK_SPEF= CLOCK_REPORT=$(abspath $(CLOCK_OUT))/bad.rpt \
+	  $(CLOCK_RUN) scripts/clock_skew.tcl > $(CLOCK_OUT)/bad.log 2>&1; then \
+	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
+	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
+
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
 # configuration
-signoff: final
+signoff: final views
 	signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu
 
 clean-flow:

@@ -1,43 +1,17 @@
-set root $::env(DXU_ROOT)
-set build $::env(DXU_BUILD)
-set platform $::env(FLOW_HOME)/platforms/asap7
-source [file join $root flow settings.tcl]
-source [file join $root flow checks.tcl]
+source [file join $::env(DXU_ROOT) flow corners.tcl]
 source [file join $root flow scan.tcl]
 
-# LIBRARIES
-# Both corners carry the SRAM's view, so that repair sees setup at SS and the
-# macro's hold at FF in one session
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_64x64.lef
-define_corners {*}[dict keys $corners]
-set slow_corner [lindex [dict keys $corners] 0]
-dict for {corner process} $corners {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
-
-read_db $build/4_place.odb
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
-set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+load_stage $build/4_place.odb
 read_sdc_checked [file join $root flow dxu_flow.sdc]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# CLOCK WIRES
-# The tree is routed on M5 to M7, so its wires are estimated on the vertical
-# M5 and the horizontal M6 instead of the platform's 51 ohm/um average.
-set_wire_rc -clock -layers $clock_estimate_layers
+# CLOCK BUFFERS
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_branch_buffer BUFx16f_ASAP7_75t_L
+set clock_buffer BUFx12f_ASAP7_75t_L
+set balance_tolerance 10.0
+set balance_rounds 6
 
 # SRAM CLOCKS
 # The tree builder would give the macros a tree of their own, clocked well
@@ -249,11 +223,47 @@ foreach {read write} $sram_clocks {
 
 # Buffers go in once the parasitics know the new loads
 estimate_parasitics -placement
+set sram_buffers {}
 foreach {feed read write location} $feeds {
-  insert_buffer -net [$feed getName] -load_pins [list [sta::find_pin [$read getName]] [sta::find_pin [$write getName]]] \
-    -buffer_cell $clock_buffer -location $location -buffer_name clk_sram -net_name clk_sram
+  lappend sram_buffers [sta::sta_to_db_inst [insert_buffer -net [$feed getName] \
+    -load_pins [list [sta::find_pin [$read getName]] [sta::find_pin [$write getName]]] \
+    -buffer_cell $clock_buffer -location $location -buffer_name clk_sram -net_name clk_sram]]
 }
 estimate_parasitics -placement
+
+# SRAM CLOCK BALANCE
+# A macro whose nearest leaf lies far away is clocked late, which costs its
+# read path. Such a macro buffer takes its input one level further up the
+# tree, a buffer delay earlier, while it stays later than the registers' mean
+# arrival by more than the tolerance.
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
+  expr {[dict get $arrivals clk $::slow_corner] * 1e12}
+}
+set register_mean [mean_clock_arrival clk $slow_corner]
+for {set round 0} {$round < 2} {incr round} {
+  set moved 0
+  foreach buffer $sram_buffers {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro_pin [$iterm getName]
+      }
+    }
+    set arrival [slow_arrival $macro_pin]
+    puts [format "Round %d: %-40s %6.1f ps, registers %6.1f ps" $round $macro_pin $arrival $register_mean]
+    if {$arrival <= $register_mean + $balance_tolerance} continue
+    set input [$buffer findITerm A]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set upper [[[$driver getInst] findITerm A] getNet]
+    disconnect_pin [[$input getNet] getName] [$input getName]
+    connect_pin [$upper getName] [$input getName]
+    incr moved
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
 report_clock_skew -setup
 report_clock_latency -clocks clk
 
@@ -286,11 +296,6 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_design_area
-foreach corner [dict keys $corners] {
-  set scene [sta::find_scene $corner]
-  puts [format "Corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-}
+report_corners "Clock tree and repair"
 
 write_db $build/5_cts.odb

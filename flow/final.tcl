@@ -1,25 +1,4 @@
-set root $::env(DXU_ROOT)
-set build $::env(DXU_BUILD)
-set platform $::env(FLOW_HOME)/platforms/asap7
-source [file join $root flow settings.tcl]
-source [file join $root flow checks.tcl]
-
-# LIBRARIES
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeregfile_64x64.lef
-define_corners {*}[dict keys $corners]
-dict for {corner process} $corners {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group version} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$version.lib.gz
-    }
-    read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-  }
-  read_liberty -corner $corner $::env(SRAM_LIB)
-}
+source [file join $::env(DXU_ROOT) flow corners.tcl]
 
 # TIMING OF ONE MODE
 # Each mode is timed in a session of its own, since the modes' case analysis

@@ -18,21 +18,6 @@ set scan_chain_count 8
 # ROUTING
 set min_routing_layer M1
 set max_routing_layer M7
-set route_adjustment_low 0.4
-set route_adjustment_high 0.25
 
 # PLACEMENT
 set place_density 0.62
-
-# CLOCK TREE
-set corners {slow SS fast FF}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set clock_branch_buffer BUFx16f_ASAP7_75t_L
-set clock_buffer BUFx12f_ASAP7_75t_L
-set clock_estimate_layers {M5 M6}
-set clock_routing_layers M5-M7
-set balance_tolerance 10.0
-set balance_rounds 6
-
-# TIMING REPAIR
-set hold_margin 10.0

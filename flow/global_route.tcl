@@ -1,0 +1,41 @@
+source [file join $::env(DXU_ROOT) flow corners.tcl]
+
+load_stage $build/5_cts.odb
+set ::clock_tree_built 1
+read_sdc_checked [file join $root flow dxu_flow.sdc]
+set_propagated_clock [all_clocks]
+
+# ROUTING LAYERS
+# M1 holds the cells' pins and rails, so signals start on M2. The clock keeps
+# to M5 to M7, where its wires were estimated. M8 and M9 carry power only.
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
+
+# M2 and M3 carry most of the pin access, so global routing leaves the
+# detailed router more room there than the platform's 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.4
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+report_corners "Global route"
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
+
+# ANTENNAS
+repair_antennas -iterations 5
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_corners "Repaired on global routes"
+report_design_area
+write_db $build/5_grt.odb
