@@ -17,9 +17,11 @@ set store_budget [expr {0.4 * $clk_period}]
 source [file join [file dirname [info script]] dxu_interfaces.sdc]
 
 # SCAN ENABLE
-# The enable also reaches the SE pins of chain 7, which cfg_clk clocks
-set_input_delay {*}$register_port -max 4000 -add_delay [get_ports scan_en]
-set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+# The enable is timed on clk alone, like the other test inputs of the core.
+# Its paths to the SE pins of chain 7 reach cfg_clk registers, which the
+# shift mode times against clk at the same 10 ns period. A second budget on
+# cfg_clk would be checked for hold against the later clk tree at every clk
+# scan flop.
 
 # RESETS
 # With test_mode high the resets bypass their synchronizers and the tester

@@ -19,11 +19,14 @@ source [file join [file dirname [info script]] .. constraints dxu_interfaces.sdc
 
 # RESETS
 # Both resets assert asynchronously and are released through their own
-# synchronizers, so one core period bounds every path from them and their hold
-# checks are meaningless.
+# synchronizers, so one core period bounds every path from them. Their hold
+# and removal checks stay, with the shift mode's earliest arrival, because
+# scan test drives the resets from the tester and the shift mode times the
+# removal at the synchronizer flops.
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
-set_false_path -hold -from $reset_inputs
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$register_port -min 0 [get_ports cfg_rst_n]
 
 # SCAN ENABLE
 # The enable is timed on clk alone here. Its paths to the SE pins of chain 7,
