@@ -24,7 +24,10 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``make bumps-check``
      - one bump coordinate changed in ``signoff/dxu.toml``
      - ``signoff/dxu.toml [power] sources differ from the grid's bumps``
+   * - ``scripts/clock_skew.tcl``
+     - ``tests/cases/late_sram_clock.tcl`` on the clock-tree database: two ``BUFx4f_ASAP7_75t_L`` ahead of bank A0's ``rclk`` and ``wclk``
+     - ``FAIL`` on both A0 pins, +62.6 ps at SS and +31.4 ps at FF against the 25 ps limit, exit 1. On the placed database it stops with ``the clock tree of clk is not built``
 
-``make flow-faults`` repeats the floorplan and flow cases on every CI run.
+``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make clock-skew-fault`` repeats the clock case on any database with a clock tree, since CI stops before the tree is built.
 
 The bench is held to its own standard by the sign-off command's mutants: at commit 59147aa it caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor is ``u_mbist.wait_count[1]`` stuck at 0 in ``rtl/dxu_mbist.sv``, which shortens the MBIST engine's settle and tail waits. No top-level run sees it, because every planted fault is found long before the final reads. The engine's unit bench run ``mbist_last`` plants a miscompare on the final read and catches it. An earlier survivor, the ``test_mode`` branch of the reset synchronizer, is now caught by the ``resets`` run, which releases the core reset with ``test_mode`` high.

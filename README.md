@@ -41,6 +41,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make xcheck` | the four-state Icarus run: no control output unknown after reset |
 | `make scan-sim SCAN_NETLIST=... SCAN_CHAINS=...` | flushes a stream through all eight scan chains of a netlist |
 | `make slvt SLVT_DESIGN=...` | the SLVT share of cells of a database or netlist |
+| `make clock-skew CLOCK_DB=... CLOCK_SPEF=...` | clock insertion delay at both corners, and every SRAM clock pin within 25 ps of the registers' mean latency |
 | `make cts route final` | clock tree, routing, fill, GDS and final timing (routing does not converge yet) |
 | `make signoff` | the flow to GDS and the whole `signoff run signoff/dxu.toml` |
 
