@@ -15,6 +15,7 @@ set_case_analysis 1 [get_pins -of_objects [get_cells u_mbist.bist_sel*] -filter 
 set issue_budget 590
 set fill_budget 530
 set store_budget 470
+set scan_enable_budget [expr {0.4 * $clk_period}]
 
 source [file join [file dirname [info script]] dxu_interfaces.sdc]
 

@@ -67,10 +67,12 @@ set_output_delay {*}$register_port -min 0 $register_outputs
 # TEST
 # Chain 7 holds the cfg_clk flops, so its ports are timed on cfg_clk
 set test_budget [expr {0.4 * $clk_period}]
-set core_test_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_test_inputs [get_ports {test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core -max $test_budget $core_test_inputs
 set_input_delay {*}$core -min 0 $core_test_inputs
+set_input_delay {*}$core -max $scan_enable_budget [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$register_port -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$core -max $test_budget $core_test_outputs

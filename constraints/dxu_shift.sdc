@@ -13,6 +13,7 @@ set_case_analysis 1 [get_ports test_mode]
 set issue_budget [expr {0.4 * $clk_period}]
 set fill_budget [expr {0.4 * $clk_period}]
 set store_budget [expr {0.4 * $clk_period}]
+set scan_enable_budget [expr {0.4 * $clk_period}]
 
 source [file join [file dirname [info script]] dxu_interfaces.sdc]
 

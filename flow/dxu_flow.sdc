@@ -14,6 +14,12 @@ set_case_analysis 0 [get_ports test_mode]
 set issue_budget 590
 set fill_budget 530
 set store_budget 470
+# The enable changes only between shifts, at the 10 ns test clock, where the
+# shift mode gives it 4 ns. A budget at the core period would steer repair
+# towards an at-speed enable that no mode needs, so here the enable tree alone
+# is held to one period. Its hold is still timed, so that repair sees the
+# shift paths.
+set scan_enable_budget 0
 
 source [file join [file dirname [info script]] .. constraints dxu_interfaces.sdc]
 
@@ -31,6 +37,6 @@ set_input_delay {*}$register_port -min 0 [get_ports cfg_rst_n]
 # SCAN ENABLE
 # The enable is timed on clk alone here. Its paths to the SE pins of chain 7,
 # which cfg_clk clocks, get a core period so that repair keeps that branch of
-# the enable tree as short as the rest. The shift mode times them on cfg_clk.
+# the enable tree as short as the rest.
 set_max_delay 1176 -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
 set_false_path -hold -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
