@@ -237,13 +237,13 @@ estimate_parasitics -placement
 # tree, a buffer delay earlier, while it stays later than the registers' mean
 # arrival by more than the tolerance.
 proc slow_arrival {pin_name} {
-  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin_name] vertices] 0] rise]
   expr {[dict get $arrivals clk $::slow_corner] * 1e12}
 }
 set register_mean [mean_clock_arrival clk $slow_corner]
-for {set round 0} {$round < 2} {incr round} {
-  set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  sta::worst_slack_cmd max
+  set late {}
   foreach buffer $sram_buffers {
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] isBlock]} {
@@ -252,16 +252,19 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set arrival [slow_arrival $macro_pin]
     puts [format "Round %d: %-40s %6.1f ps, registers %6.1f ps" $round $macro_pin $arrival $register_mean]
-    if {$arrival <= $register_mean + $balance_tolerance} continue
+    if {$arrival > $register_mean + $balance_tolerance} {
+      lappend late $buffer
+    }
+  }
+  if {![llength $late]} break
+  foreach buffer $late {
     set input [$buffer findITerm A]
     set driver [net_driver [$input getNet]]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
     set upper [[[$driver getInst] findITerm A] getNet]
     disconnect_pin [[$input getNet] getName] [$input getName]
     connect_pin [$upper getName] [$input getName]
-    incr moved
   }
-  if {!$moved} break
   estimate_parasitics -placement
 }
 report_clock_skew -setup
