@@ -178,7 +178,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   foreach inst $early {
     set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
     insert_buffer -net [[$input getNet] getName] -load_pins [sta::find_pin [$input getName]] -buffer_cell $clock_buffer \
-      -location [lmap value [center_of $inst] {expr {$value / $dbu}}] -buffer_name clk_delay -net_name clk_delay
+      -location [lmap value [center_of $inst] {expr {$value / $dbu}}] -buffer_name clk_delay_buffer -net_name clk_delay
     incr delay_count
   }
   estimate_parasitics -placement
@@ -227,7 +227,7 @@ set sram_buffers {}
 foreach {feed read write location} $feeds {
   lappend sram_buffers [sta::sta_to_db_inst [insert_buffer -net [$feed getName] \
     -load_pins [list [sta::find_pin [$read getName]] [sta::find_pin [$write getName]]] \
-    -buffer_cell $clock_buffer -location $location -buffer_name clk_sram -net_name clk_sram]]
+    -buffer_cell $clock_buffer -location $location -buffer_name clk_sram_buffer -net_name clk_sram]]
 }
 estimate_parasitics -placement
 

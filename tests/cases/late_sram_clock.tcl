@@ -22,7 +22,7 @@ lassign [[$macro findITerm rclk] getAvgXY] found x y
 set dbu [$block getDbUnitsPerMicron]
 for {set count 0} {$count < 2} {incr count} {
   insert_buffer -net [[[$macro findITerm rclk] getNet] getName] -load_pins $pins -buffer_cell BUFx4f_ASAP7_75t_L \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name late_sram_clock -net_name late_sram_clock
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name late_sram_buffer -net_name late_sram_clock
 }
 puts "Bank A0 clocked from [[[$macro findITerm rclk] getNet] getName]"
 
