@@ -39,7 +39,7 @@ STAGE = mkdir -p $(BUILD)/logs $(BUILD)/reports && $(RUN_ENV) $(OPENROAD_RUN)
 RUN_ENV = DONT_USE_CELLS="$(DONT_USE_CELLS)" DXU_ROOT=$(CURDIR) DXU_BUILD=$(abspath $(BUILD)) SRAM_LIB=$(abspath $(SRAM_LIB))
 
 .PHONY: all synth floorplan pdn global_place place timing check_floorplan ci-flow clean-flow FORCE
-.PHONY: cts global_route route final signoff
+.PHONY: cts global_route route eco final signoff
 all: place timing
 
 # CONTENT STAMPS
@@ -63,7 +63,8 @@ POST_PLACE_TCL := $(FLOW_TCL) flow/corners.tcl
 $(eval $(call stamp,cts,$(BUILD)/4_place.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/scan.tcl flow/cts.tcl $(SRAM_LIB)))
 $(eval $(call stamp,global_route,$(BUILD)/5_cts.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/global_route.tcl $(SRAM_LIB)))
 $(eval $(call stamp,route,$(BUILD)/5_grt.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/route.tcl $(SRAM_LIB)))
-$(eval $(call stamp,final,$(BUILD)/6_route.odb $(POST_PLACE_TCL) flow/final.tcl))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco.tcl $(SRAM_LIB)))
+$(eval $(call stamp,final,$(BUILD)/6_eco.odb $(POST_PLACE_TCL) flow/final.tcl))
 $(eval $(call stamp,final_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(POST_PLACE_TCL) flow/final.tcl $(SRAM_LIB)))
 
 # SRAM TIMING VIEW
@@ -117,6 +118,12 @@ $(BUILD)/5_grt.odb: $(BUILD)/global_route.hash
 route: $(BUILD)/6_route.odb
 $(BUILD)/6_route.odb: $(BUILD)/route.hash
 	$(STAGE) flow/route.tcl 2>&1 | tee $(BUILD)/logs/6_route.log
+
+# ECO
+# Repair on the extracted routed database, then incremental routing
+eco: $(BUILD)/6_eco.odb
+$(BUILD)/6_eco.odb: $(BUILD)/eco.hash
+	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at both
@@ -206,7 +213,7 @@ SCAN_NETLIST ?= $(BUILD)/6_final.v
 SCAN_CHAINS ?= $(BUILD)/reports/scan_chains.rpt
 SLVT_DESIGN ?= $(BUILD)/6_final.odb
 
-.PHONY: scan-sim xcheck slvt clock-skew clock-skew-fault
+.PHONY: scan-sim xcheck slvt clock-skew clock-skew-fault ir-maps
 scan-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_OUT)/scan_shift_sim
 
@@ -237,11 +244,30 @@ clock-skew-fault:
 	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
 	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
 
+# IR MAPS
+# One map per supply net from the voltage files of the sign-off ir check, at
+# the typical supply that it analyses. IR_DEF must come from the database that
+# the check read.
+IR_DIR ?= build/signoff/dxu/ir
+IR_DEF ?= $(BUILD)/6_final.def
+IR_SUPPLY ?= 0.7
+IR_OUT := $(CHECK_OUT)/ir
+IR_MAP = $${PYTHON_EXE:-python3} scripts/ir_map.py
+ir-maps:
+	mkdir -p $(IR_OUT)
+	$(IR_MAP) $(IR_DIR)/VDD.voltage.csv VDD $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VDD.png
+	$(IR_MAP) $(IR_DIR)/VSS.voltage.csv VSS $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VSS.png
+
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
 # configuration
+# The project's own checks then run on the final views and the sign-off
+# figures, whatever the verdict, and the target fails if either failed.
+PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps
 signoff: final views
-	signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu
+	status=0; signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu || status=$$?; \
+	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
+	exit $$status
 
 clean-flow:
 	rm -rf $(BUILD)

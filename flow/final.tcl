@@ -37,7 +37,7 @@ if {[info exists ::env(DXU_MODE)]} {
   return
 }
 
-read_db $build/6_route.odb
+read_db $build/6_eco.odb
 global_connect
 check_supplies
 

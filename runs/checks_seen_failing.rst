@@ -27,6 +27,9 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``scripts/clock_skew.tcl``
      - ``tests/cases/late_sram_clock.tcl`` on the clock-tree database: two ``BUFx4f_ASAP7_75t_L`` ahead of bank A0's ``rclk`` and ``wclk``
      - ``FAIL`` on both A0 pins, +62.6 ps at SS and +31.4 ps at FF against the 25 ps limit, exit 1. On the placed database it stops with ``the clock tree of clk is not built``
+   * - ``scripts/ir_map.py``
+     - ``tests/cases/ir_bad.csv``, a VDD voltage file whose last row is cut short after the Y location
+     - ``FAIL tests/cases/ir_bad.csv line 4: 5 fields where the header has 6``, exit 1 and no picture
 
 ``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make clock-skew-fault`` repeats the clock case on any database with a clock tree, since CI stops before the tree is built.
 
