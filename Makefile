@@ -63,7 +63,7 @@ POST_PLACE_TCL := $(FLOW_TCL) flow/corners.tcl
 $(eval $(call stamp,cts,$(BUILD)/4_place.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/scan.tcl flow/cts.tcl $(SRAM_LIB)))
 $(eval $(call stamp,global_route,$(BUILD)/5_cts.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/global_route.tcl $(SRAM_LIB)))
 $(eval $(call stamp,route,$(BUILD)/5_grt.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/route.tcl $(SRAM_LIB)))
-$(eval $(call stamp,eco,$(BUILD)/6_route.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco.tcl $(SRAM_LIB)))
+$(eval $(call stamp,eco,$(BUILD)/6_route.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/extract.tcl flow/eco.tcl $(SRAM_LIB)))
 $(eval $(call stamp,final,$(BUILD)/6_eco.odb $(POST_PLACE_TCL) flow/final.tcl))
 $(eval $(call stamp,final_timing,$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(SDC) $(POST_PLACE_TCL) flow/final.tcl $(SRAM_LIB)))
 
@@ -123,13 +123,16 @@ $(BUILD)/6_route.odb: $(BUILD)/route.hash
 # Repair on the extracted routed database, then incremental routing
 eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
+	mkdir -p $(BUILD)/eco
+	EXTRACT_DB=$(abspath $(BUILD))/6_route.odb EXTRACT_SPEF=$(abspath $(BUILD))/eco/6_route.spef \
+	  $(STAGE) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_eco_extract.log
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at both
 # corners in a session of its own
 final: $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(BUILD)/reports/final_timing_$(mode).rpt)
-$(BUILD)/6_final.odb $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/final.hash
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 $(BUILD)/reports/final_timing_%.rpt: $(BUILD)/final_timing.hash
 	mkdir -p $(BUILD)/reports && DXU_MODE=$* $(RUN_ENV) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final_timing_$*.log
@@ -174,10 +177,9 @@ flow-faults: $(BUILD)/4_1_global_place.odb
 ci-flow: global_place check_floorplan bumps-check flow-faults
 
 # LAYOUT PICTURE
-# runs/placed.png is made by this target from the placed database
-picture: $(BUILD)/4_place.odb
-	echo 'read_db $<; write_def $(BUILD)/4_place.def' | $(OPENROAD_RUN) > $(BUILD)/logs/picture.log 2>&1
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/4_place.def runs/placed.png >> $(BUILD)/logs/picture.log 2>&1
+# runs/routed.png is made by this target from the final DEF
+picture: $(BUILD)/6_final.def
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< runs/routed.png > $(BUILD)/logs/picture.log 2>&1
 
 # VERIFICATION
 SIGNOFF_CORES ?= 6

@@ -6,20 +6,13 @@ read_sdc_checked [file join $root flow dxu_flow.sdc]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
-file mkdir $build/eco
 
 # EXTRACTED TIMING
-# The routed wires are extracted once and read at both corners, so that
-# repair sees the misses that the routes left
-proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::build/eco/$name.spef
-  foreach corner [dict keys $::corners] {
-    read_spef -corner $corner $::build/eco/$name.spef
-  }
+# The routed wires, extracted in a session of their own, are read at both
+# corners, so that repair sees the misses that the routes left
+foreach corner [dict keys $corners] {
+  read_spef -corner $corner $build/eco/6_route.spef
 }
-define_process_corner -ext_model_index 0 X
-read_extracted 6_route
 report_corners "Routed, extracted"
 
 # REPAIR
@@ -64,7 +57,5 @@ global_connect
 check_macros
 check_supplies
 
-read_extracted 6_eco
-report_corners "After the ECO, extracted"
 report_design_area
 write_db $build/6_eco.odb
