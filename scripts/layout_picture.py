@@ -20,7 +20,7 @@ config.lef_files = [os.path.join(lef_dir, name) for name in (
 )]
 config.produce_cell_outlines = True
 config.produce_placement_blockages = True
-config.produce_routing = False
+config.produce_routing = True
 config.produce_special_routing = False
 config.produce_pins = False
 config.produce_labels = False

@@ -42,8 +42,10 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make scan-sim SCAN_NETLIST=... SCAN_CHAINS=...` | flushes a stream through all eight scan chains of a netlist |
 | `make slvt SLVT_DESIGN=...` | the SLVT share of cells of a database or netlist |
 | `make clock-skew CLOCK_DB=... CLOCK_SPEF=...` | clock insertion delay at both corners, and every SRAM clock pin within 25 ps of the registers' mean latency |
-| `make cts route final` | clock tree, routing, fill, GDS and final timing (routing does not converge yet) |
-| `make signoff` | the flow to GDS and the whole `signoff run signoff/dxu.toml` |
+| `make cts global_route route eco final` | clock tree, global routing with repair, detailed routing and fill, the ECO on the extracted routed database, then GDS, netlist, parasitics and the timing of each mode |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the flat SDC of each mode |
+| `make ir-maps` | one static IR drop map per rail, drawn from the voltage files of the sign-off ir check |
+| `make signoff` | the flow to GDS and the views, the whole `signoff run signoff/dxu.toml`, then the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
@@ -58,7 +60,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `tests/` | unit benches and the model cross-check |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared interface budgets |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check, the SRAM Liberty copy and the layout picture |
+| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the IR maps, the SRAM Liberty copy and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits |
 | `doc/` | specification, interface and review table |
 | `runs/` | the run table, run records and the layout picture |
