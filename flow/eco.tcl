@@ -24,6 +24,54 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# PORT BUFFERS
+# Every port meets a buffer or an inverter of its own: an input drives only
+# such cells, and an output is driven by one. A port that meets logic
+# directly gets a buffer beside its pin, on a net of its own.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk cfg_clk} || [$net getSigType] in {POWER GROUND}} continue
+  set iterms [$net getITerms]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm $iterms {
+    set buffered [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+    if {!$buffered && ($input || [$iterm isOutputSignal])} {
+      set bare 1
+    }
+  }
+  if {!$bare} continue
+  regsub -all {[][]} [$bterm getName] _ base
+  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$base]
+  set inner [odb::dbNet_create $block port_net_$base]
+  if {$input} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  lassign [$bterm getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+puts "ECO: $port_buffers ports met logic and got a buffer"
+
+# TIE CELLS
+# One tie cell drove every constant pin across the die, with a slew of over
+# 14 ns at the far end. Each constant pin gets a tie cell beside it.
+repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
