@@ -42,11 +42,13 @@ if {[llength $corners] != 6 || [list $notch_x $notch_y] ni $corners} {
 
 # UTILIZATION
 # Cells, taps and macros over the L-shaped core, which is the core box less the
-# notch widened by the core margin
+# notch widened by the core margin. Filler cells of a routed database are left
+# out.
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]] - [microns [expr {[$core xMax] - [lindex $core_notch 0]}]] * [microns [expr {[$core yMax] - [lindex $core_notch 1]}]]}]
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} continue
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set share [expr {$used / $core_area}]
