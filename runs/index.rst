@@ -50,7 +50,25 @@ Runs
      - 0
      - 13,559 router markers after the first iteration
      - 8,421 with macros after the clock tree
+   * - `First full pass <first_full_pass.rst>`_
+     - 3d3cde7
+     - GDS and the whole sign-off
+     - +5.3
+     - 0.0
+     - -11.8 (FF)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 6,112 (8,453 with macros)
+   * - `IR grid experiment <ir_grid_experiment.rst>`_
+     - 0078e84
+     - power grid redrawn on the routed database of the first full pass
+     -
+     -
+     -
+     -
+     - 0 DRC violations (40 windows)
+     -
 
-WNS, TNS and hold are at SS: the func mode with ideal clocks for the first placement, and the flow's SDC on global routes for the route attempt.
+WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.

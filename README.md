@@ -2,30 +2,30 @@
 
 Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server processor core. It executes AP, SP, ZAP, CP, MP and DP for two threads on operands of 1 to 16 bytes, read from two operand buffers that the L1 data cache fills, and drains its results to the store queue. The block is hardened flat in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with ten `fakeregfile_64x64` SRAMs, and is to be signed off for static IR drop under a power virus.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed database of the first placement run (`make picture`). The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the first full pass (`make picture`). The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off. The RTL, the bench and the flow through detailed placement exist at full size and pass CI. The clock tree and global routing have run (no overflow, WNS -15.8 ps at SS on global routes), but the first detailed routing did not converge, so there is no GDS and no whole sign-off run yet.
+**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. The first full pass took it to a routed GDS with no router marker and ran the whole sign-off on it: 25 checks pass, and four fail, each listed in `signoff/pending` with its figure. Setup closes in every mode at both corners; hold misses by up to 11.8 ps at FF, and two electrical classes fail, all three of which the ECO stage now repairs. Static IR drop is 8.91% on VDD and 6.82% on VSS against 2.4%, so the power grid is the main open item.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | placed, ideal clocks: func WNS -1.7 ps, mbist -1.7 ps, shift +993.7 ps | first placement, 59147aa |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 39,947 synthesized at d = 2 (38,635 at d = 1); 40,986 after the reset fix | first synthesis, 59147aa; resynthesis, 9605e47 |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, 59147aa |
-| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, 59147aa |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, 59147aa |
-| power virus | 20,000 cycles | 20,000 cycles, add thread accepted 0.90 of its offers | bench `virus`, 59147aa |
-| SLVT share | at most 28% of cells | 14.9% of placed cells | first placement, 59147aa |
-| utilization | 53% of the L-shaped core | 53.1% at floorplan, 53.8% after global placement (53.5% after the reset fix) | first placement, 59147aa; resynthesis, 9605e47 |
-| layers | signals M1 to M7, M8 and M9 power only | global routing on M2 to M7, no overflow; detailed routing not converged | first route attempt, 6cecce4 |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | not analysed | |
-| memory BIST | all ten macros, on the final netlist | all ten on the RTL (`mbist`, `mbist_fault`); netlist not simulated | bench, 59147aa |
-| scan | full scan, eight chains | eight chains stitched by placement (seven of 785 or 786 flops on `clk`, 48 on `cfg_clk`); the shift simulation flushes all eight on the placed netlist | first placement, 59147aa; `make scan-sim` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +5.3 ps at SS in func and mbist, +983.1 ps in shift; hold -11.8 ps at FF (15 endpoints) | first full pass |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized (37,685 logic cells); 46,575 placed standard cells after the tree and repair | first full pass |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, first full pass |
+| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, first full pass |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, first full pass |
+| power virus | 20,000 cycles | 20,000 cycles; 47.2 mW at TT, of which 30.4 mW in the ten macros | bench `virus` and sign-off power, first full pass |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 8.91% (62.3 mV), VSS 6.82% (47.7 mV); a denser M8 and wider M9 gave 2.65% and 3.32% on the same routed design | first full pass; IR grid experiment |
+| SLVT share | at most 28% of cells | 13.9% of 46,575 standard cells | first full pass, `make slvt` |
+| utilization | 53% of the L-shaped core | 53.5% at floorplan; 57.8% routed, after the tree and repair | first full pass, `scripts/check_floorplan.tcl` |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short | first full pass, sign-off routing |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | first full pass, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | first full pass, `make scan-sim` |
 
-The run records in `runs/` give the tool lines behind each figure. SRAM timing and power rest on the kit's typical-only model, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure; the first full pass ran the stage scripts of commit 3d3cde7, with the exceptions that its record states. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Building
 
@@ -67,9 +67,12 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 ## Open items
 
-- Detailed routing (13,559 markers after its first iteration, mostly M2), then fill, GDS and the whole sign-off run in every mode.
-- Shift-mode hold on the scan-enable pins (about -122 ps after the tree) comes from the second input delay of `scan_en` on `cfg_clk` in the shift SDC, and removal at the reset synchronizers fails by about -44 ps in shift. Both are constraint and repair work for the next run.
-- The scan shift simulation passes on the placed netlist; it has not run on a final netlist, since there is none.
-- The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is the tightest input path.
+Each failing sign-off item stands in `signoff/pending` with its figure.
+
+- Static IR drop: 8.91% on VDD and 6.82% on VSS against 2.4%. Each M9 strap meets M8 at only five vias, since the M8 straps of a rail are 21.6 um apart, and two VDD bumps feed M9 about 11 um from them. The IR grid experiment redrew M8 at a 5.4 um pitch and M9 at 4 um wide on the routed design and read 2.65% and 3.32%; the grid change and a further step are the next run's work.
+- Hold (-11.8 ps at FF), slew at the tie-driven reset synchronizer pins (14.6 ns) and 66 ports without a buffer: the ECO stage (`make eco`) repairs all three on a routed database. It had not finished on a routed database when this was written.
+- `runs/signoff.csv` does not exist yet, so the record check fails until a recorded run.
+- The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is one of the tightest input paths.
 - Mutant survivor `u_mbist.wait_count[1]` stuck at 0 (a shorter settle and tail wait in the MBIST engine). No top-level run sees it, because a planted stuck bit is found long before the last reads. The engine's unit bench (`make unit`, run `mbist_last`) does catch it with a miscompare on the final read.
-- Gate-level simulation, equivalence, crossings, power and IR are not run yet. Coverage runs in CI (99.1% of lines, 98.8% of branches).
+- The flow's SDC times `scan_en` setup at the core period, which no mode asks for, and repair builds a deep enable tree for it (about 1.1 ns at SS). Shift times it at 10 ns and passes.
+- Hand-off views (`make views`) have not been built from a routed database yet.
