@@ -832,4 +832,11 @@ The placed timing below is at SS with ideal clocks, scan flops, clock gates, der
 
 The one failing path in func and mbist is the valid-bit lookup at issue (see Issue and select).
 
-Every SRAM timing and power figure rests on a typical-only model and is an estimate, and so is every IR drop figure, since no IR map exists yet. The divider bound and the multiply schedule are derived here from the RTL and are measured by the bench.
+Every SRAM timing and power figure rests on a typical-only model and is an estimate, and so is every IR drop figure. The divider bound and the multiply schedule are derived here from the RTL and are measured by the bench.
+
+The first full pass (see the run records) routed the design and ran the whole sign-off. Setup closes at SS in every mode (+5.3 ps in func and mbist), the virus workload draws 47.2 mW at TT, 30.4 mW of it in the macros, and the static drop is 8.91% on VDD and 6.82% on VSS. The power grid described above is therefore not yet the final one.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit bf5799e. The first full pass called for no RTL change: its failures are in the power grid, the hold repair, the tie cells and the port buffers, all of them in the flow. From here on an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it names that reason.
