@@ -123,9 +123,9 @@ $(BUILD)/6_route.odb: $(BUILD)/route.hash
 # Repair on the extracted routed database, then incremental routing
 eco: $(BUILD)/6_eco.odb
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
-	mkdir -p $(BUILD)/eco
+	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
 	EXTRACT_DB=$(abspath $(BUILD))/6_route.odb EXTRACT_SPEF=$(abspath $(BUILD))/eco/6_route.spef \
-	  $(STAGE) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_eco_extract.log
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_eco_extract.log
 	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
 
 # FINAL VIEWS
