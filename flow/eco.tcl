@@ -75,11 +75,31 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+# A cell placed beside an unchanged pin can take that pin's access point, and
+# the router then stops (DRT-1231) on a net that still has its old wire. The
+# nets of every cell within a bin of a changed cell are routed again too.
+set bin [expr {2 * $dbu}]
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
+  set box [$inst getBBox]
+  dict set changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
+  dict set changed [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}] 1
+}
 set touched {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  set box [$inst getBBox]
+  set near 0
+  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1 && !$near} {incr x} {
+    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
+      if {[dict exists $changed $x,$y]} {
+        set near 1
+        break
+      }
+    }
+  }
+  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -93,7 +113,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets of changed cells to route again"
+puts "ECO: [dict size $touched] nets of changed cells and their neighbours to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
