@@ -6,6 +6,7 @@ read_sdc_checked [file join $root flow dxu_flow.sdc]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTED TIMING
 # The routed wires, extracted in a session of their own, are read at both
