@@ -59,6 +59,15 @@ Runs
      - 0
      - 0 router markers, 0 DRC violations
      - 6,112 (8,453 with macros)
+   * - `ECO attempts <eco_attempts.rst>`_
+     - 78988fa to 540dc47
+     - ECO detailed route, not finished
+     - +10.4 (func SDC, before the ECO)
+     -
+     - -1.7 (FF, before the ECO)
+     - 0
+     - 182 router markers when DRT-1231 stopped the second attempt
+     -
    * - `IR grid experiment <ir_grid_experiment.rst>`_
      - 0078e84
      - power grid redrawn on the routed database of the first full pass
