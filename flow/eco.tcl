@@ -48,17 +48,18 @@ foreach bterm [$block getBTerms] {
   regsub -all {[][]} [$bterm getName] _ base
   set buffer [odb::dbInst_create $block $port_buffer port_buffer_$base]
   set inner [odb::dbNet_create $block port_net_$base]
-  if {$input} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  # The port keeps the net of its own name, since a netlist names both alike
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {$input} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   lassign [$bterm getFirstPinLocation] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED

@@ -61,12 +61,12 @@ Runs
      - 6,112 (8,453 with macros)
    * - `ECO attempts <eco_attempts.rst>`_
      - 78988fa to 540dc47
-     - ECO detailed route, not finished
-     - +10.4 (func SDC, before the ECO)
-     -
-     - -1.7 (FF, before the ECO)
+     - ECO and final views; partial sign-off
+     - -26.4 after the ECO (+10.4 before, func SDC)
+     - -64.2 after the ECO
+     - met after the ECO (-1.7 at FF before)
      - 0
-     - 182 router markers when DRT-1231 stopped the second attempt
+     - 0 router markers after the ECO
      -
    * - `IR grid experiment <ir_grid_experiment.rst>`_
      - 0078e84
