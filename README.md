@@ -6,7 +6,7 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is the routed database of the first full pass (`make picture`). The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. The first full pass took it to a routed GDS with no router marker and ran the whole sign-off on it: 25 checks pass, and four fail, each listed in `signoff/pending` with its figure. Setup closes in every mode at both corners; hold misses by up to 11.8 ps at FF, and two electrical classes fail. The ECO stage is written to repair all three, but it has not yet completed on a routed database. Static IR drop is 8.91% on VDD and 6.82% on VSS against 2.4%, so the power grid is the main open item.
+**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. The first full pass took it to a routed GDS with no router marker and ran the whole sign-off on it: 25 checks pass, and four fail, each listed in `signoff/pending` with its figure. Setup closes in every mode at both corners; hold misses by up to 11.8 ps at FF, and two electrical classes fail. The ECO stage repaired all three on a second routed database, but broke the netlist at six outputs and lost 26 ps on two port paths, so its result is not taken (see the ECO attempts record). Static IR drop is 8.91% on VDD and 6.82% on VSS against 2.4%, so the power grid is the main open item.
 
 ## Targets and results
 
@@ -70,7 +70,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
 - Static IR drop: 8.91% on VDD and 6.82% on VSS against 2.4%. Each M9 strap meets M8 at only five vias, since the M8 straps of a rail are 21.6 um apart, and two VDD bumps feed M9 about 11 um from them. The IR grid experiment redrew M8 at a 5.4 um pitch and M9 at 4 um wide on the routed design and read 2.65% and 3.32%; the grid change and a further step are the next run's work.
-- Hold (-11.8 ps at FF), slew at the tie-driven reset synchronizer pins (14.6 ns) and 66 ports without a buffer: the ECO stage (`make eco`) is written to repair all three on the routed database, but none of its three attempts has written a database yet (`runs/eco_attempts.rst`). The tie cells and port buffers belong in the placement stage, where they would leave the ECO only the hold buffers.
+- Hold (-11.8 ps at FF), slew at the tie-driven reset synchronizer pins (14.6 ns) and 66 ports without a buffer: the ECO stage (`make eco`) repaired all three on a second routed database, but its netlist drove six outputs twice (fixed in the script, not yet run), two port paths lost 26 ps and five clock pins reached 61.3 ps of slew (`runs/eco_attempts.rst`). The tie cells and port buffers belong in the placement stage, where they would leave the ECO only the hold buffers.
 - `make signoff` has not yet run from a clean checkout in one go. The first full pass ran stage by stage, with 30 clock-buffer instances renamed on its routed database (the flow has named them apart since c82dbd6) and without the ECO.
 - `runs/signoff.csv` does not exist yet, so the record check fails until a recorded run.
 - The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is one of the tightest input paths.
