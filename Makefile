@@ -265,9 +265,11 @@ ir-maps:
 # configuration
 # The project's own checks then run on the final views and the sign-off
 # figures, whatever the verdict, and the target fails if either failed.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps
-signoff: final views
-	status=0; signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu || status=$$?; \
+SIGNOFF_FLAGS ?=
+signoff: final views bumps-check
+	status=0; signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 

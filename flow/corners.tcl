@@ -11,7 +11,9 @@ if {[info exists ::env(DXU_CORNER)]} {
 }
 set clock_estimate_layers {M5 M6}
 set clock_routing_layers M5-M7
-set hold_margin 10.0
+# Detailed routing and extraction took up to 22 ps of hold from the global
+# route's estimate in the first full pass
+set hold_margin 25.0
 
 # LIBRARIES
 # Both corners carry the SRAM's view, so that repair sees setup at SS and the

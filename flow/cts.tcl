@@ -281,7 +281,7 @@ puts [format "Clock tree built: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps
 
 # REPAIR
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # DETAILED PLACEMENT

@@ -17,8 +17,10 @@ foreach corner [dict keys $corners] {
 report_corners "Routed, extracted"
 
 # REPAIR
-# Fillers leave, every cell's place and master are kept, and after repair the
-# nets of new, resized or moved cells lose their wires and are routed again
+# Port buffers and tie cells are placed with the other cells, so the ECO is
+# left with what routing changed: hold, slew and capacitance. Fillers leave,
+# every cell's place and master are kept, and after repair the nets of new,
+# resized or moved cells lose their wires and are routed again.
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -26,57 +28,25 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# PORT BUFFERS
-# Every port meets a buffer or an inverter of its own: an input drives only
-# such cells, and an output is driven by one. A port that meets logic
-# directly gets a buffer beside its pin, on a net of its own.
-set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getName] in {clk cfg_clk} || [$net getSigType] in {POWER GROUND}} continue
-  set iterms [$net getITerms]
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set bare 0
-  foreach iterm $iterms {
-    set buffered [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
-    if {!$buffered && ($input || [$iterm isOutputSignal])} {
-      set bare 1
-    }
-  }
-  if {!$bare} continue
-  regsub -all {[][]} [$bterm getName] _ base
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$base]
-  set inner [odb::dbNet_create $block port_net_$base]
-  # The port keeps the net of its own name, since a netlist names both alike
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {$input} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  lassign [$bterm getFirstPinLocation] found x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr port_buffers
-}
-puts "ECO: $port_buffers ports met logic and got a buffer"
-
-# TIE CELLS
-# One tie cell drove every constant pin across the die, with a slew of over
-# 14 ns at the far end. Each constant pin gets a tie cell beside it.
-repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
-repair_tie_fanout -separation 1.0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
-
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# Extracted parasitics leave less to guess than the global routes
+set eco_hold_margin 5.0
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Only new and resized cells move in legalisation
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]] &&
+      [lindex [dict get $before [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 # A cell placed beside an unchanged pin can take that pin's access point, and
 # the router then stops (DRT-1231) on a net that still has its old wire. The
 # nets of every cell within a bin of a changed cell are routed again too.
@@ -119,7 +89,15 @@ puts "ECO: [dict size $touched] nets of changed cells and their neighbours to ro
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+# With nothing changed the routed wires stand as they are
+if {[dict size $touched]} {
+  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  }
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -24,7 +24,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 estimate_parasitics -global_routing
 report_corners "Global route"
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
