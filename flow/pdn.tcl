@@ -13,18 +13,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails and the platform's M5 and M6 straps, whose 5.4 um pitch puts
-# a pair of M5 straps across every macro to reach its M4 rails. M7 straps, then
-# M8 and M9 straps that carry power only. The M9 pitch leaves a strap of each
-# rail under every 16 um bump landing.
+# M1 and M2 rails and the platform's M5 and M6 straps. M7 straps, then M8 and
+# M9 straps that carry power only, as wide and as close as the LEF's wide-metal
+# spacing of 1.0 um allows, since the static drop is mostly lateral spreading
+# from six bumps on M8 and M9. The M9 pitch leaves a strap of each rail under
+# every 16 um bump landing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 4.4 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -35,10 +36,19 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID
-# The banks' M4 rails join the M5 straps that cross them
+# Each bank draws 3 mW over 8.4 x 28 um through its eighteen M4 rails of each
+# net. The core's M5 pitch crosses a bank with one or two straps of a net, so
+# the banks get their own M5 straps every 1.08 um, and M6 and M7 straps every
+# 2.7 um up to the core's M8.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 1.062 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid banks -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid banks -layers {M7 M8}
 
 pdngen
 check_supplies
