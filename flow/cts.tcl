@@ -217,9 +217,47 @@ foreach {read write} $sram_clocks {
   set feed [[[lindex $best 0] findITerm A] getNet]
   $read connect $feed
   $write connect $feed
-  lappend feeds $feed $read $write [list [expr {$pin_x / $dbu}] [expr {$pin_y / $dbu}]]
+  lappend feeds $feed $read $write [list $pin_x $pin_y]
   puts [format "SRAM clock of %s from %s, beside leaf %s" [$macro getName] [$feed getName] [[lindex $best 0] getName]]
 }
+
+# A macro's clock buffer is one of the busiest cells in its channel. It sits
+# on the channel's nearest core M5 strap, level with the pins, since in the
+# first IR maps one placed at the pins, 4.5 um along the rails from the strap,
+# read 6 mV more drop than its row. Core straps run the whole channel, while
+# the banks' own straps are no longer than a bank.
+set channel_straps {}
+foreach swire [[$block findNet VSS] getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} continue
+    if {[$box yMax] - [$box yMin] < 40 * $dbu} continue
+    lappend channel_straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+  }
+}
+set placed {}
+set on_strap {}
+foreach {feed read write location} $feeds {
+  lassign $location pin_x pin_y
+  set best ""
+  foreach strap $channel_straps {
+    lassign $strap x low high
+    if {$pin_y < $low || $pin_y > $high} continue
+    if {$best eq "" || abs($x - $pin_x) < abs($best - $pin_x)} {
+      set best $x
+    }
+  }
+  if {$best eq ""} {
+    error "no core M5 strap beside the clock pins of [[$read getInst] getName]"
+  }
+  # The two macros of a channel share its strap, so their buffers sit four
+  # rows apart, on rails of their own
+  dict incr on_strap $best
+  set row [dict get $on_strap $best]
+  lappend placed $feed $read $write [list [expr {$best / double($dbu)}] [expr {$pin_y / double($dbu) + ($row - 1) * 1.08}]]
+  puts [format "SRAM clock buffer of %s at x %.2f um, %.2f um from its pins" [[$read getInst] getName] \
+    [expr {$best / double($dbu)}] [expr {abs($best - $pin_x) / double($dbu)}]]
+}
+set feeds $placed
 
 # Buffers go in once the parasitics know the new loads
 estimate_parasitics -placement
