@@ -751,16 +751,24 @@ Power grid
      - 0.544 um wide at 10.8 um pitch, VDD and VSS 5.4 um apart
    * - M8
      - horizontal
-     - 1.6 um wide at 21.6 um pitch, VDD and VSS 10.8 um apart, power only
+     - 1.7 um wide at 5.4 um pitch, VDD and VSS 2.7 um apart, power only
    * - M9
      - vertical
-     - 1.6 um wide at 10.8 um pitch, VDD and VSS 5.4 um apart, power only
+     - 4.4 um wide at 10.8 um pitch, VDD and VSS 5.4 um apart, power only
+   * - M5 over the banks
+     - vertical
+     - 0.12 um wide at 1.08 um pitch, VDD and VSS 0.54 um apart
+   * - M6 and M7 over the banks
+     - horizontal and vertical
+     - 0.288 um (M6) and 0.544 um (M7) wide at 2.7 um pitch, VDD and VSS 1.35 um apart
 
-The grid covers the L-shaped core and stays out of the notch. The 10.8 um pitch of M9 puts at least one strap of each rail under every 16 um bump landing. Two via arrays are set in the grid script. The V6 cuts are 0.34 by 0.08 um apart, because the default array puts them 34 nm apart against the deck's 45 nm, and the V8 cuts 0.114 um apart, because the default array breaks the deck's wire rules. The banks' M4 rails join the M5 straps that cross them through a macro grid with a 1 um halo.
+The grid covers the L-shaped core and stays out of the notch. The 10.8 um pitch of M9 puts at least one strap of each rail under every 16 um bump landing. M8 and M9 are as wide as the LEF's spacing of 1.0 um beside wide metal allows at these pitches, and M8 stays below the 1.805 um width from which the LEF asks for two cuts in every via. Two via arrays are set in the grid script. The V6 cuts are 0.34 by 0.08 um apart, because the default array puts them 34 nm apart against the deck's 45 nm, and the V8 cuts 0.114 um apart, because the default array breaks the deck's wire rules.
+
+Each bank draws its 3 mW through eighteen M4 rails of each net, 8.4 um long. The core's M5 pitch crosses a bank with only one or two straps of a net, so the banks have a macro grid of their own, with a 1 um halo: M5 straps every 1.08 um joined to every M4 rail, then M6 and M7 straps every 2.7 um up to the core's M8.
 
 At the first placement (commit 59147aa) every shape of VDD and VSS is connected. Over R1 one M5 VSS strap falls on the macro's west edge, at x = 93.22 um, and gets no via to the M4 rail beneath (19 warnings). R1's VSS rail is fed through the next VSS strap that crosses it.
 
-Hot spots in the first IR map are cleared by added straps and vias and by spreading clock buffers. Setup and hold in every mode are timed again afterward.
+Hot spots in the first IR map are cleared by added straps and vias and by spreading clock buffers. Setup and hold in every mode are timed again afterward. The wider M8 and M9 straps and the banks' own grid came from that map. A channel between two facing banks holds one core M5 strap pair, since the banks' halo cuts the others, and the cells of the channel reach it along the M1 and M2 rails. The clock buffer of each bank is therefore placed on that strap rather than at the bank's clock pins, with the two buffers of a channel four rows apart.
 
 Bumps
 -----
@@ -791,7 +799,7 @@ The requirement fixes the pitch and the alternation but not the origin, so the g
 
 The last row is the bump list of the first placement (commit 59147aa), and the other two are derived here at the same outline. The origin of (15, 25) um, chosen before synthesis for an estimated W of 178.85 um, keeps its east VSS bump only for W of 173 um or more, so at the measured outline it would do worse than (25, 25). With the built origin each rail has three bumps. The long leg's west end lies 60.5 um from its nearest VSS bump in the long leg, and its east end 60.1 um from the VDD bump at x = 110.5 um. For a uniform load on equal straps the drop grows with the square of that reach, about (60.5/50)^2 = 1.5 times the drop of the 50 um reach between bumps, against (95.6/50)^2 = 3.7 times at (25, 25).
 
-The bumps at x = 10.5 and 60.5 um lie over one M9 strap of their rail, and those at x = 110.5 and 160.5 um over two. Each strap under a landing gets three feed points, at the bump's y and 6 um above and below it. These points are the IR sources of their rails. The grid script writes them out with the bump list, and the flow fails when the sources in the sign-off configuration differ from them. The list is recomputed whenever the outline changes and checked again at RTL freeze, when the outline is fixed.
+At the first placement the bumps at x = 10.5 and 60.5 um lay over one M9 strap of their rail, and those at x = 110.5 and 160.5 um over two. At the frozen outline (origin (11, 25) um) and with the 4.4 um M9 straps, every bump lies over one strap of its rail except the VDD bump at x = 111 um, which lies over two. Each strap under a landing gets three feed points, at the bump's y and 6 um above and below it. These points are the IR sources of their rails. The grid script writes them out with the bump list, and the flow fails when the sources in the sign-off configuration differ from them. The list is recomputed whenever the outline changes and checked again at RTL freeze, when the outline is fixed.
 
 IR drop budget
 --------------
