@@ -49,3 +49,38 @@ What follows for the next run:
 The wide straps raise the markers of the classes that stock blocks also break, and that the drc check does not judge, from 20,282 to 34,101 in the same 40 windows.
 
 Not checked: timing and the electrical checks, since the signal wires and cells did not change, and DRC beyond the deck's sampled windows.
+
+Second round
+------------
+
+The same method, at commit e81449c, chose the grid of the next run. Each variant was drawn again on the routed database of the first full pass and judged by ``signoff run --only power,ir`` with the feed points that its M9 straps give. Variants that add straps on M5 to M7 overlap signal wires there, so their figures are estimates of the grid alone, and no DRC or routing check ran on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - M8 1.7 um at 5.4 um, M9 4.4 um at 10.8 um
+     - 2.53% (17.7 mV) at bank B3
+     - 3.11% (21.8 mV) in the R0 to R1 channel
+   * - and the banks' own M5 (1.08 um), M6 and M7 (2.7 um) straps
+     - 2.15% (15.1 mV)
+     - 2.87% (20.1 mV), same place
+   * - and core M7 at 5.4 um instead of 10.8 um
+     - 2.21% (15.5 mV)
+     - 2.81% (19.7 mV), same place
+   * - banks' straps, core M6 0.544 um instead of 0.288 um
+     - 2.12% (14.8 mV)
+     - 2.81% (19.7 mV), same place
+   * - banks' straps, bank grid halo 0 instead of 1 um
+     - under 2.4%
+     - 2.85% (19.9 mV), same place
+
+The second row went into ``flow/pdn.tcl``. Denser M7 and wider M6 gained less than 0.1 point each and cost signal tracks, so they were left out. Two further ideas could not be judged. Separate VDD and VSS straps of different widths (``add_pdn_stripe -nets``) left M8 or M9 out of the grid altogether, and an M9 pitch of 8.333 um, which would have put two straps of each rail under every bump, lost most of its straps in pdngen.
+
+With the second row, every pin of VSS above 16.8 mV lies in one row of the channel between R0 and R1, at y = 104.2 um::
+
+    fail drop/VSS: 2.8479 % (at most 2.4), 19.9 mV at clk_sram8088_buffer (92.178, 104.22)
+
+That row reads 15.9 mV at the channel's one core M5 strap pair (x = 87.7 um) and rises to 19.9 mV at R1's clock buffer, 4.5 um along the rails, while the rows above and below read 13.9 to 15.5 mV. The buffers of the banks' clocks had been placed at the clock pins. The clock tree stage now places each on its channel's core M5 strap, level with the pins, with the two buffers of a channel four rows apart (commit 83427a7).
