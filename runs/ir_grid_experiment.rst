@@ -76,6 +76,9 @@ The same method, at commit e81449c, chose the grid of the next run. Each variant
    * - banks' straps, bank grid halo 0 instead of 1 um
      - under 2.4%
      - 2.85% (19.9 mV), same place
+   * - banks' straps, M9 4.0 um instead of 4.4 um
+     - under 2.4%
+     - 3.02% (21.1 mV), same place
 
 The second row went into ``flow/pdn.tcl``. Denser M7 and wider M6 gained less than 0.1 point each and cost signal tracks, so they were left out. Two further ideas could not be judged. Separate VDD and VSS straps of different widths (``add_pdn_stripe -nets``) left M8 or M9 out of the grid altogether, and an M9 pitch of 8.333 um, which would have put two straps of each rail under every bump, lost most of its straps in pdngen.
 
