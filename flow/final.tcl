@@ -34,7 +34,7 @@ if {[info exists ::env(DXU_MODE)]} {
       > $build/reports/final_timing_${mode}_${corner}_hold.rpt
   }
   report_clock_skew -setup > $build/reports/final_clock_skew_$mode.rpt
-  return
+  exit
 }
 
 read_db $build/6_eco.odb

@@ -14,7 +14,7 @@ if {[info exists ::env(DXU_MODE)]} {
   read_sdc_checked [file join $root constraints dxu_$::env(DXU_MODE).sdc]
   set_propagated_clock [all_clocks]
   write_sdc -digits 3 $views/dxu_$::env(DXU_MODE).sdc
-  return
+  exit
 }
 
 # TIMING MODEL
