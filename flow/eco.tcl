@@ -29,10 +29,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-# Extracted parasitics leave less to guess than the global routes
-set eco_hold_margin 5.0
+
+# Hold is repaired with scan_en free, so that shift paths are seen. Setup is
+# then repaired as the func and mbist modes see it: the flow's SDC times
+# scan_en at the core period, which no mode asks for, and repair would
+# otherwise rebuild the enable tree across the die. The margin covers the
+# parasitics of the nets that are routed again.
+set eco_hold_margin 10.0
 repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -repair_tns 100 -skip_buffer_removal
 
 # Only new and resized cells move in legalisation
 set locked {}
@@ -50,7 +56,7 @@ foreach inst $locked {
 # A cell placed beside an unchanged pin can take that pin's access point, and
 # the router then stops (DRT-1231) on a net that still has its old wire. The
 # nets of every cell within a bin of a changed cell are routed again too.
-set bin [expr {2 * $dbu}]
+set bin [expr {1 * $dbu}]
 set changed {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
