@@ -77,7 +77,25 @@ Runs
      -
      - 0 DRC violations (40 windows)
      -
+   * - `IR grid experiment, second round <ir_grid_experiment.rst>`_
+     - e81449c
+     - power grid variants redrawn on the routed database of the first full pass
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - `First clean make signoff <clean_rebuild.rst>`_
+     - 83427a7, final views with 40da377
+     - GDS, views and the whole sign-off, from a clean checkout
+     - +4.3
+     - 0.0
+     - -1.8 (FF)
+     - 0
+     - 0 router markers; 28 markers of M9.W.5
+     - 6,550 (8,890 with macros)
 
-WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
+WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and the first clean make signoff. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.

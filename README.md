@@ -4,28 +4,28 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the first full pass (`make picture`). The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the first clean `make signoff` (`make picture`), drawn with the M8 and M9 straps of the power grid over the cells. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. The first full pass took it to a routed GDS with no router marker and ran the whole sign-off on it: 25 checks pass, and four fail, each listed in `signoff/pending` with its figure. Setup closes in every mode at both corners; hold misses by up to 11.8 ps at FF, and two electrical classes fail. The ECO stage repaired all three on a second routed database, but broke the netlist at six outputs and lost 26 ps on two port paths, so its result is not taken (see the ECO attempts record). Static IR drop is 8.91% on VDD and 6.82% on VSS against 2.4%, so the power grid is the main open item.
+**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. `make signoff` has rebuilt it from a clean checkout to a routed GDS, the hand-off views and the whole sign-off run (the first clean make signoff record). 22 checks pass, and setup closes in every mode at both corners. Static IR drop is now within the limit on both rails (VDD 1.54%, VSS 2.37%, against 2.4%), but the 4.4 um M9 straps that achieve it break the DRC deck's 2.0 um maximum M9 width. Hold misses by 1.8 ps at one FF endpoint, four signal pins and three clock pins exceed their slew limits, and each of these stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +5.3 ps at SS in func and mbist, +983.1 ps in shift; hold -11.8 ps at FF (15 endpoints) | first full pass |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized (37,685 logic cells); 46,575 placed standard cells after the tree and repair | first full pass |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, first full pass |
-| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, first full pass |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, first full pass |
-| power virus | 20,000 cycles | 20,000 cycles; 47.2 mW at TT, of which 30.4 mW in the ten macros | bench `virus` and sign-off power, first full pass |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 8.91% (62.3 mV), VSS 6.82% (47.7 mV); a denser M8 and wider M9 gave 2.65% and 3.32% on the same routed design | first full pass; IR grid experiment |
-| SLVT share | at most 28% of cells | 13.9% of 46,575 standard cells | first full pass, `make slvt` |
-| utilization | 53% of the L-shaped core | 53.5% at floorplan; 57.8% routed, after the tree and repair | first full pass, `scripts/check_floorplan.tcl` |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short | first full pass, sign-off routing |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | first full pass, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | first full pass, `make scan-sim` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +4.3 ps at SS in func and mbist; hold -1.8 ps at FF (1 endpoint) | first clean make signoff |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized; 53,248 standard cells after port buffers, tie cells, the tree and repair | first clean make signoff |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, first clean make signoff |
+| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, first clean make signoff |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, first clean make signoff |
+| power virus | 20,000 cycles | 20,000 cycles; 47.8 mW at TT | bench `virus` and sign-off power, first clean make signoff |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 1.54% (10.8 mV), VSS 2.37% (16.6 mV), on M9 straps that break the deck's maximum width; 8.91% and 6.82% in the first full pass | first clean make signoff, `make ir-maps` |
+| SLVT share | at most 28% of cells | 12.1% of 53,248 standard cells | first clean make signoff, `make slvt` |
+| utilization | 53% of the L-shaped core | 53.5% at floorplan; 60.2% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | first full pass, `scripts/check_floorplan.tcl`; first clean make signoff, sign-off cell area |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short | first clean make signoff, sign-off routing |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | first clean make signoff, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | first clean make signoff, `make scan-sim` |
 
-The run records in `runs/` give the commit and the tool lines behind each figure; the first full pass ran the stage scripts of commit 3d3cde7, with the exceptions that its record states. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The first clean make signoff ran the scripts of commit 83427a7, and its final views, sign-off and project checks those of 40da377. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Building
 
@@ -69,11 +69,10 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- Static IR drop: 8.91% on VDD and 6.82% on VSS against 2.4%. Each M9 strap meets M8 at only five vias, since the M8 straps of a rail are 21.6 um apart, and two VDD bumps feed M9 about 11 um from them. The IR grid experiment redrew M8 at a 5.4 um pitch and M9 at 4 um wide on the routed design and read 2.65% and 3.32%; the grid change and a further step are the next run's work.
-- Hold (-11.8 ps at FF), slew at the tie-driven reset synchronizer pins (14.6 ns) and 66 ports without a buffer: the ECO stage (`make eco`) repaired all three on a second routed database, but its netlist drove six outputs twice (fixed in the script, not yet run), two port paths lost 26 ps and five clock pins reached 61.3 ps of slew (`runs/eco_attempts.rst`). The tie cells and port buffers belong in the placement stage, where they would leave the ECO only the hold buffers.
-- `make signoff` has not yet run from a clean checkout in one go. The first full pass ran stage by stage, with 30 clock-buffer instances renamed on its routed database (the flow has named them apart since c82dbd6) and without the ECO.
-- `runs/signoff.csv` does not exist yet, so the record check fails until a recorded run.
+- M9.W.5: the KLayout deck allows M9 up to 2.0 um wide, while the LEF sets no limit, and the grid's M9 straps are 4.4 um wide. Those straps are what bring the drop within 2.4%. The second IR round found that narrower M9 loses conductance, and pdngen dropped almost every M9 strap of the 2.0 um and 0.99 um variants without a message, so a clean grid with the same drop is not built yet.
+- Clock slew: 93 ps at TT against 60 ps on three flops of one 52 um wide leaf of the add stage's gated clock. The flow gives the tree builder no clock slew target.
+- Hold (-1.8 ps at FF, one SI pin) and signal slew (four pins up to 0.3293 ns against 0.32 ns): the ECO of this run rerouted 19,034 nets for about a hundred changed cells. The ECO now repairs hold with a 10 ps margin and reroutes only the nets within 1 um of a changed cell; that version has not yet completed a sign-off run.
+- The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
 - The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is one of the tightest input paths.
 - Mutant survivor `u_mbist.wait_count[1]` stuck at 0 (a shorter settle and tail wait in the MBIST engine). No top-level run sees it, because a planted stuck bit is found long before the last reads. The engine's unit bench (`make unit`, run `mbist_last`) does catch it with a miscompare on the final read.
-- The flow's SDC times `scan_en` setup at the core period, which no mode asks for, and repair builds a deep enable tree for it (about 1.1 ns at SS). Shift times it at 10 ns and passes.
-- Hand-off views (`make views`) have not been built from a routed database yet.
+- The flow's SDC times `scan_en` setup at the core period, which no mode asks for. Repair builds a chain of 18 BUFx16f on it, and global routing reads -122 ps there. Shift times it at 10 ns and passes.
