@@ -80,7 +80,7 @@ The same method, at commit e81449c, chose the grid of the next run. Each variant
      - under 2.4%
      - 3.02% (21.1 mV), same place
 
-The second row went into ``flow/pdn.tcl``. Denser M7 and wider M6 gained less than 0.1 point each and cost signal tracks, so they were left out. Two further ideas could not be judged. Separate VDD and VSS straps of different widths (``add_pdn_stripe -nets``) left M8 or M9 out of the grid altogether, and an M9 pitch of 8.333 um, which would have put two straps of each rail under every bump, lost most of its straps in pdngen.
+The second row went into ``flow/pdn.tcl``. Denser M7 and wider M6 gained less than 0.1 point each and cost signal tracks, so they were left out. Two further ideas could not be judged in this round. Separate VDD and VSS straps of different widths (``add_pdn_stripe -nets``) left M8 or M9 out of the grid altogether, and an M9 pitch of 8.333 um, which would have put two straps of each rail under every bump, lost most of its M9 straps. The redraw removed the old grid's wires but kept its M9 pin shapes, which is the likely cause of the second: once the pins were removed too, an M9 of 2.0 um on a 6.0 um pitch was drawn in full (see the first clean make signoff). Neither idea was tried again.
 
 With the second row, every pin of VSS above 16.8 mV lies in one row of the channel between R0 and R1, at y = 104.2 um::
 

@@ -69,7 +69,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- M9.W.5: the KLayout deck allows M9 up to 2.0 um wide, while the LEF sets no limit, and the grid's M9 straps are 4.4 um wide. Those straps are what bring the drop within 2.4%. The second IR round found that narrower M9 loses conductance, and pdngen dropped almost every M9 strap of the 2.0 um and 0.99 um variants without a message, so a clean grid with the same drop is not built yet.
+- M9.W.5: the KLayout deck allows M9 up to 2.0 um wide, while the LEF sets no limit, and the grid's M9 straps are 4.4 um wide. Those straps are what bring the drop within 2.4%. Drawn again on the routed database with 2.0 um M9 straps on a 6.0 um pitch, the grid read VDD 2.14% and VSS 2.49%, so a grid that is both legal and within the drop limit is not built yet.
 - Clock slew: 93 ps at TT against 60 ps on three flops of one 52 um wide leaf of the add stage's gated clock. The flow gives the tree builder no clock slew target.
 - Hold (-1.8 ps at FF, one SI pin) and signal slew (four pins up to 0.3293 ns against 0.32 ns): the ECO of this run rerouted 19,034 nets for about a hundred changed cells. The ECO now repairs hold with a 10 ps margin and reroutes only the nets within 1 um of a changed cell; that version has not yet completed a sign-off run.
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
