@@ -96,7 +96,7 @@ Causes and next steps
 
   and VDD 2.14%. Two more legal redraws did worse on VSS: M8 at 1.99 um on a 5.98 um pitch with that M9 read 2.53%, and M9 at 0.99 um on a 2.98 um pitch, five straps of each rail under every bump, read 2.63%. A legal M9 therefore leaves VSS at least 0.65 mV over the limit on this placement, at a clock leaf buffer in the R0 to R1 channel. No DRC ran on these redraws. This is the next grid work.
 - Clock slew: the add stage's gated clock has a leaf net 52 um wide (x 101.9 to 153.8 um) over the B banks, with 13 flops, and the tree builder left it at 93 ps at TT. The flow has no clock slew target below Liberty's, so neither the tree builder nor repair saw it. The next run needs a clock transition limit in the flow's SDC and a smaller sink cluster diameter.
-- Hold and signal slew: the ECO rerouted 19,034 nets for about a hundred changed cells and repaired before that reroute, with a hold margin of 5 ps. The final database has one SI pin 1.8 ps short at FF and four pins up to 9 ps over the slew limit. Whether those pins lie on rerouted nets was not looked up. The ECO now repairs hold with a 10 ps margin, times setup with ``scan_en`` and ``test_mode`` at 0, and routes again only the nets within 1 um of a changed cell (commit 0c8269e). That version is being run on this run's routed database as these lines are written, and is recorded separately when it ends.
+- Hold and signal slew: the ECO rerouted 19,034 nets for about a hundred changed cells and repaired before that reroute, with a hold margin of 5 ps. The final database has one SI pin 1.8 ps short at FF and four pins up to 9 ps over the slew limit. Whether those pins lie on rerouted nets was not looked up. The ECO now repairs hold with a 10 ps margin, times setup with ``scan_en`` and ``test_mode`` at 0, and routes again only the nets within 1 um of a changed cell (commit 0c8269e). That version was started on this run's routed database (7,568 nets to route again, 4 hold and 73 slew buffers) and had not finished detailed routing when this record was committed, so it has no sign-off figure yet.
 - The flow's SDC times ``scan_en`` at the core period. Repair builds a chain of 18 BUFx16f on it, and the global route and ECO stages spend their setup repair there. No sign-off mode times it so.
 
 Not checked in this run: DRC outside the deck's 40 sampled windows, and any timing with other than the typical-only SRAM model.
