@@ -95,12 +95,56 @@ puts "ECO: [dict size $touched] nets of changed cells and their neighbours to ro
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
+# The router can still stop (DRT-1231) on a pin whose access point a new
+# neighbour took, on a net that kept its wire. The log names the pin: that
+# net loses its wire too, and routing starts again, at most three times.
+proc eco_detailed_route {report} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set nets {}
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+      set slash [string last / $pin]
+      set inst_name [string range $pin 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names $pin, which is not in the design"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+      if {$net ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+    if {![dict size $nets]} {
+      error "DRT-1231 without a pin that can be routed again"
+    }
+    foreach net [dict values $nets] {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: DRT-1231 on [join [dict keys $nets] {, }]: these nets lose their wires and routing runs again"
+  }
+}
+
 # With nothing changed the routed wires stand as they are
 if {[dict size $touched]} {
-  detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+  eco_detailed_route $build/reports/eco_drc.rpt
   for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+    eco_detailed_route $build/reports/eco_drc.rpt
   }
 }
 check_antennas -report_file $build/reports/eco_antennas.rpt
