@@ -118,6 +118,81 @@ foreach gate $gates {
 lappend tree_nets cfg_clk
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
+
+# WIDE LEAVES
+# The builder's clusters reach 50 um across, and in the first full pass a
+# gated leaf 63 um wide (half perimeter) with 14 flops gave its far pins 93 ps
+# of slew at the typical corner, against the specification's 60 ps. A leaf
+# wider than the limit below is split across its longer side: the far half of
+# its registers moves to a copy of its buffer, fed from the same net, so that
+# no register is clocked a level deeper. Each part is split again while it is
+# still too wide.
+set max_leaf_span 40.0
+proc is_leaf {net clock_buffer} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} {
+    return 0
+  }
+  # A buffer or inverter below is a tree level, unless its output drives
+  # nothing: the builder's dummy loads (clkload) balance a leaf's capacitance
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set queue {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [is_leaf $net $clock_buffer]} {
+    lappend queue $net
+  }
+}
+set split_count 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] < 2} continue
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $max_leaf_span * $dbu} continue
+  set loads [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set driver [[net_driver $net] getInst]
+  incr split_count
+  set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split$split_count"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_split$split_count"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $loads $half end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  # Each buffer goes to the middle of its own registers
+  foreach {inst part} [list $driver [lrange $loads 0 [expr {$half - 1}]] $copy [lrange $loads $half end]] {
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]]] / [llength $part])}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]]] / [llength $part])}]
+    set box [[$inst getMaster] getWidth]
+    $inst setLocation [expr {$x - $box / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "Clock leaf %s, %.1f um wide, split: %d registers to %s" [$net getName] \
+    [expr {($width + $height) / double($dbu)}] [expr {[llength $loads] - $half}] [$copy getName]]
+  lappend queue $net $copy_net
+}
+puts "Clock leaves split: $split_count"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
