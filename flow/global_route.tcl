@@ -23,7 +23,9 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_corners "Global route"
-repair_design
+# The first full pass still had 48 slew and 2 capacitance misses once
+# detailed routes were extracted, so the global-route repair keeps a margin
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
