@@ -748,13 +748,13 @@ Power grid
      - 0.288 um wide at 5.4 um pitch, VDD and VSS 0.384 um apart
    * - M7
      - vertical
-     - 0.544 um wide at 10.8 um pitch, VDD and VSS 5.4 um apart
+     - 0.544 um wide at 2.7 um pitch, VDD and VSS 1.35 um apart, as over the banks
    * - M8
      - horizontal
      - 1.7 um wide at 5.4 um pitch, VDD and VSS 2.7 um apart, power only
    * - M9
      - vertical
-     - 4.4 um wide at 10.8 um pitch, VDD and VSS 5.4 um apart, power only
+     - 2.0 um wide at 6.25 um pitch, VDD and VSS 3.0 um apart, power only, a VSS strap centred under every VSS bump
    * - M5 over the banks
      - vertical
      - 0.12 um wide at 1.08 um pitch, VDD and VSS 0.54 um apart
@@ -762,7 +762,7 @@ Power grid
      - horizontal and vertical
      - 0.288 um (M6) and 0.544 um (M7) wide at 2.7 um pitch, VDD and VSS 1.35 um apart
 
-The grid covers the L-shaped core and stays out of the notch. The 10.8 um pitch of M9 puts at least one strap of each rail under every 16 um bump landing. M8 and M9 are as wide as the LEF's spacing of 1.0 um beside wide metal allows at these pitches, and M8 stays below the 1.805 um width from which the LEF asks for two cuts in every via. Two via arrays are set in the grid script. The V6 cuts are 0.34 by 0.08 um apart, because the default array puts them 34 nm apart against the deck's 45 nm, and the V8 cuts 0.114 um apart, because the default array breaks the deck's wire rules.
+The grid covers the L-shaped core and stays out of the notch. M9 is 2.0 um wide, the most that the DRC deck allows (M9.W.5; the LEF sets no maximum), and 1.0 um apart, the LEF's spacing beside wide metal. Its 6.25 um pitch divides the 50 um bump pitch, so every bump sees the same straps. The grid script takes the M9 offset from the bump list so that a VSS strap lies centred under each VSS bump, which puts three VSS straps and two VDD straps under every 16 um landing; the script stops if a bump gets fewer. M8 stays below the 1.805 um width from which the LEF asks for two cuts in every via. The core's M7 has the banks' pitch of 2.7 um, because the short leg's northeast corner lies 60 to 80 um from the nearest VSS bumps and the denser M7 lowered the drop there more than any legal change to M8 or M9 (runs, IR grid experiment, third round). Two via arrays are set in the grid script. The V6 cuts are 0.34 by 0.08 um apart, because the default array puts them 34 nm apart against the deck's 45 nm, and the V8 cuts 0.114 um apart, because the default array breaks the deck's wire rules.
 
 Each bank draws its 3 mW through eighteen M4 rails of each net, 8.4 um long. The core's M5 pitch crosses a bank with only one or two straps of a net, so the banks have a macro grid of their own, with a 1 um halo: M5 straps every 1.08 um joined to every M4 rail, then M6 and M7 straps every 2.7 um up to the core's M8.
 
@@ -799,7 +799,7 @@ The requirement fixes the pitch and the alternation but not the origin, so the g
 
 The last row is the bump list of the first placement (commit 59147aa), and the other two are derived here at the same outline. The origin of (15, 25) um, chosen before synthesis for an estimated W of 178.85 um, keeps its east VSS bump only for W of 173 um or more, so at the measured outline it would do worse than (25, 25). With the built origin each rail has three bumps. The long leg's west end lies 60.5 um from its nearest VSS bump in the long leg, and its east end 60.1 um from the VDD bump at x = 110.5 um. For a uniform load on equal straps the drop grows with the square of that reach, about (60.5/50)^2 = 1.5 times the drop of the 50 um reach between bumps, against (95.6/50)^2 = 3.7 times at (25, 25).
 
-At the first placement the bumps at x = 10.5 and 60.5 um lay over one M9 strap of their rail, and those at x = 110.5 and 160.5 um over two. At the frozen outline (origin (11, 25) um) and with the 4.4 um M9 straps, every bump lies over one strap of its rail except the VDD bump at x = 111 um, which lies over two. Each strap under a landing gets three feed points, at the bump's y and 6 um above and below it. These points are the IR sources of their rails. The grid script writes them out with the bump list, and the flow fails when the sources in the sign-off configuration differ from them. The list is recomputed whenever the outline changes and checked again at RTL freeze, when the outline is fixed.
+At the first placement the bumps at x = 10.5 and 60.5 um lay over one M9 strap of their rail, and those at x = 110.5 and 160.5 um over two. At the frozen outline (origin (11, 25) um) with the 2.0 um M9 straps at 6.25 um pitch, every VSS bump lies over three straps of its rail and every VDD bump over two. A landing joins each of those straps over its whole 16 um, so each strap gets eight feed points, 2 um squares centred 1, 3, 5 and 7 um above and below the bump's y, which tile the landing's length. Earlier grids were fed at three points 6 um apart; on the same routed database the finer feed lowered the VSS drop from 2.49% to 2.46%. These points are the IR sources of their rails. The grid script writes them out with the bump list, and the flow fails when the sources in the sign-off configuration differ from them. The list is recomputed whenever the outline changes and checked again at RTL freeze, when the outline is fixed.
 
 IR drop budget
 --------------

@@ -87,3 +87,40 @@ With the second row, every pin of VSS above 16.8 mV lies in one row of the chann
     fail drop/VSS: 2.8479 % (at most 2.4), 19.9 mV at clk_sram8088_buffer (92.178, 104.22)
 
 That row reads 15.9 mV at the channel's one core M5 strap pair (x = 87.7 um) and rises to 19.9 mV at R1's clock buffer, 4.5 um along the rails, while the rows above and below read 13.9 to 15.5 mV. The buffers of the banks' clocks had been placed at the clock pins. The clock tree stage now places each on its channel's core M5 strap, level with the pins, with the two buffers of a channel four rows apart (commit 83427a7).
+
+Third round
+-----------
+
+The same method, at commit dabdda9, on the routed database of the first clean make signoff (commit 83427a7), looked for a grid with M9 within the deck's 2.0 um that holds both rails under 2.4%. Each variant was drawn again and judged by ``signoff run --only power,ir``; all keep M8 at 1.7 um on a 5.4 um pitch and the banks' own straps. The M7 straps overlap signal wires on that database, so the M7 rows are estimates of the grid alone, and no DRC or routing check ran on them.
+
+The legal redraw of the first clean make signoff (M9 2.0 um at 6.0 um, core M7 every 10.8 um, three feed points a strap) read VDD 2.14% and VSS 2.49%. The VSS map is a lateral gradient: about 3 mV beside the bumps and 15 to 17.5 mV over the whole northeast corner of the short leg (x 60 to 114 um, y 60 to 107 um), 60 to 80 um from the VSS bumps at (61, 25) and (11, 75) um. The peak is a clock leaf buffer there, not a local spike, so the fix is conductance between those bumps and that corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+   * - M9 2.0 um at 6.0 um, M7 every 10.8 um, eight feed points a strap
+     - 1.98%
+     - 2.46% (17.2 mV) at clkbuf_leaf_27_clk_short8617 (91.96, 92.34)
+   * - M9 2.0 um at 6.25 um, two VSS straps under each VSS bump, M7 every 10.8 um
+     - 1.86%
+     - 2.53% (17.7 mV), same place
+   * - M9 2.0 um at 6.0 um, M7 every 5.4 um
+     - 2.03%
+     - 2.37% (16.6 mV)
+   * - M9 2.0 um at 6.25 um, two VSS straps under each VSS bump, M7 every 5.4 um
+     - 1.94%
+     - 2.43% (17.0 mV), same place
+   * - M9 2.0 um at 6.25 um, three VSS straps under each VSS bump, M7 every 5.4 um
+     - 2.05%
+     - 2.26% (15.8 mV)
+   * - M9 2.0 um at 6.0 um, M7 every 2.7 um
+     - 1.89%
+     - 2.19% (15.4 mV)
+   * - M9 2.0 um at 6.25 um, three VSS straps under each VSS bump, M7 every 2.7 um
+     - 1.84% (12.9 mV) at bank B3
+     - 2.08% (14.6 mV) at (91.80, 92.34)
+
+Every row uses eight feed points a strap. The last row went into ``flow/pdn.tcl`` (commit 92b384c), with the feed points in ``signoff/dxu.toml``. What each change gained on VSS, from the rows above: eight feed points in place of three, 0.03 points; M7 every 5.4 um in place of 10.8 um, 0.09; every 2.7 um, 0.27; a third VSS strap under each VSS bump, 0.11. The core M7 straps then take 0.544 um of every 1.35 um of M7, where the first clean make signoff routed 9,820 um of signal wire; whether routing stays clean is judged by the next full run, not here.
