@@ -126,7 +126,16 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
 	EXTRACT_DB=$(abspath $(BUILD))/6_route.odb EXTRACT_SPEF=$(abspath $(BUILD))/eco/6_route.spef \
 	  $(RUN_ENV) $(OPENROAD_RUN) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/6_eco_extract.log
-	$(STAGE) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/6_eco.log
+	# Status 3: the router stopped on DRT-1231 and listed the net in
+	# eco/reroute_nets.txt; the ECO starts again in a new session, at most four
+	rm -f $(BUILD)/eco/reroute_nets.txt
+	: > $(BUILD)/logs/6_eco.log
+	for session in 1 2 3 4; do \
+	  status=0; \
+	  $(STAGE) flow/eco.tcl 2>&1 | tee -a $(BUILD)/logs/6_eco.log || status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; \
+	exit $$status
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at both

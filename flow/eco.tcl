@@ -85,6 +85,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets that stopped an earlier session of this ECO (DRT-1231)
+set ::reroute_list $build/eco/reroute_nets.txt
+if {[file exists $::reroute_list]} {
+  set list [open $::reroute_list]
+  foreach name [split [string trim [read $list]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$name, listed in $::reroute_list, is not in the design"
+    }
+    dict set touched $name $net
+    puts "ECO: $name is routed again after DRT-1231 in an earlier session"
+  }
+  close $list
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -95,48 +109,44 @@ puts "ECO: [dict size $touched] nets of changed cells and their neighbours to ro
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The router can still stop (DRT-1231) on a pin whose access point a new
-# neighbour took, on a net that kept its wire. The log names the pin: that
-# net loses its wire too, and routing starts again, at most three times.
+# The router can stop (DRT-1231) on a pin whose access point a new neighbour
+# took, on a net that kept its old wire. The log names the pin. Its net is
+# written to a list, and the stage stops with status 3: the Makefile runs the
+# ECO again in a new session, which gives the listed nets' wires up with the
+# others before routing. Within one session a second detailed_route keeps the
+# stopped run's state: in the first full run that tried it, 4,175 markers
+# stood through all 64 iterations.
 proc eco_detailed_route {report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $report -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set nets {}
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set slash [string last / $pin]
-      set inst_name [string range $pin 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "DRT-1231 names $pin, which is not in the design"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL"} {
-        dict set nets [$net getName] $net
-      }
-    }
-    if {![dict size $nets]} {
-      error "DRT-1231 without a pin that can be routed again"
-    }
-    foreach net [dict values $nets] {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
-    puts "ECO: DRT-1231 on [join [dict keys $nets] {, }]: these nets lose their wires and routing runs again"
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return
   }
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "DRT-1231 names $pin, which is not in the design"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  if {![llength $nets]} {
+    error "DRT-1231 without a pin that can be routed again"
+  }
+  set list [open $::reroute_list a]
+  puts $list [join $nets \n]
+  close $list
+  puts "ECO: DRT-1231 on [join $nets {, }]: the ECO starts again with these nets routed anew"
+  exit 3
 }
 
 # With nothing changed the routed wires stand as they are
