@@ -95,7 +95,25 @@ Runs
      - 0
      - 0 router markers; 28 markers of M9.W.5
      - 6,550 (8,890 with macros)
+   * - `IR grid experiment, third round <ir_grid_experiment.rst>`_
+     - dabdda9
+     - power grid variants with legal M9 redrawn on the routed database of the first clean make signoff
+     -
+     -
+     -
+     -
+     - not run
+     -
+   * - `Second clean make signoff <second_clean_rebuild.rst>`_
+     - 95a8c87, ECO onward with 37ca931
+     - GDS, views and the whole sign-off, from a clean checkout
+     - -5.6
+     - -5.6
+     - -0.47 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (40 windows)
+     - 6,573 (8,914 with macros)
 
-WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and the first clean make signoff. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
+WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.

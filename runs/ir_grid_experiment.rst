@@ -123,4 +123,4 @@ The legal redraw of the first clean make signoff (M9 2.0 um at 6.0 um, core M7 e
      - 1.84% (12.9 mV) at bank B3
      - 2.08% (14.6 mV) at (91.80, 92.34)
 
-Every row uses eight feed points a strap. The last row went into ``flow/pdn.tcl`` (commit 92b384c), with the feed points in ``signoff/dxu.toml``. What each change gained on VSS, from the rows above: eight feed points in place of three, 0.03 points; M7 every 5.4 um in place of 10.8 um, 0.09; every 2.7 um, 0.27; a third VSS strap under each VSS bump, 0.11. The core M7 straps then take 0.544 um of every 1.35 um of M7, where the first clean make signoff routed 9,820 um of signal wire; whether routing stays clean is judged by the next full run, not here.
+Every row uses eight feed points a strap. The last row went into ``flow/pdn.tcl`` (commit 92b384c), with the feed points in ``signoff/dxu.toml``. What each change gained on VSS, from the rows above: eight feed points in place of three, 0.03 points; M7 every 5.4 um in place of 10.8 um, 0.09; every 2.7 um, 0.27; a third VSS strap under each VSS bump, 0.11. The core M7 straps then take 0.544 um of every 1.35 um of M7, where the first clean make signoff routed 9,820 um of signal wire; whether routing stays clean was left to the next full run. The second clean make signoff then placed and routed with this grid, with no router marker and no M9.W.5 marker, and its sign-off read VDD 1.85% and VSS 2.08% (runs, second clean make signoff).

@@ -4,28 +4,28 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the first clean `make signoff` (`make picture`), drawn with the M8 and M9 straps of the power grid over the cells. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the second clean `make signoff` (`make picture`), drawn with the M8 and M9 straps of the power grid over the cells. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. `make signoff` has rebuilt it from a clean checkout to a routed GDS, the hand-off views and the whole sign-off run (the first clean make signoff record). 22 checks pass, and setup closes in every mode at both corners. Static IR drop is now within the limit on both rails (VDD 1.54%, VSS 2.37%, against 2.4%), but the 4.4 um M9 straps that achieve it break the DRC deck's 2.0 um maximum M9 width. Hold misses by 1.8 ps at one FF endpoint, four signal pins and three clock pins exceed their slew limits, and each of these stands in `signoff/pending` with its figure.
+**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. `make signoff` has rebuilt it from a clean checkout to a routed GDS, the hand-off views and the whole sign-off run (the second clean make signoff record). 23 checks pass, among them DRC, LVS, routing, power and IR drop (VDD 1.85%, VSS 2.08%, against 2.4%, on a grid within the deck's 2.0 um M9 width), clock slew and signal slew. Two endpoints miss: setup by 5.6 ps at SS on one input-port path, and hold by 0.47 ps at FF on one scan-in pin. Both stand in `signoff/pending` with their figures.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +4.3 ps at SS in func and mbist; hold -1.8 ps at FF (1 endpoint) | first clean make signoff |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized; 53,248 standard cells after port buffers, tie cells, the tree and repair | first clean make signoff |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, first clean make signoff |
-| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, first clean make signoff |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, first clean make signoff |
-| power virus | 20,000 cycles | 20,000 cycles; 47.8 mW at TT | bench `virus` and sign-off power, first clean make signoff |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 1.54% (10.8 mV), VSS 2.37% (16.6 mV), on M9 straps that break the deck's maximum width; 8.91% and 6.82% in the first full pass | first clean make signoff, `make ir-maps` |
-| SLVT share | at most 28% of cells | 12.1% of 53,248 standard cells | first clean make signoff, `make slvt` |
-| utilization | 53% of the L-shaped core | 53.5% at floorplan; 60.2% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | first full pass, `scripts/check_floorplan.tcl`; first clean make signoff, sign-off cell area |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short | first clean make signoff, sign-off routing |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | first clean make signoff, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | first clean make signoff, `make scan-sim` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup -5.6 ps at SS in func and mbist (1 endpoint, input port `iss_slot2[7]`); hold -0.47 ps at FF (1 endpoint, an SI pin); shift met | second clean make signoff |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized; 53,512 standard cells after port buffers, tie cells, the tree and repair | second clean make signoff |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, second clean make signoff |
+| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, second clean make signoff |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, second clean make signoff |
+| power virus | 20,000 cycles | 20,000 cycles; 48.0 mW at TT | bench `virus` and sign-off power, second clean make signoff |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 1.85% (13.0 mV) at bank B3, VSS 2.08% (14.6 mV) in the short leg's northeast corner; 8.91% and 6.82% in the first full pass | second clean make signoff, `make ir-maps` |
+| SLVT share | at most 28% of cells | 12.0% of 53,512 standard cells | second clean make signoff, `make slvt` |
+| utilization | 53% of the L-shaped core | 53.5% at floorplan; 60.3% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | first full pass, `scripts/check_floorplan.tcl`; second clean make signoff, sign-off cell area |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in the deck's 40 sampled windows | second clean make signoff, sign-off routing and drc |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | second clean make signoff, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | second clean make signoff, `make scan-sim` |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The first clean make signoff ran the scripts of commit 83427a7, and its final views, sign-off and project checks those of 40da377. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The second clean make signoff ran the scripts of commit 95a8c87 up to detailed routing, and from the ECO on those of 37ca931. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Building
 
@@ -69,10 +69,11 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- M9.W.5: the KLayout deck allows M9 up to 2.0 um wide, while the LEF sets no limit, and the grid's M9 straps are 4.4 um wide. Those straps are what bring the drop within 2.4%. Drawn again on the routed database with 2.0 um M9 straps on a 6.0 um pitch, the grid read VDD 2.14% and VSS 2.49%, so a grid that is both legal and within the drop limit is not built yet.
-- Clock slew: 93 ps at TT against 60 ps on three flops of one 52 um wide leaf of the add stage's gated clock. The flow gives the tree builder no clock slew target.
-- Hold (-1.8 ps at FF, one SI pin) and signal slew (four pins up to 0.3293 ns against 0.32 ns): the ECO of this run rerouted 19,034 nets for about a hundred changed cells. The ECO now repairs hold with a 10 ps margin and reroutes only the nets within 1 um of a changed cell; that version has not yet completed a sign-off run.
+- Setup, -5.6 ps at SS on one endpoint: the input port `iss_slot2[7]` to the issue queue's `capture_have[2]`, through the valid-bit lookup described below. No timing ECO has run on the final database; a resize or Vt swap on that path is the next step.
+- Hold, -0.47 ps at FF on one scan-in pin (`g_thread[1].u_issue_queue.queue[3][44]`). The ECO repairs hold to a 10 ps margin on its own extraction, which this pin lost by sign-off; one delay cell there is the next step.
+- The router can stop in the ECO on a pin whose access point a new cell took (DRT-1231). The ECO then lists the net and make runs it again in a new session, which cost one extra session of about 25 min in the second clean make signoff. Which cell took the access point was not looked up.
+- The DRC classes that stock blocks break too, which the drc check does not judge, rose from 43,382 to 92,252 markers in the 40 sampled windows once the core M7 straps went to every 1.35 um; which rules grew was not looked up.
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
 - The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is one of the tightest input paths.
 - Mutant survivor `u_mbist.wait_count[1]` stuck at 0 (a shorter settle and tail wait in the MBIST engine). No top-level run sees it, because a planted stuck bit is found long before the last reads. The engine's unit bench (`make unit`, run `mbist_last`) does catch it with a miscompare on the final read.
-- The flow's SDC times `scan_en` setup at the core period, which no mode asks for. Repair builds a chain of 18 BUFx16f on it, and global routing reads -122 ps there. Shift times it at 10 ns and passes.
+- The flow's SDC times `scan_en` setup at the core period, which no mode asks for. Repair builds a chain of BUFx16f on it (18 deep in the first clean make signoff), and global routing read -124.6 ps there in the second. Shift times it at 10 ns and passes.
