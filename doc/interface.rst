@@ -338,11 +338,11 @@ A specification, data or divide exception suppresses the result: nothing is writ
 Issue
 -----
 
-Each thread has its own lane, made of a capture register and a four-entry queue, so up to five accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle and hold the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge.
+Each thread has its own lane, made of an input register, a capture register and a four-entry queue, so up to six accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle and hold the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge.
 
 Within a thread, instructions leave the queue in issue order. The head of a queue is selected when every half that its fields touch is valid and its execution unit is free: the add pipeline for AP, SP, ZAP, CP and RELEASE, the multiplier for MP, the divider for DP. RELEASE and instructions with a specification exception need no valid half, and an MP or DP with a specification exception does not wait for its unit but completes through the add pipeline. When both heads can go, the thread that lost the last contest wins, and the other waits one cycle. MP and DP hold only their own unit, so later adds of the same thread are selected while they run, and completion order can differ from issue order within a thread. ``cmp_tag`` identifies the instruction.
 
-With its operands resident and no contention, an AP, SP, ZAP, CP or RELEASE issued at edge 0 completes with ``cmp_valid`` high at edge 7, and any instruction completes within 10 cycles of issue apart from MP and DP. An MP holds the multiplier for 8 + ceil(31/d) cycles, where d is ``DIGITS_PER_CYCLE`` (24 cycles at the default d = 2), so MPs issued back to back complete 24 cycles apart. A DP takes at most 10 cycles per quotient digit, and completes within 330 cycles of its issue when nothing else is running.
+With its operands resident and no contention, an AP, SP, ZAP, CP or RELEASE issued at edge 0 completes with ``cmp_valid`` high at edge 8, and any instruction completes within 10 cycles of issue apart from MP and DP. An MP holds the multiplier for 8 + ceil(31/d) cycles, where d is ``DIGITS_PER_CYCLE`` (24 cycles at the default d = 2), so MPs issued back to back complete 24 cycles apart. A DP takes at most 10 cycles per quotient digit, and completes within 330 cycles of its issue when nothing else is running.
 
 A long operation takes one read cycle from the add pipeline at its selection and one write cycle at its completion. The select stage leaves that write cycle empty for it, so an add that has been selected never stalls. When an MP and a DP want the same write cycle, the MP goes first and the DP waits a cycle.
 

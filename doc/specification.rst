@@ -7,7 +7,7 @@ The block is one flat level with the top module ``dxu``. We harden it in ASAP7 a
 
 The block contains these units, in data-flow order:
 
-- Issue. A capture register and a four-entry queue per thread, the operand valid bits and the select stage.
+- Issue. An input register, a capture register and a four-entry queue per thread, the operand valid bits and the select stage.
 - Operand buffers A (operand 1) and B (operand 2). Four SRAM banks each, the fill write path, a byte rotator and a length mask.
 - Execute. Digit checkers, the 31-digit compound BCD carry-lookahead adder and the sign-magnitude sequencer.
 - Multiplier and divider, each with its own adder.
@@ -51,7 +51,7 @@ The last column gives what the first synthesis and placement measured (commit 59
      - bench ``add_interval_cycles`` at most 1.0
      - not in this run
    * - add latency
-     - 7 cycles with operands resident, at most 10
+     - 8 cycles with operands resident, at most 10
      - bench ``add_latency_cycles``
      - not in this run
    * - multiply
@@ -59,7 +59,7 @@ The last column gives what the first synthesis and placement measured (commit 59
      - bench ``mul_busy_cycles``
      - not in this run
    * - divide
-     - completion within 330 cycles of issue, 318 at worst by the count in Divider
+     - completion within 330 cycles of issue, 319 at worst by the count in Divider
      - bench run ``mul_div``
      - not in this run
    * - power virus
@@ -168,12 +168,12 @@ DP
    The dividend is operand 1 and the divisor operand 2, with the same length rules as MP. The quotient sign follows the rules of algebra and the remainder takes the dividend's sign, both also when zero. A zero divisor or a quotient of more than 2 (L1 - L2) - 1 digits is a divide exception. The condition code is left unchanged.
 
 RELEASE
-   RELEASE reads nothing and computes nothing. It clears the valid bits that its fields name (see Issue and select), passes down the add pipeline and completes at edge 7 with every completion flag clear. It never waits for a valid half.
+   RELEASE reads nothing and computes nothing. It clears the valid bits that its fields name (see Issue and select), passes down the add pipeline and completes at edge 8 with every completion flag clear. It never waits for a valid half.
 
 We find the exceptions in three places:
 
 - Specification exceptions (reserved opcode, a field beyond the slot, MP and DP lengths) are found from the instruction fields at select. Such an instruction reads nothing, waits for no valid half, releases nothing and passes down the add pipeline without using its own unit.
-- Data exceptions, including the MP leading-zero rule, are found in the check stage. An MP or DP with a data exception leaves its unit unused and completes at edge 7 through the add pipeline, since the write slot of its own select cycle is still free.
+- Data exceptions, including the MP leading-zero rule, are found in the check stage. An MP or DP with a data exception leaves its unit unused and completes at edge 8 through the add pipeline, since the write slot of its own select cycle is still free.
 - Divide exceptions are found by the divider, which tests for a zero divisor and for quotient overflow before its digit loop. The DP then completes through a booked write slot like any other DP.
 
 A specification, data or divide exception suppresses the result write and the store beat, and clears ``cmp_cc_valid`` and ``cmp_overflow``. A data or divide exception still releases the halves that the instruction's release bits name. The completion stage forms ``cmp_exception`` from the four flags and ``EXC_MASK``, and pulses the matching error counter.
@@ -181,13 +181,13 @@ A specification, data or divide exception suppresses the result write and the st
 Issue and select
 ----------------
 
-Each thread has its own issue lane, made of a capture register and a four-entry queue. One thread can therefore issue an add at every edge while the other issues multiplies and divides, and up to five accepted instructions can wait in one thread. Instructions leave a lane in issue order.
+Each thread has its own issue lane, made of an input register, a capture register and a four-entry queue. One thread can therefore issue an add at every edge while the other issues multiplies and divides, and up to six accepted instructions can wait in one thread. Instructions leave a lane in issue order.
 
-``iss_ready[t]`` is a register. It is high when the capture register will be free at the next edge, because it is empty or because its instruction moves into the queue or is selected at that edge. It is low while an MBIST start is pending or a run is under way. Acceptance depends only on ``iss_valid[t]`` and that register. The capture register is loaded at every edge at which ready is high, so ``iss_valid`` reaches only its valid flop.
+``iss_ready[t]`` is a register. It is high when the input register will be free at the next edge, because it is empty or because its instruction moves into the capture register at that edge. That move happens whenever the capture register is free, which is when it is empty or its instruction moves into the queue or is selected at that edge. ``iss_ready[t]`` is low while an MBIST start is pending or a run is under way, but instructions already accepted still move on and drain. Acceptance depends only on ``iss_valid[t]`` and that register. The input register takes the raw ``iss_*`` fields at every edge at which ready is high, so every ``iss_*`` pin reaches exactly one flop and ``iss_valid`` only the valid flop and the ready logic.
 
-At the transfer the lane decodes the instruction into the capture register: its specification exceptions (rules 1 to 3 of the interface's Exceptions), the halves it reads and releases, and whether it needs the multiplier or the divider. In the same cycle it looks up, by the incoming ``iss_slot1`` and ``iss_slot2``, the valid bits of the halves the instruction reads, and stores them with it. A fill or release at that same edge is matched against the incoming slots and applied to the stored bits one cycle later. From then on every entry keeps its own valid bits current. The readiness and unit of the head that the queue will have after each edge are registered, so the select stage reads one flop per thread for a queued head, and a few gates of flops when the queue is empty and the capture register is the head.
+In the cycle after the transfer the lane decodes the held instruction into the capture register: its specification exceptions (rules 1 to 3 of the interface's Exceptions), the halves it reads and releases, and whether it needs the multiplier or the divider. In the same cycle it looks up, by the held ``slot1`` and ``slot2``, the valid bits of the halves the instruction reads, and stores them with it. The lookup reads the live valid bits, so every fill and release up to the edge before already counts. A fill or release at the edge that loads the capture register is matched against the held slots and applied to the stored bits one cycle later. From then on every entry keeps its own valid bits current. The readiness and unit of the head that the queue will have after each edge are registered, so the select stage reads one flop per thread for a queued head, and a few gates of flops when the queue is empty and the capture register is the head.
 
-The block's rule is that every input is registered before any decision is taken from it, with ``stq_ready`` as the one other exception (see Result buffer and store). The lookup departs from that rule on purpose. The logic between the ``iss_*`` pins and the capture register decides nothing about the transfer, and in return select starts from flops instead of from a lookup of the head's halves in its own cycle. It is the tightest input path of the block. At the first placement (commit 59147aa) the path from ``iss_slot2[0]`` through the lookup into the capture register of thread 0 has -1.7 ps of slack at SS, out of the 551 ps that the 590 ps budget and the setup uncertainty leave.
+Every input is registered before any decision is taken from it, with ``stq_ready`` as the one exception (see Result buffer and store). An earlier version looked the valid bits up straight from the ``iss_*`` pins at the transfer. That path through the 2 x 64 x 2 lookup was the worst setup path of the block and failed sign-off by 5.6 ps at SS in the second clean make signoff, so the input register was added. It costs one cycle of add latency.
 
 The select stage picks at most one queue head per cycle. A head can go when every half that its fields read is valid, when its unit is free and when no gap is booked for the cycle. The add pipeline is free in every cycle without a gap. The multiplier and divider report one cycle ahead whether an instruction selected now will find them free. When both heads can go, the thread that lost the last contest wins. An MP or DP holds only its own unit, so later adds of the same thread go ahead of it.
 
@@ -212,7 +212,7 @@ The block trusts the issue unit to keep these rules. The bench, acting as the is
 Pipeline
 --------
 
-Edge 0 is the issue transfer, and cycle n is the clock period that ends at edge n. An AP, SP, ZAP, CP or RELEASE with its operands resident and no contention completes at edge 7, against the required 10.
+Edge 0 is the issue transfer, and cycle n is the clock period that ends at edge n. An AP, SP, ZAP, CP or RELEASE with its operands resident and no contention completes at edge 8, against the required 10.
 
 .. list-table::
    :header-rows: 1
@@ -222,32 +222,35 @@ Edge 0 is the issue transfer, and cycle n is the clock period that ends at edge 
      - work
    * - edge 0
      - issue
-     - fields decoded and captured in the thread's capture register, with the valid bits of the halves they read
+     - raw fields captured in the thread's input register
    * - 1
-     - select
-     - pick a head, clear released halves, drive the read addresses of all four banks of each buffer that is read (sampled at edge 1)
+     - capture
+     - fields decoded and captured in the thread's capture register, with the valid bits of the halves they read
    * - 2
-     - read
-     - SRAM data, 32-byte rotator, length mask, right-aligned operand registers at edge 2
+     - select
+     - pick a head, clear released halves, drive the read addresses of all four banks of each buffer that is read (sampled at edge 2)
    * - 3
+     - read
+     - SRAM data, 32-byte rotator, length mask, right-aligned operand registers at edge 3
+   * - 4
      - check
      - digit and sign checks, sign decode, effective operation, nines' complement of operand 2
-   * - 4
+   * - 5
      - add
      - 31-digit compound BCD carry-lookahead adder, sum and sum plus one
-   * - 5
-     - sequence
-     - sum or recomplement, result sign, overflow, condition code, byte mask, write registers at edge 5
    * - 6
+     - sequence
+     - sum or recomplement, result sign, overflow, condition code, byte mask, write registers at edge 6
+   * - 7
      - write
-     - result bank write and completion register, both at edge 6
-   * - edge 7
+     - result bank write and completion register, both at edge 7
+   * - edge 8
      - completion
      - ``cmp_valid`` seen by the issue unit
 
-The select stage drives the bank addresses directly, so its logic must settle 50 ps plus the uncertainty before edge 1. The read stage leaves about 850 ps after the derated 240 ps SRAM access for the rotator and the length mask. The whole 31-digit compound adder sits in cycle 4. Each stage's registers are clock gated on that stage's valid bit.
+The select stage drives the bank addresses directly, so its logic must settle 50 ps plus the uncertainty before edge 2. The read stage leaves about 850 ps after the derated 240 ps SRAM access for the rotator and the length mask. The whole 31-digit compound adder sits in cycle 5. Each stage's registers are clock gated on that stage's valid bit.
 
-MP and DP share cycles 1 to 3 with the adds and start their own unit in cycle 4. The result-write and completion slot of cycle 6 is a single resource, owned by the sequencer. A long operation reserves it by asking the select stage for a gap, an empty select cycle, which reaches the write stage five cycles later. An add that has been selected therefore never stalls.
+MP and DP share cycles 1 to 4 with the adds and start their own unit in cycle 5. The result-write and completion slot of cycle 7 is a single resource, owned by the sequencer. A long operation reserves it by asking the select stage for a gap, an empty select cycle, which reaches the write stage five cycles later. An add that has been selected therefore never stalls.
 
 - An MP knows its finish cycle and asks for the gap four cycles before the multiplier is done.
 - A DP holds its result when the divider is done and asks for the gap in the next cycle.
@@ -260,25 +263,25 @@ MP and DP share cycles 1 to 3 with the adds and start their own unit in cycle 4.
      - MP at d = 2
      - DP, worst case
    * - selected
-     - cycle 1
-     - cycle 1
+     - cycle 2
+     - cycle 2
    * - unit started
-     - cycle 4
-     - cycle 4
+     - cycle 5
+     - cycle 5
    * - unit done
-     - cycle 28
-     - cycle 310
-   * - gap in select
-     - cycle 24
-     - cycle 312 (311, and one more for a tie lost to an MP)
-   * - result written
      - cycle 29
-     - cycle 317
+     - cycle 311
+   * - gap in select
+     - cycle 25
+     - cycle 313 (312, and one more for a tie lost to an MP)
+   * - result written
+     - cycle 30
+     - cycle 318
    * - ``cmp_valid`` seen
-     - edge 30
-     - edge 318
+     - edge 31
+     - edge 319
 
-Each long operation takes two select cycles from the adds, its own read cycle and its gap. Under the power virus the add thread therefore accepts about 1 - 2N/T adds per cycle over T cycles with N long operations. Each long operation also leaves one cycle with no bank read (its gap) and one cycle with no result write (its own select cycle reaching stage 6). The virus run reports both counts.
+Each long operation takes two select cycles from the adds, its own read cycle and its gap. Under the power virus the add thread therefore accepts about 1 - 2N/T adds per cycle over T cycles with N long operations. Each long operation also leaves one cycle with no bank read (its gap) and one cycle with no result write (its own select cycle reaching stage 7). The virus run reports both counts.
 
 Multiplier
 ----------
@@ -340,32 +343,32 @@ With n = L1 - L2, a DP takes at most 1 + (n - 1) + 1 + 10 (2n - 1) = 21n - 9 cyc
    * - issue
      -
      - edge 0
-   * - select, read, check
-     - 3
-     - cycle 3
+   * - capture, select, read, check
+     - 4
+     - cycle 4
    * - divider start
      - 1
-     - cycle 4
+     - cycle 5
    * - 14 alignment cycles, the trial subtraction, 29 digits at 10 cycles each
      - 305
-     - last step in cycle 309
+     - last step in cycle 310
    * - ``done``
      - 1
-     - cycle 310
+     - cycle 311
    * - held result books a gap in the next select cycle
      - 1
-     - cycle 311
+     - cycle 312
    * - tie lost to an MP
      - 1
-     - cycle 312
+     - cycle 313
    * - gap reaches the write stage
      - 5
-     - written in cycle 317
+     - written in cycle 318
    * - completion register
      - 1
-     - ``cmp_valid`` seen at edge 318
+     - ``cmp_valid`` seen at edge 319
 
-The worst case is 318 cycles from issue, inside the 330-cycle bound, for a DP that finds the divider free. A DP that waits for a busy divider adds that wait. The divider sits behind its own clock gate.
+The worst case is 319 cycles from issue, inside the 330-cycle bound, for a DP that finds the divider free. A DP that waits for a busy divider adds that wait. The divider sits behind its own clock gate.
 
 Result buffer and store
 -----------------------
@@ -545,7 +548,7 @@ The MBIST engine runs March C- on all ten macros in parallel at the core clock. 
      - ``fil_ready``
      - bank select
    * - pending, queues
-     - both issue queues and their capture registers are empty
+     - both issue queues, their capture registers and their input registers are empty
      - low
      - high
      - functional

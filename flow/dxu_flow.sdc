@@ -14,12 +14,9 @@ set_case_analysis 0 [get_ports test_mode]
 set issue_budget 590
 set fill_budget 530
 set store_budget 470
-# The enable changes only between shifts, at the 10 ns test clock, where the
-# shift mode gives it 4 ns. A budget at the core period would steer repair
-# towards an at-speed enable that no mode needs, so here the enable tree alone
-# is held to one period. Its hold is still timed, so that repair sees the
-# shift paths.
-set scan_enable_budget 0
+# The enable changes only in shift, at the 10 ns test clock, where the shift
+# mode gives it 40% of the period as input delay
+set scan_enable_budget 4000
 
 source [file join [file dirname [info script]] .. constraints dxu_interfaces.sdc]
 
@@ -35,8 +32,18 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 set_input_delay {*}$register_port -min 0 [get_ports cfg_rst_n]
 
 # SCAN ENABLE
-# The enable is timed on clk alone here. Its paths to the SE pins of chain 7,
-# which cfg_clk clocks, get a core period so that repair keeps that branch of
-# the enable tree as short as the rest.
-set_max_delay 1176 -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
+# Timed as the shift mode times it. Setup gets eight core periods (9.41 ns),
+# the most that fits in the 10 ns test period, from the same 4 ns input
+# delay, and hold stays at the launch edge so that shift paths are still
+# repaired. This is not a relaxation of any mode: func and mbist hold the
+# enable at 0 by case analysis, and sign-off times it in shift at 10 ns.
+# Without it repair built an at-speed enable tree of BUFx16f chains that no
+# mode needs.
+set_multicycle_path 8 -setup -from [get_ports scan_en]
+set_multicycle_path 7 -hold -from [get_ports scan_en]
+
+# Chain 7's SE pins are clocked by cfg_clk. The same eight periods bound that
+# branch, and its hold is left to the shift mode, where cfg_clk and clk are
+# the same test clock.
+set_max_delay [expr {8 * $clk_period}] -from [get_ports scan_en] -to [all_registers -clock cfg_clk]
 set_false_path -hold -from [get_ports scan_en] -to [all_registers -clock cfg_clk]

@@ -35,34 +35,14 @@ puts "Scan: $swapped flops swapped to their scan twins"
 read_sdc_checked [file join $root flow dxu_flow.sdc]
 
 # OUTLINE
-# A 1.6:1 rectangle of width W less its northeast corner (W/3 by H/2). The
-# core keeps a margin from every edge, the notch's too, and cells and macros
-# fill the stated share of the L-shaped core.
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# (W - 2m)(H - 2m) - (W/3)(H/2) = core area, with H = W / 1.6
+# A 1.6:1 rectangle of width W less its northeast corner (W/3 by H/2), fixed
+# at RTL freeze from the netlist of that time at the 53% starting
+# utilization. W is a multiple of three sites and H of two rows, so that the
+# notch corner lies on the grid. A netlist change now moves the utilization,
+# not the outline, the pins or the bumps.
+set width $outline_width
+set height $outline_height
 set m $core_margin
-set a [expr {1.0 / $aspect_ratio - 1.0 / (6.0 * $aspect_ratio)}]
-set b [expr {-2.0 * $m * (1.0 + 1.0 / $aspect_ratio)}]
-set c [expr {4.0 * $m * $m - $core_target}]
-set width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# W on three sites and H on two rows, so that the notch corner lies on the grid
-set site_width 0.054
-set row_height 0.270
-set width [expr {round($width / (3 * $site_width)) * 3 * $site_width}]
-set height [expr {round($width / $aspect_ratio / (2 * $row_height)) * 2 * $row_height}]
 set notch_x [expr {2.0 * $width / 3.0}]
 set notch_y [expr {$height / 2.0}]
 
@@ -78,6 +58,19 @@ odb::dbIntProperty_create $block notch_y [expr {round($notch_y * $dbu)}]
 puts [format "Outline: W %.3f um, H %.3f um, notch corner (%.3f, %.3f)" $width $height $notch_x $notch_y]
 puts [format "Areas: die box %.1f um2, L-shaped die %.1f um2, L-shaped core %.1f um2" \
   [expr {$width * $height}] [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}] $core_area]
+
+# UTILIZATION
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
 puts [format "Cells: synthesized %.1f um2, with scan %.1f um2, macros %.1f um2, utilization %.1f%%" \
   $synthesized_area $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 

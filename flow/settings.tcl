@@ -1,6 +1,8 @@
 # FLOORPLAN
 set utilization 0.53
 set aspect_ratio 1.6
+set outline_width 171.720   ;# frozen with the RTL
+set outline_height 107.460
 set core_margin 1.08
 set macro_halo 1.0
 set macro_channel 8.0

@@ -1,4 +1,4 @@
-// Issue lane of one thread: capture register and four-entry queue.
+// Issue lane of one thread: input register, capture register and four-entry queue.
 module dxu_issue_queue #(
   parameter int THREAD = 0
 ) (
@@ -103,13 +103,39 @@ module dxu_issue_queue #(
   logic [2:0] count;
   logic       ready;
 
-  assign pop      = taken[THREAD];
-  assign transfer = iss_valid & ready;
+  assign pop = taken[THREAD];
 
-  // DECODE AT THE TRANSFER
-  // The capture register holds the decoded instruction, so select starts
-  // from flops. None of this decides anything about the transfer itself.
+  // INPUT REGISTER
+  // The raw fields are registered at the transfer, so the iss_* pins reach
+  // one flop each. It is loaded whenever input_ready is high, since that
+  // promises the register is vacated at this edge.
   fields_t    incoming;
+  logic       incoming_valid;
+  logic       input_ready;
+  logic       advance;            // the held instruction moves into the capture register
+
+  assign transfer = iss_valid & input_ready;
+  assign advance  = incoming_valid & ready;
+
+  always_ff @(posedge clk) begin
+    if (input_ready) begin
+      incoming.opcode <= iss_opcode;
+      incoming.len1   <= iss_len1;
+      incoming.len2   <= iss_len2;
+      incoming.slot1  <= iss_slot1;
+      incoming.off1   <= iss_off1;
+      incoming.rel1   <= iss_rel1;
+      incoming.slot2  <= iss_slot2;
+      incoming.off2   <= iss_off2;
+      incoming.rel2   <= iss_rel2;
+      incoming.rslot  <= iss_rslot;
+      incoming.tag    <= iss_tag;
+    end
+  end
+
+  // DECODE
+  // The capture register holds the decoded instruction, so select starts
+  // from flops.
   entry_t     decoded;
   logic       uses1;
   logic       uses2;
@@ -119,39 +145,27 @@ module dxu_issue_queue #(
   logic [1:0] touch1;
   logic [1:0] touch2;
 
-  assign incoming.opcode = iss_opcode;
-  assign incoming.len1   = iss_len1;
-  assign incoming.len2   = iss_len2;
-  assign incoming.slot1  = iss_slot1;
-  assign incoming.off1   = iss_off1;
-  assign incoming.rel1   = iss_rel1;
-  assign incoming.slot2  = iss_slot2;
-  assign incoming.off2   = iss_off2;
-  assign incoming.rel2   = iss_rel2;
-  assign incoming.rslot  = iss_rslot;
-  assign incoming.tag    = iss_tag;
-
-  assign uses1   = iss_opcode <= OP_DP && iss_opcode != OP_ZAP;
-  assign uses2   = iss_opcode <= OP_DP;
-  assign long_op = iss_opcode == OP_MP || iss_opcode == OP_DP;
+  assign uses1   = incoming.opcode <= OP_DP && incoming.opcode != OP_ZAP;
+  assign uses2   = incoming.opcode <= OP_DP;
+  assign long_op = incoming.opcode == OP_MP || incoming.opcode == OP_DP;
 
   // off + len is the index of the last byte, 32 or more runs past the slot
-  assign end1   = {1'b0, iss_off1} + {2'b00, iss_len1};
-  assign end2   = {1'b0, iss_off2} + {2'b00, iss_len2};
-  assign touch1 = {end1 >= 6'd16, ~iss_off1[4]};
-  assign touch2 = {end2 >= 6'd16, ~iss_off2[4]};
+  assign end1   = {1'b0, incoming.off1} + {2'b00, incoming.len1};
+  assign end2   = {1'b0, incoming.off2} + {2'b00, incoming.len2};
+  assign touch1 = {end1 >= 6'd16, ~incoming.off1[4]};
+  assign touch2 = {end2 >= 6'd16, ~incoming.off2[4]};
 
   // specification exception rules 1 to 3
-  assign decoded.spec_exc = iss_opcode == OP_RESERVED
+  assign decoded.spec_exc = incoming.opcode == OP_RESERVED
                           | (uses1 & end1[5])
                           | (uses2 & end2[5])
-                          | (long_op & (iss_len2[3] | iss_len2 >= iss_len1));
+                          | (long_op & (incoming.len2[3] | incoming.len2 >= incoming.len1));
 
   assign decoded.fields    = incoming;
   assign decoded.read1     = uses1 & ~decoded.spec_exc;
   assign decoded.read2     = uses2 & ~decoded.spec_exc;
-  assign decoded.takes_mul = iss_opcode == OP_MP && !decoded.spec_exc;
-  assign decoded.takes_div = iss_opcode == OP_DP && !decoded.spec_exc;
+  assign decoded.takes_mul = incoming.opcode == OP_MP && !decoded.spec_exc;
+  assign decoded.takes_div = incoming.opcode == OP_DP && !decoded.spec_exc;
 
   // The specification exception, the deepest term here, is left out of
   // need and release and applied where they are used.
@@ -159,12 +173,12 @@ module dxu_issue_queue #(
   assign decoded.need[3:2] = uses2 ? touch2 : 2'b00;
 
   // RELEASE names the fields without reading them
-  assign decoded.release_halves[1:0] = (iss_rel1 & (uses1 | iss_opcode == OP_RELEASE)) ? touch1 : 2'b00;
-  assign decoded.release_halves[3:2] = (iss_rel2 & (uses2 | iss_opcode == OP_RELEASE)) ? touch2 : 2'b00;
+  assign decoded.release_halves[1:0] = (incoming.rel1 & (uses1 | incoming.opcode == OP_RELEASE)) ? touch1 : 2'b00;
+  assign decoded.release_halves[3:2] = (incoming.rel2 & (uses2 | incoming.opcode == OP_RELEASE)) ? touch2 : 2'b00;
 
-  // VALID BIT LOOKUP AT THE TRANSFER
-  // The slot is split into two one-hot groups to keep the load on the
-  // issue inputs low.
+  // VALID BIT LOOKUP
+  // Done as the instruction leaves the input register, from the live
+  // scoreboard, so events while it waited there are already counted.
   function automatic logic [1:0] lookup(
     input logic [127:0] valid,
     input logic [5:0]   slot
@@ -185,8 +199,8 @@ module dxu_issue_queue #(
 
   logic [3:0] incoming_have;
 
-  assign incoming_have[1:0] = lookup(valid_a, iss_slot1);
-  assign incoming_have[3:2] = lookup(valid_b, iss_slot2);
+  assign incoming_have[1:0] = lookup(valid_a, incoming.slot1);
+  assign incoming_have[3:2] = lookup(valid_b, incoming.slot2);
 
   // VALID BIT EVENTS
   // Same order as the scoreboard: a clear-all wins, then a fill over a
@@ -221,15 +235,15 @@ module dxu_issue_queue #(
     return clear_all ? 4'b0000 : (have & ~clear) | set;
   endfunction
 
-  // The lookup at the transfer misses the events of that same edge. They
-  // are matched against the incoming slots alongside it and applied to
-  // the capture register in the next cycle.
+  // The lookup misses the events of the edge that loads the capture
+  // register. They are matched against the held slots alongside it and
+  // applied to the capture register in the next cycle.
   logic [3:0] incoming_set;
   logic [3:0] incoming_clear;
 
-  assign incoming_set   = refresh(4'b0000, iss_slot1, iss_slot2, fill_halves, fill_slot,
+  assign incoming_set   = refresh(4'b0000, incoming.slot1, incoming.slot2, fill_halves, fill_slot,
                                   2'b00, taken_release, taken_slot1, taken_slot2, clear_valid);
-  assign incoming_clear = ~refresh(4'b1111, iss_slot1, iss_slot2, 4'b0000, fill_slot,
+  assign incoming_clear = ~refresh(4'b1111, incoming.slot1, incoming.slot2, 4'b0000, fill_slot,
                                    taken, taken_release, taken_slot1, taken_slot2, clear_valid);
 
   // CAPTURE REGISTER
@@ -240,8 +254,7 @@ module dxu_issue_queue #(
   logic       cap_ready;
 
   // Loaded whenever ready is high, since ready promises that the capture
-  // register is vacated at this edge. iss_valid then only reaches
-  // capture_valid and not the enables of the whole register.
+  // register is vacated at this edge.
   always_ff @(posedge clk) begin
     if (ready) begin
       capture       <= decoded;
@@ -333,13 +346,22 @@ module dxu_issue_queue #(
 
   // without a pop
   assign count_kept   = count + {2'b00, tail_write};
-  assign capture_kept = (capture_valid & ~tail_write) | transfer;
-  assign ready_kept   = ~mbist_hold_issue & (~capture_kept | count_kept != 3'd4);
+  assign capture_kept = (capture_valid & ~tail_write) | advance;
+  assign ready_kept   = ~capture_kept | count_kept != 3'd4;
 
   // a pop from an empty queue takes the capture register itself
   assign count_popped   = queue_empty ? 3'd0 : count - 3'd1 + {2'b00, tail_write};
-  assign capture_popped = queue_empty ? transfer : capture_kept;
-  assign ready_popped   = ~mbist_hold_issue & (~capture_popped | count_popped != 3'd4);
+  assign capture_popped = queue_empty ? advance : capture_kept;
+  assign ready_popped   = ~capture_popped | count_popped != 3'd4;
+
+  // The input register is free at the next edge when it will be empty or
+  // its instruction moves on then. An MBIST hold stops new transfers only,
+  // so whatever was accepted still drains.
+  logic incoming_next;
+  logic capture_free_next;
+
+  assign incoming_next     = transfer | (incoming_valid & ~advance);
+  assign capture_free_next = pop ? ready_popped : ready_kept;
 
   always_ff @(posedge clk) begin
     if (tail_write) begin
@@ -386,6 +408,16 @@ module dxu_issue_queue #(
   // CONTROL STATE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      incoming_valid <= 1'b0;
+      input_ready    <= 1'b0;
+    end else begin
+      incoming_valid <= incoming_next;
+      input_ready    <= ~mbist_hold_issue & (~incoming_next | capture_free_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       capture_valid <= 1'b0;
       head_index    <= 2'd0;
       count         <= 3'd0;
@@ -408,12 +440,16 @@ module dxu_issue_queue #(
     end
   end
 
-  assign iss_ready = ready;
-  assign empty     = queue_empty & ~capture_valid;
+  assign iss_ready = input_ready;
+  assign empty     = queue_empty & ~capture_valid & ~incoming_valid;
 
-  // A transfer always finds the capture register free
+  // A transfer always finds the input register free, and an advance the
+  // capture register
   always @(posedge clk) begin
     if (rst_n && transfer) begin
+      assert (!incoming_valid || advance);
+    end
+    if (rst_n && advance) begin
       assert (!capture_valid || (pop && queue_empty) || tail_write);
     end
   end

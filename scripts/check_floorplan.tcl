@@ -23,6 +23,9 @@ set height [microns [$die yMax]]
 lassign [notch_box] notch_x notch_y
 set margin [expr {[$core xMin] - [$die xMin]}]
 set core_notch [list [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] [$die xMax] [$die yMax]]
+if {abs($width - $outline_width) > 0.001 || abs($height - $outline_height) > 0.001} {
+  fail [format "outline %.3f x %.3f um is not the frozen outline %.3f x %.3f um" $width $height $outline_width $outline_height]
+}
 if {abs($width / $height - $aspect_ratio) > 0.01} {
   fail [format "outline %.2f x %.2f um is not %.1f:1" $width $height $aspect_ratio]
 }

@@ -1,5 +1,6 @@
-# Writes a copy of the placed database with three floorplan faults: a test pin
-# on the north edge, bank A0 unmirrored, and one scan flop cut from its chain.
+# Writes a copy of the placed database with four floorplan faults: a test pin
+# on the north edge, bank A0 unmirrored, one scan flop cut from its chain, and
+# a die one site wider than the frozen outline.
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
@@ -27,5 +28,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# DIE ONE SITE WIDER
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * [$block getDbUnitsPerMicron])}] [$die yMax]]
 
 write_db $::env(BAD_DB)
