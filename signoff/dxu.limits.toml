@@ -96,3 +96,10 @@ max = 24
 [[goal]]
 figure = "bench_virus_cycles"
 min = 20000
+
+# OUTLINE
+# Frozen with the RTL: W 171.720 um by H 107.460 um, the bounding box of the
+# L-shaped die that the 53% starting utilization gives.
+[[goal]]
+figure = "die_area_um2"
+max = 18453.1
