@@ -186,9 +186,12 @@ flow-faults: $(BUILD)/4_1_global_place.odb
 ci-flow: global_place check_floorplan bumps-check flow-faults
 
 # LAYOUT PICTURE
-# runs/routed.png is made by this target from the final DEF
-picture: $(BUILD)/6_final.def
-	$${PYTHON_EXE:-python3} scripts/layout_picture.py $< runs/routed.png > $(BUILD)/logs/picture.log 2>&1
+# runs/routed.png is made by this target from the final database. OpenROAD
+# looks up the unit of every cell, and KLayout draws them.
+picture: $(BUILD)/6_final.odb
+	mkdir -p $(BUILD)/logs $(BUILD)/picture
+	$(OPENROAD) -threads 1 -no_init -no_splash -exit -python scripts/layout_units.py $< $(BUILD)/picture/units.tsv > $(BUILD)/logs/picture_units.log 2>&1
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/units.tsv runs/routed.png > $(BUILD)/logs/picture.log 2>&1
 
 # VERIFICATION
 SIGNOFF_CORES ?= 6

@@ -4,7 +4,7 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the second clean `make signoff` (`make picture`), drawn with the M8 and M9 straps of the power grid over the cells. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the second clean `make signoff` (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
 **Status.** The design is not signed off. The RTL is frozen at commit bf5799e. `make signoff` has rebuilt it from a clean checkout to a routed GDS, the hand-off views and the whole sign-off run (the second clean make signoff record). 23 checks pass, among them DRC, LVS, routing, power and IR drop (VDD 1.85%, VSS 2.08%, against 2.4%, on a grid within the deck's 2.0 um M9 width), clock slew and signal slew. Two endpoints miss: setup by 5.6 ps at SS on one input-port path, and hold by 0.47 ps at FF on one scan-in pin. Both stand in `signoff/pending` with their figures.
 
@@ -36,7 +36,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make ci` | the test command: reference-model check, unit benches, the four-state reset check, `signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan, bump and planted-fault checks, and `signoff run --early` on the placed database |
 | `make synth` | ORFS synthesis at WC, netlist in `build/flow/1_synth.v` |
 | `make place timing` | floorplan, power grid, scan stitching, placement, and timing reports of the three modes |
-| `make picture` | the layout picture above, from the placed database |
+| `make picture` | the layout picture above, from the final database |
 | `make unit` | the unit benches of the RTL modules |
 | `make xcheck` | the four-state Icarus run: no control output unknown after reset |
 | `make scan-sim SCAN_NETLIST=... SCAN_CHAINS=...` | flushes a stream through all eight scan chains of a netlist |
