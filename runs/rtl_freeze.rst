@@ -46,3 +46,46 @@ The bump grid has a 50 um pitch and its origin at (11.0, 25.0) um from the south
      - 13.88; 57.08 and 67.88; 154.28 and 165.08
 
 Each strap under a landing is fed at three points, 6 um apart, which ``signoff/dxu.toml`` lists as the ``[power]`` sources and ``make bumps-check`` compares with the grid that ``flow/pdn.tcl`` builds.
+
+Since freeze
+------------
+
+The record above is the state at freeze and is left as it was. The RTL and the bump centres have not changed since. The outline is now fixed by its frozen figures, W 171.720 um by H 107.460 um with the notch corner at (114.480, 53.730) um, instead of following the netlist's area. At freeze the floorplan derived it from the synthesized area, and every run since has given these same figures (``2_floorplan.log`` of the second clean make signoff repeats the lines above). The floorplan script is being changed to build the outline from these figures directly, so that a change of cell area can no longer move the outline, the bumps or the grid.
+
+The power grid under the bumps has changed twice, so the M9 straps and the three feed points a strap listed under Bumps hold for the first full pass only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - at freeze (first full pass)
+     - now (commit 92b384c, second clean make signoff)
+   * - bump centres
+     - VDD (11, 25), (61, 75), (111, 25); VSS (11, 75), (61, 25), (161, 25) um
+     - unchanged
+   * - M8 straps
+     - 1.6 um wide, 21.6 um pitch
+     - 1.7 um wide, 5.4 um pitch, from commit 0ba5dfa
+   * - M9 straps
+     - 1.6 um wide, 10.8 um pitch
+     - 2.0 um wide, 6.25 um pitch, with a VSS strap centred under each VSS bump; 4.4 um at 10.8 um pitch from 0ba5dfa until 92b384c
+   * - core M7 straps
+     - a pair every 10.8 um
+     - a pair every 2.7 um (a strap every 1.35 um), from 92b384c
+   * - banks' own straps
+     - none
+     - M5 every 1.08 um, M6 and M7 every 2.7 um, from 0ba5dfa
+   * - M9 straps of VDD under each landing (x, um)
+     - 8.48; 62.48; 105.68 and 116.48
+     - 7.75 and 14.00; 57.75 and 64.00; 107.75 and 114.00
+   * - M9 straps of VSS under each landing (x, um)
+     - 13.88; 57.08 and 67.88; 154.28 and 165.08
+     - 4.75, 11.00 and 17.25; 54.75, 61.00 and 67.25; 154.75, 161.00 and 167.25
+   * - feed points
+     - three a strap, 6 um apart
+     - eight a strap, at y = -7, -5, -3, -1, 1, 3, 5 and 7 um from the bump centre, which tile the 16 um landing, from 92b384c
+   * - ``[power]`` sources in ``signoff/dxu.toml``
+     - 12 VDD, 15 VSS
+     - 48 VDD, 72 VSS
+
+The grid changes were chosen in the IR grid experiment (second and third rounds) and first built in the first clean make signoff (0ba5dfa) and the second clean make signoff (92b384c). Both records give the drop that each grid reached. ``make bumps-check`` still compares the sources in ``signoff/dxu.toml`` with the grid that ``flow/pdn.tcl`` builds.
