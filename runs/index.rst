@@ -117,3 +117,5 @@ Runs
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.
+
+The repair of the IR hot spots, from the first full pass to the second clean make signoff, is traced with the maps before and after in `Hot-spot repair <hot_spot_repair.rst>`_.
