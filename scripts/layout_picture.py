@@ -8,7 +8,7 @@ import klayout.lay as lay
 PALETTE = (0xd62728, 0xff7f0e, 0xe6b800, 0x1f77b4, 0x17becf, 0x2ca02c,
            0x9467bd, 0xe377c2, 0x8c564b)
 CLOCK_TREE = "clock tree"
-OTHER = "other"
+OTHER = "buffers of wide nets, tie cells"
 PIN_TICK_UM = 2.5
 DBU = 0.001
 

@@ -19,7 +19,7 @@ GROUPS = (
     ("register port, MBIST, resets", ("u_cfg_port", "u_regs", "u_mbist", "u_reset_core", "u_reset_cfg")),
 )
 CLOCK_TREE = "clock tree"
-UNPLACED = "other"
+UNASSIGNED = "buffers of wide nets, tie cells"
 # Nets wider than this (scan enable, resets, select lines) would pull every
 # cell on them into one unit
 MAX_NET_PINS = 24
@@ -143,11 +143,11 @@ with open(out_path, "w") as out:
         out.write(f"macro\t{label}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
     for name, inst in cells.items():
         x0, y0, x1, y1 = box(inst.getBBox())
-        out.write(f"cell\t{unit.get(name, UNPLACED)}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
+        out.write(f"cell\t{unit.get(name, UNASSIGNED)}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
     for name, (x0, y0, x1, y1) in pins:
         out.write(f"pin\t{name}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
 
-counts = collections.Counter(unit.get(name, UNPLACED) for name in cells)
+counts = collections.Counter(unit.get(name, UNASSIGNED) for name in cells)
 for label, count in counts.most_common():
     print(f"{label}: {count} cells")
 print(f"{len(cells)} cells, {len(macros)} macros, {len(pins)} pin shapes in {out_path}")
