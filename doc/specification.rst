@@ -183,11 +183,11 @@ Issue and select
 
 Each thread has its own issue lane, made of an input register, a capture register and a four-entry queue. One thread can therefore issue an add at every edge while the other issues multiplies and divides, and up to six accepted instructions can wait in one thread. Instructions leave a lane in issue order.
 
-``iss_ready[t]`` is a register. It is high when the input register will be free at the next edge, because it is empty or because its instruction moves into the capture register at that edge. That move happens whenever the capture register is free, which is when it is empty or its instruction moves into the queue or is selected at that edge. ``iss_ready[t]`` is low while an MBIST start is pending or a run is under way, but instructions already accepted still move on and drain. Acceptance depends only on ``iss_valid[t]`` and that register. The input register takes the raw ``iss_*`` fields at every edge at which ready is high, so every ``iss_*`` pin reaches exactly one flop and ``iss_valid`` only the valid flop and the ready logic.
+``iss_ready[t]`` is a register. It is high when the input register will be free at the next edge, because it is empty or because its instruction moves into the capture register at that edge. That move happens whenever the capture register is free, which is when it is empty or its instruction moves into the queue or is selected at that edge. ``iss_ready[t]`` falls at the first edge after an MBIST start is taken and stays low while the start is pending and the run is under way. An instruction accepted at the edge that takes the start drains with the others before the run, since instructions already accepted still move on. Acceptance depends only on ``iss_valid[t]`` and that register. The input register takes the raw ``iss_*`` fields at every edge at which ready is high, so every ``iss_*`` pin reaches exactly one flop and ``iss_valid`` only the valid flop and the ready logic.
 
-In the cycle after the transfer the lane decodes the held instruction into the capture register: its specification exceptions (rules 1 to 3 of the interface's Exceptions), the halves it reads and releases, and whether it needs the multiplier or the divider. In the same cycle it looks up, by the held ``slot1`` and ``slot2``, the valid bits of the halves the instruction reads, and stores them with it. The lookup reads the live valid bits, so every fill and release up to the edge before already counts. A fill or release at the edge that loads the capture register is matched against the held slots and applied to the stored bits one cycle later. From then on every entry keeps its own valid bits current. The readiness and unit of the head that the queue will have after each edge are registered, so the select stage reads one flop per thread for a queued head, and a few gates of flops when the queue is empty and the capture register is the head.
+In the cycle in which the held instruction moves into the capture register, which is the cycle after the transfer unless the lane is full, the lane decodes it: its specification exceptions (rules 1 to 3 of the interface's Exceptions), the halves it reads and releases, and whether it needs the multiplier or the divider. In the same cycle it looks up, by the held ``slot1`` and ``slot2``, the valid bits of the halves the instruction reads, and stores them with it. The lookup reads the live valid bits, so every fill and release up to the edge before already counts. A fill or release at the edge that loads the capture register is matched against the held slots and applied to the stored bits one cycle later. From then on every entry keeps its own valid bits current. The readiness and unit of the head that the queue will have after each edge are registered, so the select stage reads one flop per thread for a queued head, and a few gates of flops when the queue is empty and the capture register is the head.
 
-Every input is registered before any decision is taken from it, with ``stq_ready`` as the one exception (see Result buffer and store). An earlier version looked the valid bits up straight from the ``iss_*`` pins at the transfer. That path through the 2 x 64 x 2 lookup was the worst setup path of the block and failed sign-off by 5.6 ps at SS in the second clean make signoff, so the input register was added. It costs one cycle of add latency.
+Every input is registered before any decision is taken from it, with two exceptions. ``stq_ready`` drives the store port's load enables (see Result buffer and store), and ``iss_valid[t]`` joins the ready register in the next value of ``iss_ready[t]``, as in any registered-ready handshake without a skid entry. An earlier version looked the valid bits up straight from the ``iss_*`` pins at the transfer. That path through the 2 x 64 x 2 lookup was the worst setup path of the block and failed sign-off by 5.6 ps at SS in the second clean make signoff, so the input register was added. It costs one cycle of add latency.
 
 The select stage picks at most one queue head per cycle. A head can go when every half that its fields read is valid, when its unit is free and when no gap is booked for the cycle. The add pipeline is free in every cycle without a gap. The multiplier and divider report one cycle ahead whether an instruction selected now will find them free. When both heads can go, the thread that lost the last contest wins. An MP or DP holds only its own unit, so later adds of the same thread go ahead of it.
 
@@ -495,7 +495,7 @@ Port budgets are external delays against the mean clock arrival at the port regi
      - ``clk``, and ``cfg_clk`` for ``scan_in[7]`` and ``scan_out[7]``
      - 40% of the clock's period in and out, 470 ps on ``clk`` and 4 ns on ``cfg_clk``
 
-In shift every port gets 40% of the 10 ns period, and the two reset pins are timed as inputs on their own clocks. ``stq_ready`` must reach the load enables of the output register and the skid buffer (about 450 flops) in the 670 ps that its budget and the uncertainty leave. At the first placement (commit 59147aa) the fifteen worst input paths on ``clk`` all start at ``iss_*`` pins, so ``stq_ready`` has at least 136 ps of slack, and the tightest input is the valid-bit lookup at issue (see Issue and select).
+In shift every port gets 40% of the 10 ns period, and the two reset pins are timed as inputs on their own clocks. ``stq_ready`` must reach the load enables of the output register and the skid buffer (about 450 flops) in the 670 ps that its budget and the uncertainty leave. At the first placement (commit 59147aa) the fifteen worst input paths on ``clk`` all start at ``iss_*`` pins, so ``stq_ready`` has at least 136 ps of slack. Those paths ran through the valid-bit lookup, which has since moved behind the input register (see Issue and select).
 
 Resets
 ------
@@ -841,7 +841,7 @@ The placed timing below is at SS with ideal clocks, scan flops, clock gates, der
      - 0 ps
      - -20.1 ps
 
-The one failing path in func and mbist is the valid-bit lookup at issue (see Issue and select).
+The one failing path in func and mbist ran through the valid-bit lookup at issue, which has since moved behind an input register (see Issue and select).
 
 Every SRAM timing and power figure rests on a typical-only model and is an estimate, and so is every IR drop figure. The divider bound and the multiply schedule are derived here from the RTL and are measured by the bench.
 
