@@ -269,6 +269,66 @@ ir-maps:
 	$(IR_MAP) $(IR_DIR)/VDD.voltage.csv VDD $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VDD.png
 	$(IR_MAP) $(IR_DIR)/VSS.voltage.csv VSS $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VSS.png
 
+# VIRUS ACTIVITY
+# The bench's virus run on the RTL, dumped as VCD over the window that the
+# power check reads (FIGURE virus_start_ns to virus_end_ns). A first run
+# finds the window, a second writes the dump. Verilator ignores $dumpoff, so
+# the dump is cut after the window's last edge.
+VIRUS_OUT := build/virus
+VIRUS_VCD := $(VIRUS_OUT)/dxu_virus.vcd
+VIRUS_BENCH := $(VIRUS_OUT)/obj/dxu_virus
+VIRUS_ARGS := +verilator+seed+1 +test=virus +period_ns=1.176
+VIRUS_SOURCES := tb/dxu_virus.vlt $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  macros/fakeregfile_64x64.sv $(RTL) model/dxu_ref_pkg.sv tb/dxu_tb.sv tb/dxu_tb_dump.sv
+
+.PHONY: virus virus-fault virus-power virus-vcd-power
+virus: $(VIRUS_VCD)
+	$(PYTHON) scripts/virus_toggles.py $(VIRUS_VCD) $(VIRUS_OUT)/virus.log | tee $(VIRUS_OUT)/virus_toggles.txt
+
+$(VIRUS_BENCH): $(VIRUS_SOURCES)
+	mkdir -p $(VIRUS_OUT)
+	verilator --binary --timing --trace -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	  --top-module dxu_tb -Mdir $(VIRUS_OUT)/obj -o dxu_virus $(VIRUS_SOURCES) > $(VIRUS_OUT)/build.log 2>&1
+
+$(VIRUS_VCD): $(VIRUS_BENCH)
+	$(VIRUS_BENCH) $(VIRUS_ARGS) > $(VIRUS_OUT)/window.log
+	grep -qx 'BENCH PASS' $(VIRUS_OUT)/window.log && ! grep -q 'BENCH FAIL' $(VIRUS_OUT)/window.log || { echo "virus run failed, see $(VIRUS_OUT)/window.log"; exit 1; }
+	from=$$(awk '$$1 == "FIGURE" && $$2 == "virus_start_ns" { print $$3 }' $(VIRUS_OUT)/window.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "virus_end_ns" { print $$3 }' $(VIRUS_OUT)/window.log); \
+	test -n "$$from" -a -n "$$to" || { echo "no virus window in $(VIRUS_OUT)/window.log"; exit 1; }; \
+	$(VIRUS_BENCH) $(VIRUS_ARGS) +dump_file=$(VIRUS_OUT)/full.vcd +dump_from_ns=$$from > $(VIRUS_OUT)/virus.log; \
+	grep -v '^- ' $(VIRUS_OUT)/window.log > $(VIRUS_OUT)/window.lines; \
+	grep -v '^- ' $(VIRUS_OUT)/virus.log | cmp -s - $(VIRUS_OUT)/window.lines || { echo "the dumped run differs from the first"; exit 1; }; \
+	grep -qx '$$timescale 1ps $$end' $(VIRUS_OUT)/full.vcd || { echo "the dump is not in ps"; exit 1; }; \
+	end=$$(awk -v ns=$$to 'BEGIN { printf "%d", ns * 1000 + 0.5 }'); \
+	awk -v end=$$end '/^#/ && substr($$0, 2) + 0 > end { exit } { print }' $(VIRUS_OUT)/full.vcd > $@
+	rm $(VIRUS_OUT)/full.vcd
+
+# The same check on a dump with one sum bit held at 0
+virus-fault:
+	mkdir -p $(VIRUS_OUT)/fault
+	$(PYTHON) tests/cases/virus_stuck_bit.py $(VIRUS_OUT)/fault/stuck.vcd $(VIRUS_OUT)/fault/stuck.log
+	if $(PYTHON) scripts/virus_toggles.py $(VIRUS_OUT)/fault/stuck.vcd $(VIRUS_OUT)/fault/stuck.log > $(VIRUS_OUT)/fault/toggles.log; then \
+	  echo "virus_toggles.py passed a dump with sum0[37] held at 0"; exit 1; fi
+	grep '^FAIL .*sum0\[37\] never toggles' $(VIRUS_OUT)/fault/toggles.log
+
+# Power of the virus window by unit, from the power check's own table of
+# instances and the netlist of the database that it read
+POWER_TABLE ?= build/signoff/dxu/power/instances.tsv
+POWER_NETLIST ?= $(BUILD)/6_final.v
+MACRO_MW := $(shell awk -F' *= *' '/^macro_mw.fakeregfile_64x64/ { print $$2 }' signoff/dxu.limits.toml)
+virus-power:
+	mkdir -p $(VIRUS_OUT)
+	$(PYTHON) scripts/virus_power_split.py $(POWER_TABLE) $(POWER_NETLIST) $(MACRO_MW) \
+	  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib* $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib | tee $(VIRUS_OUT)/power_split.txt
+
+# The dump read into a routed database, at the typical corner
+VIRUS_DB ?= $(BUILD)/6_final.odb
+VIRUS_SPEF ?= build/signoff/dxu/parasitics/TT.spef
+virus-vcd-power: $(VIRUS_VCD) $(SRAM_LIB)
+	VIRUS_DB=$(VIRUS_DB) VIRUS_SPEF=$(VIRUS_SPEF) VIRUS_VCD=$(VIRUS_VCD) VIRUS_SCOPE=dxu_tb/dut $(RUN_ENV) \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/virus_vcd_power.tcl 2>&1 | tee $(VIRUS_OUT)/vcd_power.log
+
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
 # configuration
