@@ -30,7 +30,10 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``scripts/ir_map.py``
      - ``tests/cases/ir_bad.csv``, a VDD voltage file whose last row is cut short after the Y location
      - ``FAIL tests/cases/ir_bad.csv line 4: 5 fields where the header has 6``, exit 1 and no picture
+   * - ``scripts/virus_toggles.py``
+     - ``tests/cases/virus_stuck_bit.py``: a four-cycle virus dump in which ``sum0[37]`` of the add stage's adder stays at 0
+     - ``FAIL dxu_tb.dut.u_execute.u_adder.sum0[37] never toggles`` and ``VIRUS TOGGLES FAIL``, exit 1
 
-``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make clock-skew-fault`` repeats the clock case on any database with a clock tree, since CI stops before the tree is built.
+``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
 
 The bench is held to its own standard by the sign-off command's mutants: at commit 59147aa it caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor is ``u_mbist.wait_count[1]`` stuck at 0 in ``rtl/dxu_mbist.sv``, which shortens the MBIST engine's settle and tail waits. No top-level run sees it, because every planted fault is found long before the final reads. The engine's unit bench run ``mbist_last`` plants a miscompare on the final read and catches it. An earlier survivor, the ``test_mode`` branch of the reset synchronizer, is now caught by the ``resets`` run, which releases the core reset with ``test_mode`` high.

@@ -67,7 +67,7 @@ def read_header(dump):
             names[".".join(scope + [name])] = code
             widths[code] = width
         elif words[0] == "$enddefinitions":
-            return names, widths
+            return names, widths, number
     fail("the dump has no $enddefinitions")
 
 
@@ -79,7 +79,7 @@ def main():
         dump = open(sys.argv[1])
     except OSError as error:
         fail(f"cannot read {sys.argv[1]}: {error}")
-    names, widths = read_header(dump)
+    names, widths, header_lines = read_header(dump)
 
     # NETS
     def code_of(path):
@@ -134,7 +134,7 @@ def main():
             value[code] = new
         pending.clear()
 
-    for number, line in enumerate(dump, 1):
+    for number, line in enumerate(dump, header_lines + 1):
         head = line[:1]
         if head == "#":
             if first is not None:
