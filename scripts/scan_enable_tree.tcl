@@ -7,12 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 # ENABLE TREE
 # Every buffer and inverter reached from the scan_en port through buffers and
 # inverters alone
-set nets [list [[$block findBTerm scan_en] getNet]]
+set nets [list [list [[$block findBTerm scan_en] getNet] 0]]
 set tree {}
 set sinks 0
+set depth 0
 while {[llength $nets]} {
-  set net [lindex $nets 0]
+  lassign [lindex $nets 0] net level
   set nets [lrange $nets 1 end]
+  set depth [expr {max($depth, $level)}]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -20,7 +22,7 @@ while {[llength $nets]} {
       lappend tree $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
+          lappend nets [list [$output getNet] [expr {$level + 1}]]
         }
       }
     } else {
@@ -36,7 +38,7 @@ foreach inst $tree {
   set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   dict incr masters [$master getName]
 }
-puts [format "scan_en tree: %d buffers and inverters, %.2f um2, %d sink pins" [llength $tree] $area $sinks]
+puts [format "scan_en tree: %d buffers and inverters, %.2f um2, %d levels, %d sink pins" [llength $tree] $area $depth $sinks]
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {
   puts [format "  %-28s %d" $name $count]
 }
