@@ -255,6 +255,50 @@ clock-skew-fault:
 	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
 	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
 
+# VIEWS AGAINST THE DESIGN
+# The abstract's size, pins and notch against the routed database, and the
+# arcs of each corner's Liberty view against flat timing of the routed
+# database in func. VIEWS_DIR=... checks other views.
+VIEWS_DIR ?= $(VIEWS)
+VIEWS_DB ?= $(BUILD)/6_final.odb
+VIEWS_SPEF ?= $(BUILD)/6_final.spef
+VIEWS_OUT ?= $(CHECK_OUT)/views
+VIEWS_THREADS ?= 2
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(RUN_ENV) \
+  $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/check_views.tcl
+define views_step
+VIEWS_STEP=$(1) VIEWS_DIR=$(2) DXU_CORNER=$(3) $(VIEWS_RUN) > $(VIEWS_OUT)/$(4).log 2>&1
+endef
+.PHONY: check-views check-views-fault
+check-views:
+	mkdir -p $(VIEWS_OUT)
+	status=0; \
+	VIEWS_STEP=layout VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || status=1; \
+	grep -E '^(FAIL|Size|Pins|VIEWS)' $(VIEWS_OUT)/layout.log || status=1; \
+	for corner in $(CORNERS); do \
+	  $(call views_step,flat,$(VIEWS_DIR),$$corner,flat_$$corner) || { status=1; tail -n 3 $(VIEWS_OUT)/flat_$$corner.log; continue; }; \
+	  $(call views_step,view,$(VIEWS_DIR),$$corner,view_$$corner) || status=1; \
+	  grep -E '^(Not in|Mode|check|input|output|Untimed|VIEWS)' $(VIEWS_OUT)/view_$$corner.log || status=1; \
+	  grep '^FAIL' $(VIEWS_OUT)/view_$$corner.log | head -n 5 || true; \
+	  grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/view_$$corner.log || status=1; \
+	done; \
+	grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/layout.log || status=1; \
+	exit $$status
+
+# The same check on views with one LEF pin moved and one SS setup arc 20 ps
+# short, each of which it must name
+VIEWS_BAD := $(VIEWS_OUT)/bad
+check-views-fault:
+	mkdir -p $(VIEWS_OUT)
+	$(PYTHON) tests/cases/bad_views.py $(VIEWS_DIR) $(VIEWS_BAD)
+	if $(call views_step,layout,$(abspath $(VIEWS_BAD)),slow,bad_layout); then \
+	  echo "check-views passed an abstract with cfg_ack moved"; exit 1; fi
+	grep '^FAIL pin cfg_ack' $(VIEWS_OUT)/bad_layout.log
+	$(call views_step,flat,$(VIEWS_DIR),slow,bad_flat_slow)
+	if $(call views_step,view,$(abspath $(VIEWS_BAD)),slow,bad_view_slow); then \
+	  echo "check-views passed a Liberty view with the setup of fil_valid 20 ps short"; exit 1; fi
+	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_slow.log
+
 # IR MAPS
 # One map per supply net from the voltage files of the sign-off ir check, at
 # the typical supply that it analyses. IR_DEF must come from the database that
