@@ -269,7 +269,7 @@ VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(abspath $(
 define views_step
 VIEWS_STEP=$(1) VIEWS_DIR=$(2) DXU_CORNER=$(3) $(VIEWS_RUN) > $(VIEWS_OUT)/$(4).log 2>&1
 endef
-.PHONY: check-views check-views-fault
+.PHONY: check-views check-views-fault pin-table
 check-views:
 	mkdir -p $(VIEWS_OUT)
 	status=0; \
@@ -298,6 +298,13 @@ check-views-fault:
 	if $(call views_step,view,$(abspath $(VIEWS_BAD)),slow,bad_view_slow); then \
 	  echo "check-views passed a Liberty view with the setup of fil_valid 20 ps short"; exit 1; fi
 	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_slow.log
+
+# PIN TABLE
+# doc/integration_pins.rst is made by this target from the final database
+PIN_DB ?= $(BUILD)/6_final.odb
+pin-table:
+	PIN_DB=$(PIN_DB) PIN_DB_NAME=$(PIN_DB) PIN_TABLE=doc/integration_pins.rst \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/pin_table.tcl
 
 # IR MAPS
 # One map per supply net from the voltage files of the sign-off ir check, at

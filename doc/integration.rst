@@ -1,0 +1,390 @@
+Camaqua-DXU integration notes
+=============================
+
+Camaqua-DXU is handed to chip integration as one flat hard block, top module ``dxu``, in ASAP7. It sits beside the fixed-point unit, whose register file takes the notch at the block's northeast corner. These notes give what the level above needs: the outline, the pins, the power grid and its bumps, the clocks and resets, the timing views and their limits, and the test access. The outline and the pins are frozen and no later run moves them. Figures marked "second clean make signoff" come from that run (commit 37ca931, see the run records) and will be refreshed from the final run.
+
+Outline and keep-outs
+---------------------
+
+The outline is a 1.6:1 rectangle less its northeast corner of W/3 by H/2. The DEF gives it as a six-point die area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - W x H
+     - 171.720 x 107.460 um
+   * - long leg
+     - the full width, y = 0 to 53.730 um
+   * - short leg
+     - x = 0 to 114.480 um, y = 53.730 to 107.460 um
+   * - notch
+     - 57.240 x 53.730 um, from (114.480, 53.730) to (171.720, 107.460) um
+   * - core
+     - the L drawn in by 1.08 um from every edge, the notch's edges included
+
+- Nothing of the block lies in the notch. The block's own database carries a placement blockage and an obstruction on every layer there, so no cell, signal wire or power strap of ours enters it.
+- The abstract LEF obstructs both legs on every layer it uses, M1 to M9 included, and leaves the notch clear. Its SIZE is the bounding box, 171.72 by 107.46 um, because the kit's technology LEF defines no OVERLAP layer. The top must therefore let the register file overlap the block's box in the notch.
+- Over the L the top routes nothing. M8 and M9 of the block carry power only and the block's signals use M1 to M7, so no layer over the block is free for the top's signals.
+- The 1.08 um strip between the outline and the core holds only pins, pin wires and the grid's strap ends.
+
+Pins
+----
+
+The pins go by edge and interface. Issue and completion are on the west edge, L1 fill, store, ``clk`` and ``rst_n`` on the south edge, and the register port, ``cfg_clk``, ``cfg_rst_n`` and the test pins on the east edge of the long leg. No pin sits on the north edge of the short leg or on either notch edge. Each group is spread evenly over its stretch of edge, 2 um clear of the corners, on the 48 nm track grid of its layer (M4 on the west and east edges, M5 on the south edge). The signal functions are in Camaqua-DXU interface, section Ports.
+
+The table below is written by ``make pin-table`` from the final database, here that of the second clean make signoff. The supply pins are the block's M9 straps (see Power grid and bumps).
+
+.. include:: integration_pins.rst
+
+Power grid and bumps
+--------------------
+
+The block's grid runs from the M1 and M2 cell rails up to M9 and is fed only through bumps on its own M9. The top's grid does not need to reach the block's straps from the side, and the block has no supply pin on its edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - straps of each net
+   * - M7
+     - vertical
+     - 0.544 um wide, VDD and VSS pairs every 2.7 um
+   * - M8
+     - horizontal
+     - 1.7 um wide at 5.4 um pitch, VDD and VSS 2.7 um apart, power only
+   * - M9
+     - vertical
+     - 2.0 um wide at 6.25 um pitch, VDD and VSS 3.0 um apart, power only; 27 straps of each net, the supply pins of the LEF
+
+The M9 straps of the long leg east of x = 113 um end at y = 52.73 um, below the notch, and the others run to y = 106.39 um. The lower grid and its macro grid over the banks are described in Camaqua-DXU specification, section Power grid.
+
+The bumps lie on a 50 um grid with VDD and VSS alternating by the parity of i + j. Bump (i, j) sits at (11 + 50 i, 25 + 50 j) um from the block's southwest corner, and only landings that lie wholly over the L belong to the block. The grid script chose the origin from the outline (Camaqua-DXU specification, section Bumps), so the chip's bump grid must pass through (11, 25) um of the block's coordinates. With another alignment the landings miss the straps below them and the drop figures below no longer hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres (um)
+     - M9 straps under each 16 um landing
+   * - VDD
+     - (11, 25), (61, 75), (111, 25)
+     - 2
+   * - VSS
+     - (11, 75), (61, 25), (161, 25)
+     - 3
+
+The top's bump layer must join each 16 um landing to every M9 strap of its rail beneath it over the whole landing. Sign-off models that contact as eight 2 um feed points along each such strap, 1, 3, 5 and 7 um above and below the bump centre, with the bump itself held at the supply. The flow writes these points with the bump list into ``build/flow/dxu_bumps.toml``, and ``make bumps-check`` holds the sign-off configuration to them.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The requirement allows a static drop of 3% per rail at 1.25 times the power-virus power. Static drop scales with current, so the block's drop at 1.25 times the virus power is 1.25 times its drop at the virus power. Sign-off holds the block alone to 2.4% at the virus power (16.8 mV of the 0.7 V typical supply). The block's drop counts from the bump landing, which sign-off holds at the supply, so the drop of the bumps, the package and the top's own grid must fit in what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop at virus power (second clean make signoff)
+     - at 1.25 times virus power
+     - left for the levels above at 1.25 times
+   * - VDD
+     - 1.85% (13.0 mV), at bank B3
+     - 2.31% (16.2 mV)
+     - 0.69% (4.8 mV)
+   * - VSS
+     - 2.08% (14.6 mV), in the short leg's northeast corner
+     - 2.60% (18.2 mV)
+     - 0.40% (2.8 mV)
+
+The virus power in the second clean make signoff was 48.0 mW at TT, 30.4 mW of it in the ten macros at the specified 3 mW each, from the bench's ``virus`` run on the final netlist with extracted parasitics. The IR maps before and after the grid repair are kept in the run records and go into the hand-off.
+
+Clocks
+------
+
+The block has two clock inputs, each with its own tree inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - uncertainty assumed
+     - relation
+   * - ``clk``
+     - south edge
+     - 1.176 ns (850 MHz) in func and mbist, 10 ns in scan shift
+     - 35 ps setup, 8 ps hold
+     - asynchronous to ``cfg_clk``
+   * - ``cfg_clk``
+     - east edge
+     - 10 ns (100 MHz) in every mode
+     - 35 ps setup, 8 ps hold
+     - asynchronous to ``clk``
+
+The block's timing spends the uncertainty above on each clock, so the clock that the top delivers must have no more jitter than that. ``clk`` and ``cfg_clk`` need no phase relation. The only crossing between them is the register port, whose request and acknowledge pass through two-flop synchronizers inside the block, with address and data held stable while the synchronized handshake qualifies them. The block's constraints bound each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. The top needs no exception of its own for these paths, and in flat timing it must keep the block's.
+
+The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,501 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min (ps)
+     - mean (ps)
+     - max (ps)
+   * - ``clk``
+     - SS
+     - 231.4
+     - 263.8
+     - 335.2
+   * - ``clk``
+     - FF
+     - 127.8
+     - 151.4
+     - 209.2
+   * - ``cfg_clk``
+     - SS
+     - 60.3
+     - 61.2
+     - 61.8
+   * - ``cfg_clk``
+     - FF
+     - 34.3
+     - 35.1
+     - 35.6
+
+All figures are from the second clean make signoff. The port budgets count from the mean, so a register of the top that exchanges data with the block must see its clock edge at the same time as the block's registers, 263.8 ps after the pin at SS and 151.4 ps at FF. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, measured from an undriven pin without derates, for the top's clock tree builder to balance against.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. ``rst_n`` resets the core domain and ``cfg_rst_n`` the ``cfg_clk`` side of the register port. Each is asserted asynchronously and released through a two-flop synchronizer in its own domain. What each reset alone does is specified in Camaqua-DXU interface, section Resets. For the top the sequence is:
+
+- At power-up, assert both resets while the clocks start. Assertion needs no clock edge.
+- Release them in either order, with the clocks running. The synchronizer of each domain releases its logic two edges of its clock after the pin rises.
+- ``iss_ready`` and ``fil_ready`` rise within four ``clk`` cycles of the release of ``rst_n``, and a transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
+- Every ready and valid output of a domain falls as soon as its reset asserts, about 100 ps after the pin, without a clock edge. An edge within that delay can still see a ready or valid high.
+- A ``rst_n`` pulse must last at least two ``cfg_clk`` periods, so that a register-port handshake caught by it ends as the interface specifies.
+- With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets like data inputs.
+
+The reset pins are timed in func and mbist by a ``set_max_delay`` of one core period, with no hold check, and in shift as inputs on their own clocks.
+
+Timing views
+------------
+
+The block is signed off flat, in three modes, each with its own SDC. All three read ``constraints/dxu_interfaces.sdc``, which holds the uncertainty, the port driver and load, the derates, the port budgets and the crossings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SDC
+     - ``clk``
+     - case analysis
+   * - func
+     - ``constraints/dxu_func.sdc``
+     - 1.176 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select off
+   * - shift
+     - ``constraints/dxu_shift.sdc``
+     - 10 ns
+     - ``test_mode`` 1, ``scan_en`` free so that shift and capture are both timed
+   * - mbist
+     - ``constraints/dxu_mbist.sdc``
+     - 1.176 ns
+     - ``scan_en`` 0, ``test_mode`` 0, BIST select on
+
+The source SDCs read the sign-off command's ``sdc.tcl`` to place the port budgets against the mean clock arrival. The hand-off SDCs (``dxu_MODE.sdc``) are written from the routed database with the clocks propagated, so they stand alone. Their port budgets name as reference pin the register clock pin whose latency lies nearest the mean at every corner.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF. A budget is the outside's share of the period, counted from the mean clock arrival at the block's registers. An input reaches its pin at most its budget after that edge, and an output leaves its pin at least its budget before the next one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - clock
+     - input budget
+     - output budget
+   * - ``iss_*``, ``cmp_*``
+     - west
+     - ``clk``
+     - 590 ps
+     - 590 ps (``iss_ready`` and ``cmp_*``)
+   * - ``fil_*``
+     - south
+     - ``clk``
+     - 530 ps
+     - 530 ps (``fil_ready``)
+   * - ``stq_*``
+     - south
+     - ``clk``
+     - 470 ps (``stq_ready``)
+     - 470 ps
+   * - ``cfg_*``
+     - east
+     - ``cfg_clk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - east
+     - ``clk``, and ``cfg_clk`` for ``scan_in[7]`` and ``scan_out[7]``
+     - 470 ps on ``clk`` (40% of the period), 4 ns on ``cfg_clk``
+     - as the inputs
+
+In shift every port gets 40% of the 10 ns period. The minimum delay of every port is 0, so the top's hold paths must leave the block's hold margins at its port registers intact.
+
+Liberty views
+~~~~~~~~~~~~~
+
+``flow/views.tcl`` writes one Liberty view per corner, ``dxu_slow.lib`` at SS and ``dxu_fast.lib`` at FF, each in a session that loads that corner alone, since with both loaded the fast view would take the slow clock-to-output. The session reads the routed database and its extracted parasitics with the func SDC and propagated clocks. It leaves out the SDC's port driver, so that the top's own drivers count, and reads the parasitics again after the SDC so that the ports' loads are timed right. OpenROAD's ``write_timing_model`` then writes scalar setup and hold arcs for each input and a clock-to-output table over the load for each output.
+
+The views leave out:
+
+- The 5% derates and the SRAM's 10% derate. The timing model sets the derates aside while it writes, and no derate applied at the top can restore them on setup and hold arcs. The most optimistic arc at SS is given under Known limits.
+- The clock uncertainty. The top applies its own.
+- The early clock-to-output. Each output has one arc, the late one, which the top would also use for hold at its receivers (see Known limits).
+- The input transition. The arcs were written from undriven pins and do not change with the slew that the top's drivers give.
+- Shift and mbist. The views are func only, so ``scan_en`` and ``test_mode`` have no arcs, and the scan and BIST paths need flat timing.
+- The resets. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` alone, which the timing model does not carry, so neither pin has an arc. Inside the block the bound of one core period leaves over 1 ns at SS, and the top can treat both pins as asynchronous inputs.
+- Ports with no timing in func. ``cfg_rdata[31:16]`` and ``stq_mask[0]`` are driven by constants, and ``cfg_wdata[31:4]`` drive nothing, since no register takes more than the low four bits of a write (see Camaqua-DXU interface, section Register port).
+
+``make check-views`` holds the views to the design (see Checks).
+
+Test
+----
+
+Scan
+~~~~
+
+The block has full scan in eight chains, stitched after global placement along the placement, so neighbors in a chain are neighbors on the die. Chain 7 holds the ``cfg_clk`` flops and chains 0 to 6 the ``clk`` flops, so no chain crosses a clock domain. The flops are ASAP7 ``SDFH`` cells, which have only an inverted output, so every stage inverts the shifted bit. The hand-off's ``dxu_scan_chains.rpt`` lists every chain position.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - scan in, scan out
+     - clock
+     - flops (second clean make signoff)
+     - inversions from scan in to scan out
+   * - 0, 2, 4
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 785
+     - odd
+   * - 1, 3, 5, 6
+     - ``scan_in[n]``, ``scan_out[n]``
+     - ``clk``
+     - 786
+     - even
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 48
+     - even
+
+- ``test_mode`` must be 1 throughout scan test. It bypasses both reset synchronizers, whose four flops stay off the chains.
+- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode.
+- The 13 clock gates are ``ICGx*_ASAP7_75t_R`` cells with their test enable on ``scan_en``, so every gated flop shifts. In capture, with ``scan_en`` at 0, each gate follows its functional enable.
+- In functional use ``test_mode`` and ``scan_en`` must be held at 0.
+
+Memory BIST
+~~~~~~~~~~~
+
+MBIST runs March C- on all ten macros in parallel at the core clock. It is started and read through the register port (Camaqua-DXU interface, sections Register port and Memory BIST).
+
+1. Write 1 to ``MBIST_CTRL[0]`` (address 0x08). The run is pending, and ``iss_ready`` falls.
+2. The block takes fills until both issue queues are empty, then drops ``fil_ready`` and waits for the pipeline, the multiplier, the divider and the store drain to empty. The drain needs ``stq_ready``, so the top must keep the store queue accepting.
+3. The run takes fewer than 400 cycles after the drain. Poll ``MBIST_CTRL``: bit 0 is pending, bit 1 running, bit 2 done.
+4. Read ``MBIST_FAIL`` (address 0x09). Bits 9 to 0 are the fail bits of A0 to A3, B0 to B3, R0 and R1.
+
+At the end every operand valid bit is cleared and the buffers' contents are lost, so the issue unit must refill operands before it issues again. A start while a run is pending or running is ignored.
+
+Hand-off
+--------
+
+``make handoff`` collects the hand-off under ``build/handoff`` and writes ``MANIFEST`` with the commit, whether the tree was dirty, and for each file the make target that wrote it, its source and its SHA-256. It fails when a file is missing, the virus activity included (``VIRUS_ACTIVITY``, by default ``build/virus/dxu_virus.vcd`` from ``make virus``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+     - written by
+   * - ``dxu.odb``
+     - routed database
+     - ``make final``
+   * - ``dxu.gds``
+     - GDS (the SRAMs are empty cells, since the kit has no layout for them)
+     - ``make views``
+   * - ``dxu.lef``
+     - abstract LEF
+     - ``make views``
+   * - ``dxu_slow.lib``, ``dxu_fast.lib``
+     - Liberty views at SS and FF
+     - ``make views``
+   * - ``dxu.v``, ``dxu.spef``
+     - final netlist and its extracted parasitics
+     - ``make views``
+   * - ``dxu_func.sdc``, ``dxu_shift.sdc``, ``dxu_mbist.sdc``
+     - flat SDC of each mode
+     - ``make views``
+   * - ``dxu_scan_chains.rpt``
+     - every scan chain position: chain, position from scan in, flop
+     - ``make global_place``
+   * - ``ir_before_*.png``, ``ir_after_*.png``
+     - IR maps per rail before and after the grid repair
+     - committed with the run records
+   * - ``ir_signoff_VDD.png``, ``ir_signoff_VSS.png``
+     - IR maps of the last sign-off run, when drawn
+     - ``make ir-maps``
+   * - ``dxu_virus.vcd``
+     - activity of the power virus
+     - ``make virus``
+
+Checks
+------
+
+``make check-views`` holds the views to the routed database. The abstract must have the database's size, and every pin must have the same direction, layer and rectangles, with no obstruction over the notch. Each corner's Liberty view is instantiated in a wrapper and timed with the clocks, uncertainty, loads and port clocks of the func SDC, every port delay at 0 and no port driver. Each port's worst setup and hold slack must lie within 5 ps of flat timing of the routed database with its parasitics under the same constraints and the func SDC, with the derates set aside as in the view. The output hold slack is reported but not judged, since the view has no early clock-to-output. ``make check-views-fault`` shows the check failing on views with one LEF pin moved and one setup arc shortened by 20 ps (``tests/cases/bad_views.py``).
+
+The views of the second clean make signoff fail the check. Their abstract obstructs the notch on 20 layers, and their arcs counted the specification's port driver into the clock latency and timed the output loads before the parasitics were read again. The views of this commit, written from the same database, pass at both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - views
+     - abstract
+     - arcs outside 5 ps at SS
+     - worst difference at SS
+     - arcs outside 5 ps at FF
+     - worst difference at FF
+   * - second clean make signoff
+     - notch obstructed
+     - 702
+     - 70.3 ps (output ``fil_ready``)
+     - 698
+     - 26.3 ps (output ``stq_valid``)
+   * - this commit
+     - pass
+     - 0
+     - 0.3 ps
+     - 0
+     - 0.3 ps
+
+Known limits
+------------
+
+- The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
+- Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
+- The Liberty views have no derates (see Liberty views). Timed through a view, a port path of the block shows up to 36.0 ps more slack at SS than flat timing with the 5% and 10% derates (output ``cmp_valid``, and 34.8 ps on the input ``stq_ready``), and up to 21.3 ps more at FF. The top must hold that margin on the block's port paths or time them flat. These figures come from ``make check-views`` on the views of this commit, written from the database of the second clean make signoff.
+- The late clock-to-output of the views overstates hold slack at the top's receivers by up to 262.3 ps at SS (``cmp_valid``) and 158.6 ps at FF (``fil_ready``), against flat timing. Hold on paths out of the block must be timed flat.
+- The second clean make signoff left two endpoints open. Setup misses by 5.6 ps at SS on the input ``iss_slot2[7]``, through the issue lane's valid-bit lookup into ``capture_have[2]`` of thread 1, and hold misses by 0.47 ps at FF on the scan input of one issue-queue flop. A closure run is under way that changes the issue lane's input path, so the ``iss_*`` input arcs of the views will change with the final run. The pins and the outline stay as they are.
+- The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.
