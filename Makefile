@@ -320,6 +320,37 @@ ir-maps:
 	$(IR_MAP) $(IR_DIR)/VDD.voltage.csv VDD $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VDD.png
 	$(IR_MAP) $(IR_DIR)/VSS.voltage.csv VSS $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VSS.png
 
+# HAND-OFF
+# The routed database, the views, the IR maps and the virus activity under
+# build/handoff, with a manifest of each file, the target that wrote it, its
+# checksum and the commit. Each entry is name:source:target. The sign-off IR
+# maps join when make ir-maps has drawn them.
+HANDOFF := build/handoff
+VIRUS_ACTIVITY ?= build/virus/dxu_virus.vcd
+HANDOFF_FILES := dxu.odb:$(BUILD)/6_final.odb:final \
+  dxu.gds:$(VIEWS)/dxu.gds:views dxu.lef:$(VIEWS)/dxu.lef:views \
+  dxu_slow.lib:$(VIEWS)/dxu_slow.lib:views dxu_fast.lib:$(VIEWS)/dxu_fast.lib:views \
+  dxu.v:$(VIEWS)/dxu.v:views dxu.spef:$(VIEWS)/dxu.spef:views \
+  $(foreach mode,$(MODES),dxu_$(mode).sdc:$(VIEWS)/dxu_$(mode).sdc:views) \
+  dxu_scan_chains.rpt:$(BUILD)/reports/scan_chains.rpt:global_place \
+  $(foreach map,$(wildcard runs/ir_*.png),$(notdir $(map)):$(map):committed) \
+  dxu_virus.vcd:$(VIRUS_ACTIVITY):virus
+HANDOFF_OPTIONAL := $(foreach rail,VDD VSS,ir_signoff_$(rail).png:$(IR_OUT)/$(rail).png:ir-maps)
+.PHONY: handoff
+handoff: views
+	@test -f $(VIRUS_ACTIVITY) || { echo "$(VIRUS_ACTIVITY) is missing: make virus writes it"; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -n "$$(git status --porcelain)" ]; then echo "tree dirty"; else echo "tree clean"; fi; \
+	  echo; printf '%s\t%s\t%s\t%s\n' file target source sha256; } > $(HANDOFF)/MANIFEST
+	for entry in $(HANDOFF_FILES) $(foreach entry,$(HANDOFF_OPTIONAL),$(if $(wildcard $(word 2,$(subst :, ,$(entry)))),$(entry))); do \
+	  IFS=: read name source target <<< "$$entry"; \
+	  test -f $$source || { echo "$$source is missing: make $$target writes it"; exit 1; }; \
+	  cp $$source $(HANDOFF)/$$name; \
+	  printf '%s\t%s\t%s\t%s\n' $$name $$target $$source $$(sha256sum < $$source | cut -d' ' -f1) >> $(HANDOFF)/MANIFEST; \
+	done
+	@echo "hand-off of $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 4)) files in $(HANDOFF)"
+
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
 # configuration

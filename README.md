@@ -45,6 +45,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make cts global_route route eco final` | clock tree, global routing with repair, detailed routing and fill, the ECO on the extracted routed database, then GDS, netlist, parasitics and the timing of each mode |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the flat SDC of each mode |
 | `make ir-maps` | one static IR drop map per rail, drawn from the voltage files of the sign-off ir check |
+| `make check-views` | the abstract LEF against the routed database (size, pins, the clear notch) and each corner's Liberty view against flat timing of the routed database; `make check-views-fault` shows it failing on views with a moved pin and an edited arc |
+| `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
+| `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run signoff/dxu.toml`, then the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
 
 `.ci/run` installs what is missing and runs `make ci`.
@@ -60,9 +63,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `tests/` | unit benches and the model cross-check |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared interface budgets |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the IR maps, the SRAM Liberty copy and the layout picture |
+| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy and the layout picture |
 | `signoff/` | the sign-off configuration and the locked limits |
-| `doc/` | specification, interface and review table |
+| `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the run table, run records and the layout picture |
 
 ## Open items
