@@ -258,6 +258,57 @@ clock-skew-fault:
 	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
 	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
 
+# VIEWS AGAINST THE DESIGN
+# The abstract's size, pins and notch against the routed database, and the
+# arcs of each corner's Liberty view against flat timing of the routed
+# database in func. VIEWS_DIR=... checks other views.
+VIEWS_DIR ?= $(VIEWS)
+VIEWS_DB ?= $(BUILD)/6_final.odb
+VIEWS_SPEF ?= $(BUILD)/6_final.spef
+VIEWS_OUT ?= $(CHECK_OUT)/views
+VIEWS_THREADS ?= 2
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(RUN_ENV) \
+  $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/check_views.tcl
+define views_step
+VIEWS_STEP=$(1) VIEWS_DIR=$(2) DXU_CORNER=$(3) $(VIEWS_RUN) > $(VIEWS_OUT)/$(4).log 2>&1
+endef
+.PHONY: check-views check-views-fault pin-table
+check-views:
+	mkdir -p $(VIEWS_OUT)
+	status=0; \
+	VIEWS_STEP=layout VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || status=1; \
+	grep -E '^(FAIL|Size|Pins|VIEWS)' $(VIEWS_OUT)/layout.log || status=1; \
+	for corner in $(CORNERS); do \
+	  $(call views_step,flat,$(VIEWS_DIR),$$corner,flat_$$corner) || { status=1; tail -n 3 $(VIEWS_OUT)/flat_$$corner.log; continue; }; \
+	  $(call views_step,view,$(VIEWS_DIR),$$corner,view_$$corner) || status=1; \
+	  grep -E '^(Not in|Mode|check|input|output|Untimed|VIEWS)' $(VIEWS_OUT)/view_$$corner.log || status=1; \
+	  grep '^FAIL' $(VIEWS_OUT)/view_$$corner.log | head -n 5 || true; \
+	  grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/view_$$corner.log || status=1; \
+	done; \
+	grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/layout.log || status=1; \
+	exit $$status
+
+# The same check on views with one LEF pin moved and one SS setup arc 20 ps
+# short, each of which it must name
+VIEWS_BAD := $(VIEWS_OUT)/bad
+check-views-fault:
+	mkdir -p $(VIEWS_OUT)
+	$(PYTHON) tests/cases/bad_views.py $(VIEWS_DIR) $(VIEWS_BAD)
+	if $(call views_step,layout,$(abspath $(VIEWS_BAD)),slow,bad_layout); then \
+	  echo "check-views passed an abstract with cfg_ack moved"; exit 1; fi
+	grep '^FAIL pin cfg_ack' $(VIEWS_OUT)/bad_layout.log
+	$(call views_step,flat,$(VIEWS_DIR),slow,bad_flat_slow)
+	if $(call views_step,view,$(abspath $(VIEWS_BAD)),slow,bad_view_slow); then \
+	  echo "check-views passed a Liberty view with the setup of fil_valid 20 ps short"; exit 1; fi
+	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_slow.log
+
+# PIN TABLE
+# doc/integration_pins.rst is made by this target from the final database
+PIN_DB ?= $(BUILD)/6_final.odb
+pin-table:
+	PIN_DB=$(PIN_DB) PIN_DB_NAME=$(PIN_DB) PIN_TABLE=doc/integration_pins.rst \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/pin_table.tcl
+
 # IR MAPS
 # One map per supply net from the voltage files of the sign-off ir check, at
 # the typical supply that it analyses. IR_DEF must come from the database that
@@ -331,6 +382,37 @@ VIRUS_SPEF ?= build/signoff/dxu/parasitics/TT.spef
 virus-vcd-power: $(VIRUS_VCD) $(SRAM_LIB)
 	VIRUS_DB=$(VIRUS_DB) VIRUS_SPEF=$(VIRUS_SPEF) VIRUS_VCD=$(VIRUS_VCD) VIRUS_SCOPE=dxu_tb/dut $(RUN_ENV) \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/virus_vcd_power.tcl 2>&1 | tee $(VIRUS_OUT)/vcd_power.log
+
+# HAND-OFF
+# The routed database, the views, the IR maps and the virus activity under
+# build/handoff, with a manifest of each file, the target that wrote it, its
+# checksum and the commit. Each entry is name:source:target. The sign-off IR
+# maps join when make ir-maps has drawn them.
+HANDOFF := build/handoff
+VIRUS_ACTIVITY ?= $(VIRUS_VCD)
+HANDOFF_FILES := dxu.odb:$(BUILD)/6_final.odb:final \
+  dxu.gds:$(VIEWS)/dxu.gds:views dxu.lef:$(VIEWS)/dxu.lef:views \
+  dxu_slow.lib:$(VIEWS)/dxu_slow.lib:views dxu_fast.lib:$(VIEWS)/dxu_fast.lib:views \
+  dxu.v:$(VIEWS)/dxu.v:views dxu.spef:$(VIEWS)/dxu.spef:views \
+  $(foreach mode,$(MODES),dxu_$(mode).sdc:$(VIEWS)/dxu_$(mode).sdc:views) \
+  dxu_scan_chains.rpt:$(BUILD)/reports/scan_chains.rpt:global_place \
+  $(foreach map,$(wildcard runs/ir_*.png),$(notdir $(map)):$(map):committed) \
+  dxu_virus.vcd:$(VIRUS_ACTIVITY):virus
+HANDOFF_OPTIONAL := $(foreach rail,VDD VSS,ir_signoff_$(rail).png:$(IR_OUT)/$(rail).png:ir-maps)
+.PHONY: handoff
+handoff: views
+	@test -f $(VIRUS_ACTIVITY) || { echo "$(VIRUS_ACTIVITY) is missing: make virus writes it"; exit 1; }
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	{ echo "commit $$(git rev-parse HEAD)"; \
+	  if [ -n "$$(git status --porcelain)" ]; then echo "tree dirty"; else echo "tree clean"; fi; \
+	  echo; printf '%s\t%s\t%s\t%s\n' file target source sha256; } > $(HANDOFF)/MANIFEST
+	for entry in $(HANDOFF_FILES) $(foreach entry,$(HANDOFF_OPTIONAL),$(if $(wildcard $(word 2,$(subst :, ,$(entry)))),$(entry))); do \
+	  IFS=: read name source target <<< "$$entry"; \
+	  test -f $$source || { echo "$$source is missing: make $$target writes it"; exit 1; }; \
+	  cp $$source $(HANDOFF)/$$name; \
+	  printf '%s\t%s\t%s\t%s\n' $$name $$target $$source $$(sha256sum < $$source | cut -d' ' -f1) >> $(HANDOFF)/MANIFEST; \
+	done
+	@echo "hand-off of $$(($$(wc -l < $(HANDOFF)/MANIFEST) - 4)) files in $(HANDOFF)"
 
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
