@@ -138,13 +138,17 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	exit $$status
 
 # FINAL VIEWS
-# Database, DEF, netlist, parasitics and GDS, then each mode timed at both
-# corners in a session of its own
+# Database, DEF, netlist, parasitics and GDS, then each mode timed at each
+# corner in a session of its own
 final: $(BUILD)/6_final.gds $(foreach mode,$(MODES),$(BUILD)/reports/final_timing_$(mode).rpt)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.spef $(BUILD)/6_final.v $(BUILD)/6_final.gds &: $(BUILD)/final.hash
 	$(STAGE) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final.log
 $(BUILD)/reports/final_timing_%.rpt: $(BUILD)/final_timing.hash
-	mkdir -p $(BUILD)/reports && DXU_MODE=$* $(RUN_ENV) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final_timing_$*.log
+	mkdir -p $(BUILD)/reports
+	for corner in $(CORNERS); do \
+	  DXU_MODE=$* DXU_CORNER=$$corner $(RUN_ENV) $(OPENROAD_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/logs/6_final_timing_$*_$$corner.log; \
+	done
+	cat $(foreach corner,$(CORNERS),$(BUILD)/reports/final_timing_$*_$(corner).rpt) > $@
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty at both corners, netlist, parasitics and the three modes'

@@ -1,39 +1,52 @@
 source [file join $::env(DXU_ROOT) flow corners.tcl]
 
-# TIMING OF ONE MODE
-# Each mode is timed in a session of its own, since the modes' case analysis
-# and exceptions cannot be taken back once read. Both corners read the
-# extracted parasitics.
-if {[info exists ::env(DXU_MODE)]} {
-  set mode $::env(DXU_MODE)
-  read_db $build/6_final.odb
-  foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build/6_final.spef
+# Worst endpoints, one path each
+proc write_worst_endpoints {side file {count 20}} {
+  set out [open $file w]
+  set seen {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack] {
+    set pin [get_full_name [$path pin]]
+    if {[dict exists $seen $pin]} continue
+    dict set seen $pin 1
+    puts $out [format "%.3f\t%s\t%s" [sta::time_sta_ui [$path slack]] $pin [get_full_name [get_property $path startpoint]]]
+    if {[dict size $seen] == $count} break
   }
+  close $out
+}
+
+# TIMING OF ONE MODE AT ONE CORNER
+# Each mode and corner is timed in a session of its own. The modes' case
+# analysis and exceptions cannot be taken back once read, and with both
+# corners loaded the port budgets count from a register chosen to suit both
+# at once, which put the worst input path 3.7 ps off at SS in the second clean
+# make signoff.
+if {[info exists ::env(DXU_MODE)]} {
+  if {[dict size $corners] != 1} {
+    error "the final timing of mode $::env(DXU_MODE) needs DXU_CORNER, one of slow and fast"
+  }
+  set mode $::env(DXU_MODE)
+  set corner [lindex [dict keys $corners] 0]
+  read_db $build/6_final.odb
+  read_spef $build/6_final.spef
   set ::clock_tree_built 1
   read_sdc_checked [file join $root constraints dxu_$mode.sdc]
   set_propagated_clock [all_clocks]
 
   # The ports' loads are timed right only once the parasitics are read again
-  foreach corner [dict keys $corners] {
-    read_spef -corner $corner $build/6_final.spef
-  }
+  read_spef $build/6_final.spef
 
-  set report [open $build/reports/final_timing_$mode.rpt w]
-  foreach corner [dict keys $corners] {
-    set scene [sta::find_scene $corner]
-    puts $report [format "mode %s at %s, routed, extracted: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps" $mode $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
-  }
+  set report [open $build/reports/final_timing_${mode}_$corner.rpt w]
+  puts $report [format "mode %s at %s, routed, extracted: WNS %.1f ps, TNS %.1f ps, worst hold %.1f ps, mean clk arrival %.1f ps" \
+    $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [mean_clock_arrival clk]]
   close $report
-  foreach corner [dict keys $corners] {
-    report_checks -path_delay max -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-      > $build/reports/final_timing_${mode}_${corner}_setup.rpt
-    report_checks -path_delay min -scenes $corner -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-      > $build/reports/final_timing_${mode}_${corner}_hold.rpt
+  set prefix $build/reports/final_timing_${mode}_$corner
+  report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > ${prefix}_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -fields {slew cap fanout} -digits 1 > ${prefix}_hold.rpt
+  foreach {side check} {max setup min hold} {
+    write_worst_endpoints $side ${prefix}_${check}_endpoints.rpt
   }
-  report_clock_skew -setup > $build/reports/final_clock_skew_$mode.rpt
+  report_clock_skew -setup > $build/reports/final_clock_skew_${mode}_$corner.rpt
   exit
 }
 
