@@ -33,12 +33,18 @@ repair_design -slew_margin 20 -cap_margin 20
 # Hold is repaired with scan_en free, so that shift paths are seen. Setup is
 # then repaired as the func and mbist modes see it: the flow's SDC times
 # scan_en at the core period, which no mode asks for, and repair would
-# otherwise rebuild the enable tree across the die. The margin covers the
-# parasitics of the nets that are routed again.
+# otherwise rebuild the enable tree across the die.
+# 10 ps covers the 8.3 ps of hold that sign-off lost against this session in
+# the second clean make signoff, but not the 25 to 40 ps lost at seven SI pins
+# whose driving nets the slew repair above had split.
 set eco_hold_margin 10.0
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
+# 15 ps covers the 13.7 ps that port paths lost at SS between this session and
+# sign-off in the second clean make signoff, 11.8 ps of it because the flow's
+# SDC, read with both corners loaded, counts the budgets from an earlier register.
+set eco_setup_margin 15.0
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Only new and resized cells move in legalisation
 set locked {}

@@ -26,8 +26,14 @@ report_corners "Global route"
 # The first full pass still had 48 slew and 2 capacitance misses once
 # detailed routes were extracted, so the global-route repair keeps a margin
 repair_design -slew_margin 15 -cap_margin 15
-repair_timing -setup -repair_tns 100 -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+# 10 ps covers the 6.8 ps of setup that sign-off lost against this estimate in
+# the second clean make signoff, on the endpoints within 60 ps of failing.
+set global_route_setup_margin 10.0
+repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -skip_buffer_removal
+# 20 ps covers the 18.0 ps of hold that sign-off lost against this estimate in
+# the second clean make signoff, on the endpoints that the ECO left alone.
+set global_route_hold_margin 20.0
+repair_timing -hold -hold_margin $global_route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repaired.rpt
