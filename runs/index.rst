@@ -113,6 +113,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,573 (8,914 with macros)
+   * - `Flow and sign-off timing <flow_signoff_timing.rst>`_
+     - database of 37ca931
+     - final timing of the second clean make signoff's database, one session a corner
+     - -5.6, as sign-off
+     - -5.6
+     - -0.47 (FF), as sign-off
+     -
+     -
+     -
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
