@@ -9,6 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTED TIMING
+# Nets that repair changes are estimated again from placement, not left with their
+# stale extraction. Fillers leave first, or repair stops with EST-0104.
+remove_fillers
+estimate_parasitics -placement
 # The routed wires, extracted in a session of their own, are read at both
 # corners, so that repair sees the misses that the routes left
 foreach corner [dict keys $corners] {
@@ -21,7 +25,6 @@ report_corners "Routed, extracted"
 # left with what routing changed: hold, slew and capacitance. Fillers leave,
 # every cell's place and master are kept, and after repair the nets of new,
 # resized or moved cells lose their wires and are routed again.
-remove_fillers
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
