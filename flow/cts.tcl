@@ -383,6 +383,9 @@ for {set round 0} {$round < 3} {incr round} {
 report_clock_skew -setup
 report_clock_latency -clocks clk
 
+# SCAN CHAINS BY CLOCK LEAF
+scan_restitch $build/reports/scan_chains.rpt
+
 # CONSTRAINTS WITH THE TREE
 # Port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1

@@ -174,3 +174,247 @@ proc clock_root {iterm} {
 proc synchronizer_first_stage {inst} {
   regexp {(^|\.)meta\$} [$inst getName]
 }
+
+# SCAN CHAINS BY CLOCK LEAF
+# Once the clock tree is built, chains 0 to 6 are stitched again in the
+# order of the tree: the flops of one leaf buffer in a row, leaves of one
+# driver next to each other. A link between far branches carries the on-chip
+# variation of both clock paths below their common driver, and hold repair
+# paid for it in buffers. Each chain keeps its length, chain 7 stays as it
+# is, and buffers that served only the old links are removed.
+proc scan_restitch {report_file} {
+  set block [ord::get_db_block]
+  set chains {}
+  set heads {}
+  set tails {}
+  set old_buffers {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lassign [trace_chain $chain] flops head tail buffers
+    lappend chains $flops
+    lappend heads $head
+    lappend tails $tail
+    lappend old_buffers {*}$buffers
+  }
+
+  set ordered [order_by_clock_tree [concat {*}[lrange $chains 0 6]] [[$block findBTerm "scan_in\[0\]"] getBBox]]
+  set restitched {}
+  set first 0
+  foreach flops [lrange $chains 0 6] {
+    set last [expr {$first + [llength $flops] - 1}]
+    set part [lrange $ordered $first $last]
+    if {[synchronizer_first_stage [lindex $part end]]} {
+      set part [lreplace $part end-1 end [lindex $part end] [lindex $part end-1]]
+    }
+    lappend restitched $part
+    set first [expr {$last + 1}]
+  }
+
+  foreach inst [concat {*}$restitched] {
+    [$inst findITerm SI] disconnect
+  }
+  set chain 0
+  foreach flops $restitched {
+    set previous [lindex $heads $chain]
+    foreach inst $flops {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]"]
+        $output connect $previous
+      }
+    }
+    set tail [lindex $tails $chain]
+    $tail disconnect
+    $tail connect $previous
+    incr chain
+  }
+
+  # Old link buffers left without a load go, last first
+  set removed 0
+  foreach inst [lreverse $old_buffers] {
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    if {$input ne "NULL" && [llength [$input getITerms]] + [llength [$input getBTerms]] == 0} {
+      odb::dbNet_destroy $input
+    }
+    incr removed
+  }
+
+  lappend restitched [lindex $chains 7]
+  set report [open $report_file w]
+  set chain 0
+  foreach flops $restitched {
+    set position 0
+    foreach inst $flops {
+      puts $report "$chain $position [$inst getName]"
+      incr position
+    }
+    incr chain
+  }
+  close $report
+  puts "Scan chains 0 to 6 restitched by clock leaf: [llength [concat {*}[lrange $restitched 0 6]]] flops, $removed link buffers removed"
+  return $restitched
+}
+
+# A chain as stitched: its flops from scan_in, the net that feeds the first
+# scan input, the pin that carries the last output towards scan_out, and the
+# buffers on its links between flops
+proc trace_chain {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set head NULL
+  set buffers {}
+  while 1 {
+    set path [scan_load $net]
+    if {$path eq ""} break
+    lassign $path si through
+    if {$head eq "NULL"} {
+      set head [$si getNet]
+    } else {
+      lappend buffers {*}$through
+    }
+    set inst [$si getInst]
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {![llength $flops]} {
+    error "scan chain $chain has no flop"
+  }
+
+  # Back from the port through its buffer to the last flop's output net
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set tail $port
+  set tail_net [$port getNet]
+  while {$tail_net ne $net} {
+    set driver [net_driver $tail_net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      error "scan_out\[$chain\] is not driven by the last flop of its chain, [[lindex $flops end] getName]"
+    }
+    set tail [[$driver getInst] findITerm A]
+    set tail_net [$tail getNet]
+  }
+  list $flops $head $tail $buffers
+}
+
+# The one scan input that a net reaches through buffers, with those buffers
+proc scan_load {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list $iterm {}]
+    } elseif {[string match BUF* $master]} {
+      set below [scan_load [[$inst findITerm Y] getNet]]
+      if {$below ne ""} {
+        lappend found [list [lindex $below 0] [list $inst {*}[lindex $below 1]]]
+      }
+    }
+  }
+  if {[llength $found] > 1} {
+    error "[$net getName] reaches [llength $found] scan inputs"
+  }
+  lindex $found 0
+}
+
+# The clock drivers above a flop, from the port down to its leaf buffer
+proc clock_ancestry {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set drivers {}
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set parent [$driver getInst]
+    set drivers [linsert $drivers 0 [$parent getName]]
+    set net [[$parent findITerm [expr {[string match ICG* [[$parent getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne "clk"} {
+    error "[$inst getName] is not clocked from the clk port"
+  }
+  return $drivers
+}
+
+# Flops in the order of a walk down the clock tree. At each driver its own
+# flops come first, nearest first, and then the branch whose registers lie
+# nearest to the walk's present point.
+proc order_by_clock_tree {flops start} {
+  set tree {}
+  set direct {}
+  set points {}
+  foreach inst $flops {
+    set node {}
+    lassign [$inst getLocation] x y
+    dict set points $inst [list $x $y]
+    set drivers [clock_ancestry $inst]
+    if {![llength $drivers]} {
+      error "the clock tree is not built: [$inst getName] hangs on the clk port"
+    }
+    foreach driver $drivers {
+      lappend node $driver
+      dict lappend tree $node $inst
+    }
+    dict lappend direct $node $inst
+  }
+  set centers [dict map {node members} $tree {
+    set xs [lmap inst $members {lindex [dict get $points $inst] 0}]
+    set ys [lmap inst $members {lindex [dict get $points $inst] 1}]
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  }]
+  set children {}
+  set roots {}
+  foreach node [dict keys $tree] {
+    if {[llength $node] == 1} {
+      lappend roots $node
+    } else {
+      dict lappend children [lrange $node 0 end-1] $node
+    }
+  }
+
+  set ordered {}
+  set here [list [$start xMin] [$start yMin]]
+  set stack [list $roots]
+  while {[llength $stack]} {
+    set level [lindex $stack end]
+    if {![llength $level]} {
+      set stack [lrange $stack 0 end-1]
+      continue
+    }
+    set node [lindex [nearest_first $level $centers $here] 0]
+    lset stack end [lsearch -all -inline -not -exact $level $node]
+    set leaf [expr {[dict exists $direct $node] ? [dict get $direct $node] : {}}]
+    while {[llength $leaf]} {
+      set inst [lindex [nearest_first $leaf $points $here] 0]
+      lappend ordered $inst
+      set here [dict get $points $inst]
+      set leaf [lsearch -all -inline -not -exact $leaf $inst]
+    }
+    if {[dict exists $children $node]} {
+      lappend stack [dict get $children $node]
+    }
+  }
+  if {[llength $ordered] != [llength $flops]} {
+    error "the clock tree walk ordered [llength $ordered] of [llength $flops] flops"
+  }
+  return $ordered
+}
+
+# Items sorted by the Manhattan distance of their points from here
+proc nearest_first {items points here} {
+  lassign $here x y
+  set ranked [lmap item $items {
+    lassign [dict get $points $item] item_x item_y
+    list $item [expr {abs($item_x - $x) + abs($item_y - $y)}]
+  }]
+  lmap entry [lsort -real -index 1 $ranked] {lindex $entry 0}
+}
