@@ -90,18 +90,19 @@ proc ancestry {inst} {
   return $drivers
 }
 
-# Levels from the leaves up to the first driver that both registers share: 0
-# on one leaf, 1 for two leaves of one buffer
+# Levels from the leaves up to the first driver that both registers share (0
+# on one leaf, 1 for two leaves of one buffer), and whether that driver is
+# the topmost one, the root buffer
 proc clock_distance {launch capture} {
   set level 0
   foreach driver $capture {
     set found [lsearch -exact $launch $driver]
     if {$found >= 0} {
-      return [tcl::mathfunc::max $level $found]
+      return [list [tcl::mathfunc::max $level $found] [expr {$driver eq [lindex $capture end]}]]
     }
     incr level
   }
-  return [llength $capture]
+  list [llength $capture] 1
 }
 
 # CLOCK ARRIVALS
@@ -245,8 +246,9 @@ foreach link $links {
   }
   lassign [dict get $checks [$capture getName]] slack required
   set check_skew [expr {$required - [early_arrival $launch]}]
+  lassign [clock_distance [ancestry $launch] [ancestry $capture]] levels root_only
   lappend rows [dict create launch [$launch getName] capture [$capture getName] \
-    distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}] levels [clock_distance [ancestry $launch] [ancestry $capture]] \
+    distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}] levels $levels root_only $root_only \
     skew $skew check_skew $check_skew hold $hold_buffers buffers [llength $buffers] slack $slack]
 }
 
@@ -274,6 +276,13 @@ foreach level [lsort -integer [dict keys $groups]] {
 }
 set crossing [llength [lmap row $rows {if {[dict get $row levels] == 0} continue; set row}]]
 say "Links across leaves: $crossing of [llength $rows]; hold buffers on links: [total $rows hold]"
+set at_root [lmap row $rows {if {![dict get $row root_only] || [dict get $row levels] == 0} continue; set row}]
+if {[llength $at_root]} {
+  say [format "Links that share only the root buffer: %d, %d hold buffers, %.2f a link, clock term %.1f ps" \
+    [llength $at_root] [total $at_root hold] [mean $at_root hold] [mean $at_root check_skew]]
+} else {
+  say "Links that share only the root buffer: 0"
+}
 
 # SKEW DISTRIBUTION
 # Positive skew, capture later than launch, adds to the hold need
@@ -308,7 +317,7 @@ foreach row [lrange [lsort -real -index 1 [lmap row $rows {list $row [dict get $
 set report [open [file join $out scan_link_hold.rpt] w]
 puts $report [join $lines \n]
 close $report
-set columns {launch capture distance levels skew check_skew hold buffers slack}
+set columns {launch capture distance levels root_only skew check_skew hold buffers slack}
 set table [open [file join $out scan_links.tsv] w]
 puts $table [join $columns \t]
 foreach row $rows {
