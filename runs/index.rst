@@ -113,7 +113,16 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,573 (8,914 with macros)
+   * - `Hold buffers on scan links <scan_link_hold.rst>`_
+     - 39927c3, from the placed database of the second clean make signoff
+     - global route
+     - -85.5 (flow SDC, scan_en to SE)
+     - -15,665.2
+     - -42.2 (FF)
+     - 0
+     - not run
+     - 8,824 with macros after global route
 
-WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
+WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and both clean make signoff runs, and the flow's SDC on global routes for the scan restitch. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.
