@@ -61,7 +61,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=add_stream",
-      "+test=add_latency",
+      "+test=add_latency,issue_edges",
       "+test=mul_div",
       "+test=virus",
       "+test=exceptions",

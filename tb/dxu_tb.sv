@@ -114,7 +114,8 @@ module dxu_tb;
   localparam logic [5:0] REG_MBIST_CTRL   = 6'h08;
   localparam logic [5:0] REG_MBIST_FAIL   = 6'h09;
 
-  localparam int ADD_LATENCY  = 7;     // issue edge to the edge that samples cmp_valid
+  localparam int ADD_LATENCY  = 8;     // issue edge to the edge that samples cmp_valid
+  localparam int LANE_DEPTH   = 6;     // input register, capture register and four queue entries
   localparam int MUL_BUSY     = 24;    // 8 + ceil(31/d) at the default d = 2
   localparam int DIVIDE_LIMIT = 330;   // DP alone, issue to completion
   localparam int STALL_LIMIT  = 4000;  // cycles without a completion while work is in flight
@@ -145,6 +146,7 @@ module dxu_tb;
     bit         issued;
     longint     issue_cycle;
     longint     done_cycle;
+    longint     not_before;   // earliest edge of the issue transfer
     bit [1:0]   reads1;   // halves of buffer A read
     bit [1:0]   reads2;   // halves of buffer B read
     bit [1:0]   frees1;   // halves of buffer A released
@@ -158,6 +160,7 @@ module dxu_tb;
     int           slot;
     int           half;
     logic [127:0] data;
+    longint       not_before;   // earliest edge of the fill transfer
   } fill_t;
 
   typedef struct {
@@ -206,6 +209,9 @@ module dxu_tb;
   bit           issue_hold [2];
   fill_t        fill_queue [$];
   bit           fill_hold;
+  longint       issue_not_before [2];  // given to the instructions booked next
+  longint       fill_not_before;       // given to the fills booked next
+  bit           stale_read_case;       // tolerate a read booked behind a release of its half
   beat_t        beat_queue [$];
   int           stq_percent;           // chance of stq_ready per cycle
 
@@ -240,6 +246,7 @@ module dxu_tb;
   longint       beat_log [$];
   longint       ready_low_cycles [2];
   bit           count_ready;
+  longint       both_accepted;         // edges at which both threads issued
 
   // MBIST observation
   bit           mbist_watch;
@@ -425,6 +432,10 @@ module dxu_tb;
     issue_hold[0] = 1'b0;
     issue_hold[1] = 1'b0;
     fill_hold = 1'b0;
+    issue_not_before[0] = 0;
+    issue_not_before[1] = 0;
+    fill_not_before = 0;
+    stale_read_case = 1'b0;
     stq_percent = 100;
     flush_core_state();
     last_progress = 0;
@@ -441,6 +452,7 @@ module dxu_tb;
       worst_latency[i] = 0;
     log_on = 1'b0;
     count_ready = 1'b0;
+    both_accepted = 0;
     mbist_start_cycle = 0;
     mbist_end_cycle = 0;
     mbist_fill_low_cycle = 0;
@@ -530,6 +542,7 @@ module dxu_tb;
     f.issued = 1'b0;
     f.issue_cycle = 0;
     f.done_cycle = 0;
+    f.not_before = issue_not_before[thread];
     f.outcome = compute(r.opcode, 4'(r.len1 - 1), 4'(r.len2 - 1), 5'(r.off1), 5'(r.off2), op1, op2);
     spec = f.outcome.spec_exc;
     served_expect = f.outcome;
@@ -549,9 +562,9 @@ module dxu_tb;
           @(negedge clk);
 
     for (int h = 0; h < 2; h++) begin
-      if (f.reads1[h] && !filled[0][r.slot1][h])
+      if (f.reads1[h] && !filled[0][r.slot1][h] && !stale_read_case)
         bench_rule($sformatf("read of unfilled half A%0d.%0d", r.slot1, h));
-      if (f.reads2[h] && !filled[1][r.slot2][h])
+      if (f.reads2[h] && !filled[1][r.slot2][h] && !stale_read_case)
         bench_rule($sformatf("read of unfilled half B%0d.%0d", r.slot2, h));
       if (f.frees1[h] && readers[0][r.slot1][h] != 0)
         bench_rule($sformatf("release of A%0d.%0d while it is read", r.slot1, h));
@@ -586,7 +599,8 @@ module dxu_tb;
   // A burst repeats protocol-error fills into a half that stays valid throughout.
   task automatic send_fill_body(int b, int s, int h, logic [127:0] data, bit protocol_error, bit burst);
     fill_t f;
-    if (!protocol_error && !refillable(b, s, h))
+    if (!protocol_error && !refillable(b, s, h) &&
+        !(stale_read_case && !filled[b][s][h] && releasing[b][s][h] == 0))
       bench_rule($sformatf("refill of %s%0d.%0d before its release completed", b ? "B" : "A", s, h));
     if (protocol_error && (!filled[b][s][h] || readers[b][s][h] != 0 || (fills_queued[b][s][h] != 0 && !burst)))
       bench_rule("protocol-error fill needs a settled, unread valid half");
@@ -599,6 +613,7 @@ module dxu_tb;
     f.slot = s;
     f.half = h;
     f.data = data;
+    f.not_before = fill_not_before;
     fill_queue.push_back(f);
   endtask
 
@@ -812,7 +827,8 @@ module dxu_tb;
   always @(negedge clk) begin
     if (!freeze_pins) begin
       for (int t = 0; t < 2; t++) begin
-        if (issue_queue[t].size() != 0 && !issue_hold[t] && !core_in_reset) begin
+        if (issue_queue[t].size() != 0 && !issue_hold[t] && !core_in_reset &&
+            cycle + 1 >= flight[t][issue_queue[t][0]].not_before) begin
           flight_t f;
           f = flight[t][issue_queue[t][0]];
           iss_valid[t] = 1'b1;
@@ -843,7 +859,7 @@ module dxu_tb;
           iss_tag[6*t +: 6] = 6'($urandom);
         end
       end
-      if (fill_queue.size() != 0 && !fill_hold && !core_in_reset) begin
+      if (fill_queue.size() != 0 && !fill_hold && !core_in_reset && cycle + 1 >= fill_queue[0].not_before) begin
         fil_valid = 1'b1;
         fil_operand = 1'(fill_queue[0].buffer);
         fil_slot = 6'(fill_queue[0].slot);
@@ -893,6 +909,8 @@ module dxu_tb;
       if (iss_valid[t] && iss_ready[t])
         accept_issue(t);
     end
+    if (iss_valid === 2'b11 && iss_ready === 2'b11)
+      both_accepted++;
     if (fil_valid && fil_ready)
       accept_fill();
     if (cmp_valid)
@@ -1986,10 +2004,7 @@ module dxu_tb;
   // SLOTS
   task automatic test_slots();
     int tag;
-    int accepted;
     logic [31:0] data;
-    int slot;
-    int off;
 
     // loop over a resident operand, then release on the last pass and reuse the slot
     fill_fields(0, 5, 0, 1, 8);
@@ -2115,20 +2130,8 @@ module dxu_tb;
     wait_fills();
     check_counters("two-thread release");
 
-    // a lane holds a capture register and four queue entries, so a head waiting for its fill
-    // lets four more in before ready falls
-    fill_hold = 1'b1;
-    place_operand(0, 128'h123C, 2, 48, 55, slot, off);
-    issue(0, make_request(OP_AP, 2, slot, off, 1'b1, layout_len[1][12][0][0], 12, 0, 1'b0));
-    for (int i = 0; i < 6; i++)
-      issue(0, make_request(OP_RESERVED, 1, 0, 0, 1'b0, 1, 0, 0, 1'b0));
-    wait_cycles(20);
-    accepted = 7 - issue_queue[0].size();
-    $display("accepted behind a waiting head: %0d", accepted);
-    if (accepted != 5)
-      fail($sformatf("a lane whose head waits for a fill accepted %0d instructions, not 5", accepted));
-    fill_hold = 1'b0;
-    wait_idle();
+    // a lane holds six instructions behind a head that waits for its fill
+    full_lane_case();
 
     // long store stall: result slots stay allocated until their beats, 64 at most wait
     fill_resident(16, 31, 1);
@@ -3065,13 +3068,493 @@ module dxu_tb;
     expect_register(REG_MBIST_CTRL, 32'h7, 32'h4, "MBIST_CTRL after the faulty run");
   endtask
 
+  // ISSUE EDGES
+  // Directed cases placed on exact edges through the not_before times of the
+  // instructions and fills they book. E is the issue edge of the instruction
+  // under test, and every completion is checked at its edge.
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  int           edge_trial;
+
+  task automatic expect_edges(int thread, int tag, longint issue_edge, longint done_edge, string what);
+    wait_done(thread, tag, 1000, what);
+    if (flight[thread][tag].issue_cycle != issue_edge)
+      fail($sformatf("%s: thread %0d tag %0d issued at edge %0d, expected %0d", what, thread, tag,
+                     flight[thread][tag].issue_cycle, issue_edge));
+    else if (flight[thread][tag].done_cycle != done_edge)
+      fail($sformatf("%s: thread %0d tag %0d completed at E+%0d, expected E+%0d", what, thread, tag,
+                     flight[thread][tag].done_cycle - issue_edge, done_edge - issue_edge));
+  endtask
+
+  function automatic void expect_fill_edge(int b, int s, int h, longint fill_edge, string what);
+    if (fill_cycle[b][s][h] != fill_edge)
+      fail($sformatf("%s: fill of %s%0d.%0d taken at edge %0d, expected %0d", what, b ? "B" : "A", s, h,
+                     fill_cycle[b][s][h], fill_edge));
+  endfunction
+
+  // One half of random bytes with a valid field of len bytes at byte inner
+  function automatic logic [127:0] half_with(logic [127:0] field, int len, int inner);
+    logic [127:0] data;
+    data = {$urandom, $urandom, $urandom, $urandom};
+    return (data & ~(byte_mask(len) << (8 * (16 - inner - len)))) |
+           ((field & byte_mask(len)) << (8 * (16 - inner - len)));
+  endfunction
+
+  // Releases both halves of the slot in both buffers
+  task automatic release_slots(int slots [$]);
+    foreach (slots[i])
+      issue(i % 2, make_request(OP_RELEASE, 16, slots[i], 8, 1'b1, 16, slots[i], 8, 1'b1));
+    wait_idle();
+  endtask
+
+  task automatic fill_free(int lo, int hi);
+    for (int s = lo; s <= hi; s++)
+      for (int h = 0; h < 2; h++)
+        for (int b = 0; b < 2; b++)
+          if (refillable(b, s, h))
+            fill_fields(b, s, h, 1);
+    wait_fills();
+  endtask
+
+  // Next issue edge with room for the bookings before it
+  function automatic longint edge_ahead();
+    return cycle + 10;
+  endfunction
+
+  // FILL AT THE ISSUE EDGE AND AFTER
+  // The half of the late operand held other data, was released and is filled
+  // again at edge E+d. The other cycles around E carry fills of the halves that
+  // the lookup could mistake for it. The instruction is selected two cycles
+  // after the later of E and the fill, so it completes at E+8+max(d,0).
+  task automatic fill_edge_trial(int d, int late, int thread, int slot, int half, logic [2:0] opcode);
+    logic [127:0] late_field;
+    logic [127:0] kept_field;
+    int late_len;
+    int kept_len;
+    int late_inner;
+    int kept_inner;
+    int kept_slot;
+    int decoy_b [4];
+    int decoy_s [4];
+    int decoy_h [4];
+    int next_decoy;
+    int tag;
+    longint e;
+    request_t r;
+    string what;
+
+    what = $sformatf("fill at E%s%0d of %s%0d.%0d, %s on thread %0d", d < 0 ? "" : "+", d,
+                     late ? "B" : "A", slot, half, opcode == OP_AP ? "AP" : (opcode == OP_SP ? "SP" : "CP"), thread);
+    kept_slot = slot + 32;
+    late_len = $urandom_range(16, 1);
+    kept_len = $urandom_range(16, 1);
+    late_inner = $urandom_range(16 - late_len, 0);
+    kept_inner = $urandom_range(16 - kept_len, 0);
+    late_field = random_field(late_len, 1);
+    kept_field = random_field(kept_len, 1);
+
+    // old contents of the late half, released
+    send_fill(late, slot, half, half_with(random_field(late_len, 1), late_len, late_inner));
+    send_fill(1 - late, kept_slot, half, half_with(kept_field, kept_len, kept_inner));
+    wait_fills();
+    issue_alone(thread, make_request(OP_RELEASE, 1, slot, 16 * half, late == 0, 1, slot, 16 * half, late == 1));
+
+    // halves one slot bit, one half or one buffer away
+    decoy_b = '{late, late, late, 1 - late};
+    decoy_s = '{slot, slot ^ 1, slot ^ 8, slot};
+    decoy_h = '{1 - half, half, half, half};
+    next_decoy = (edge_trial % 4);
+
+    @(negedge clk);
+    e = edge_ahead();
+    for (longint x = e - 1; x <= e + 2; x++) begin
+      fill_not_before = x;
+      if (x == e + d)
+        send_fill(late, slot, half, half_with(late_field, late_len, late_inner));
+      else begin
+        send_fill(decoy_b[next_decoy], decoy_s[next_decoy], decoy_h[next_decoy], {$urandom, $urandom, $urandom, $urandom});
+        next_decoy = (next_decoy + 1) % 4;
+      end
+    end
+    fill_not_before = 0;
+    if (late == 0)
+      r = make_request(opcode, late_len, slot, 16 * half + late_inner, 1'b0, kept_len, kept_slot, 16 * half + kept_inner, 1'b0);
+    else
+      r = make_request(opcode, kept_len, kept_slot, 16 * half + kept_inner, 1'b0, late_len, slot, 16 * half + late_inner, 1'b0);
+    issue_not_before[thread] = e;
+    issue(thread, r);
+    tag = last_tag;
+    issue_not_before[thread] = 0;
+    expect_edges(thread, tag, e, e + ADD_LATENCY + (d > 0 ? d : 0), what);
+    expect_fill_edge(late, slot, half, e + d, what);
+    wait_idle();
+    release_slots('{slot, slot ^ 1, slot ^ 8, kept_slot});
+    edge_trial++;
+  endtask
+
+  task automatic test_fill_edges();
+    logic [2:0] opcodes [3];
+    opcodes = '{OP_AP, OP_SP, OP_CP};
+    for (int d = -1; d <= 2; d++)
+      for (int late = 0; late < 2; late++)
+        fill_edge_trial(d, late, (d + late + 2) % 2, 3 + 4 * late + 16 * ((d + 1) % 2), (d + 1) / 2 % 2,
+                        opcodes[(d + 1 + late) % 3]);
+    check_counters("end of fill edges");
+  endtask
+
+  // RELEASE AT THE ISSUE EDGE AND AFTER
+  // A RELEASE on the other thread is selected at edge E+r, two edges after its
+  // own issue. With r = 2 the reader waits for its other operand, filled at
+  // E+1, so that the two heads do not contend in cycle E+2. A release of the
+  // neighbouring halves must leave the reader alone. A release of the half the
+  // reader reads breaks the issue unit's rule, and the specified outcome is that
+  // the reader waits for a new fill: it is refilled at the first edge after the
+  // RELEASE completes and read from there.
+  task automatic release_edge_trial(int r, bit same_half, int thread, int slot, int half, int contested);
+    logic [127:0] field [2];
+    logic [127:0] fresh;
+    int len [2];
+    int inner [2];
+    int slots [2];
+    int other;
+    int reader;
+    int releaser;
+    int decoy_slot;
+    int decoy_half;
+    longint e;
+    longint refill_edge;
+    request_t reading;
+    request_t freeing;
+    string what;
+
+    what = $sformatf("release at E+%0d of %s %s%0d.%0d, reader on thread %0d", r,
+                     same_half ? "the read half" : "a neighbour of",
+                     contested ? "B" : "A", slot, half, thread);
+    other = 1 - contested;
+    slots[contested] = slot;
+    slots[other] = slot + 32;
+    for (int b = 0; b < 2; b++) begin
+      len[b] = $urandom_range(16, 1);
+      inner[b] = $urandom_range(16 - len[b], 0);
+      field[b] = random_field(len[b], 1);
+    end
+    send_fill(contested, slot, half, half_with(field[contested], len[contested], inner[contested]));
+    if (r < 2)
+      send_fill(other, slots[other], half, half_with(field[other], len[other], inner[other]));
+    decoy_slot = (edge_trial % 3 == 0) ? slot ^ 1 : (edge_trial % 3 == 1 ? slot ^ 8 : slot);
+    decoy_half = (edge_trial % 3 == 2) ? 1 - half : half;
+    send_fill(contested, decoy_slot, decoy_half, {$urandom, $urandom, $urandom, $urandom});
+    send_fill(other, slot, half, {$urandom, $urandom, $urandom, $urandom});
+    wait_fills();
+    wait_cycles(2);
+
+    // the RELEASE names the decoy or the read half, and the other buffer's half of the same slot
+    if (contested == 0)
+      freeing = make_request(OP_RELEASE, 1, same_half ? slot : decoy_slot, 16 * (same_half ? half : decoy_half), 1'b1,
+                             1, slot, 16 * half, 1'b1);
+    else
+      freeing = make_request(OP_RELEASE, 1, slot, 16 * half, 1'b1,
+                             1, same_half ? slot : decoy_slot, 16 * (same_half ? half : decoy_half), 1'b1);
+    reading = make_request(OP_AP, len[0], slots[0], 16 * half + inner[0], 1'b0, len[1], slots[1], 16 * half + inner[1], 1'b0);
+
+    @(negedge clk);
+    e = edge_ahead();
+    issue_not_before[1 - thread] = e + r - 2;
+    issue(1 - thread, freeing);
+    releaser = last_tag;
+    issue_not_before[1 - thread] = 0;
+    if (r == 2) begin
+      fill_not_before = e + 1;
+      send_fill(other, slots[other], half, half_with(field[other], len[other], inner[other]));
+      fill_not_before = 0;
+    end
+    if (same_half) begin
+      fresh = half_with(random_field(len[contested], 1), len[contested], inner[contested]);
+      image[contested][slot][255 - 128 * half -: 128] = fresh;
+      stale_read_case = 1'b1;
+    end
+    issue_not_before[thread] = e;
+    issue(thread, reading);
+    reader = last_tag;
+    issue_not_before[thread] = 0;
+    stale_read_case = 1'b0;
+
+    expect_edges(1 - thread, releaser, e + r - 2, e + r - 2 + ADD_LATENCY, {what, ", RELEASE"});
+    if (same_half) begin
+      // refill two edges after the RELEASE completed
+      stale_read_case = 1'b1;
+      fill_not_before = cycle + 2;
+      refill_edge = cycle + 2;
+      send_fill(contested, slot, half, fresh);
+      fill_not_before = 0;
+      stale_read_case = 1'b0;
+      expect_edges(thread, reader, e, refill_edge + ADD_LATENCY, {what, ", reader"});
+      expect_fill_edge(contested, slot, half, refill_edge, {what, ", refill"});
+    end
+    else
+      expect_edges(thread, reader, e, e + ADD_LATENCY + (r == 2 ? 1 : 0), {what, ", reader"});
+    wait_idle();
+    release_slots('{slot, decoy_slot, slot + 32});
+    edge_trial++;
+  endtask
+
+  task automatic test_release_edges();
+    for (int r = 0; r <= 2; r++)
+      for (int k = 0; k < 4; k++)
+        release_edge_trial(r, k >= 2, (r + k) % 2, 2 + 4 * k + (r == 1 ? 16 : 0), (r + k) % 2, k % 2);
+    check_counters("end of release edges");
+  endtask
+
+  // BOTH THREADS AT ONE EDGE
+  // Paced: both threads issue at the same edge every other cycle, which the
+  // select stage matches with one add per cycle. The pair issued at E completes
+  // at E+8 and E+9, and the thread that waited wins the next pair. Then both
+  // threads offer every cycle, the lanes fill, and the select stage alternates.
+  task automatic test_dual_issue();
+    localparam int PAIRS = 40;
+    int tags [2][$];
+    longint e;
+    longint pair_done [2];
+    int first_winner;
+    int winner;
+    int window;
+    longint both_before;
+
+    fill_free(16, 31);
+    @(negedge clk);
+    e = edge_ahead();
+    both_before = both_accepted;
+    for (int k = 0; k < PAIRS; k++)
+      for (int t = 0; t < 2; t++) begin
+        issue_not_before[t] = e + 2 * k;
+        random_add(t, 0, 16, 31, 0);
+        tags[t].push_back(last_tag);
+      end
+    issue_not_before[0] = 0;
+    issue_not_before[1] = 0;
+    first_winner = -1;
+    for (int k = 0; k < PAIRS; k++) begin
+      for (int t = 0; t < 2; t++) begin
+        wait_done(t, tags[t][k], 1000, "paced dual issue");
+        if (flight[t][tags[t][k]].issue_cycle != e + 2 * k)
+          fail($sformatf("paced dual issue: pair %0d thread %0d issued at edge %0d, expected %0d", k, t,
+                         flight[t][tags[t][k]].issue_cycle, e + 2 * k));
+        pair_done[t] = flight[t][tags[t][k]].done_cycle - (e + 2 * k);
+      end
+      winner = pair_done[0] == ADD_LATENCY ? 0 : 1;
+      if (pair_done[winner] != ADD_LATENCY || pair_done[1 - winner] != ADD_LATENCY + 1)
+        fail($sformatf("paced dual issue: pair %0d completed at E+%0d and E+%0d, expected E+%0d and E+%0d",
+                       k, pair_done[0], pair_done[1], ADD_LATENCY, ADD_LATENCY + 1));
+      else if (first_winner >= 0 && winner != (first_winner + k) % 2)
+        fail($sformatf("paced dual issue: thread %0d won pair %0d, but it won the pair before", winner, k));
+      if (first_winner < 0)
+        first_winner = winner;
+    end
+    if (both_accepted - both_before != PAIRS)
+      fail($sformatf("paced dual issue: %0d edges with both threads issuing, expected %0d",
+                     both_accepted - both_before, PAIRS));
+    wait_idle();
+
+    // both lanes offered every cycle
+    clear_log();
+    log_on = 1'b1;
+    start_stream(0, 400, 0, 16, 31, 0, LANE_DEPTH + 2);
+    start_stream(1, 400, 0, 16, 31, 0, LANE_DEPTH + 2);
+    wait_streams();
+    wait_idle();
+    log_on = 1'b0;
+    window = 0;
+    // the first completions still follow the two lanes' start
+    for (int i = 10; i < 700; i++) begin
+      if (log_cycle[i] != log_cycle[i - 1] + 1)
+        fail($sformatf("dual stream: completions %0d and %0d are %0d cycles apart", i - 1, i, log_cycle[i] - log_cycle[i - 1]));
+      else if (log_thread[i] == log_thread[i - 1])
+        fail($sformatf("dual stream: completions %0d and %0d both from thread %0d", i - 1, i, log_thread[i]));
+      else
+        window++;
+    end
+    $display("dual issue: %0d paced pairs, %0d alternating completions one per cycle", PAIRS, window);
+    check_counters("end of dual issue");
+  endtask
+
+  // FULL LANE
+  // The head waits for a fill held back, so a lane offered every cycle takes
+  // six instructions at six edges and then no more. The fill at edge F lets the
+  // head go in cycle F+2. The capture register moves into the freed entry at
+  // F+3 and the input register into the capture register, so the seventh
+  // transfer is at F+3. The other thread is not held up meanwhile.
+  task automatic full_lane_case();
+    int slot;
+    int off;
+    int tags [8];
+    int other_tag;
+    int s1;
+    int o1;
+    int l1;
+    int s2;
+    int o2;
+    int l2;
+    longint e;
+    longint f;
+    bit ready_seen [longint];
+    string what;
+
+    what = "full lane";
+    fill_free(44, 44);
+
+    @(negedge clk);
+    e = edge_ahead();
+    fill_not_before = NEVER;
+    place_operand(0, 128'h123C, 2, 48, 55, slot, off);
+    fill_not_before = 0;
+    pick_field(1, 44, 44, s2, o2, l2);
+    issue_not_before[0] = e;
+    issue(0, make_request(OP_AP, 2, slot, off, 1'b1, l2, s2, o2, 1'b0));
+    tags[0] = last_tag;
+    for (int i = 1; i < 8; i++) begin
+      pick_field(0, 44, 44, s1, o1, l1);
+      pick_field(1, 44, 44, s2, o2, l2);
+      issue(0, make_request(3'(i % 4), l1, s1, o1, 1'b0, l2, s2, o2, 1'b0));
+      tags[i] = last_tag;
+    end
+    issue_not_before[0] = 0;
+    pick_field(0, 44, 44, s1, o1, l1);
+    pick_field(1, 44, 44, s2, o2, l2);
+    issue_not_before[1] = e + 10;
+    issue(1, make_request(OP_SP, l1, s1, o1, 1'b0, l2, s2, o2, 1'b0));
+    other_tag = last_tag;
+    issue_not_before[1] = 0;
+
+    // iss_ready[0] as each edge samples it
+    while (cycle + 1 < e + 30) begin
+      @(negedge clk);
+      ready_seen[cycle + 1] = iss_ready[0];
+    end
+    f = cycle + 2;
+    if (fill_queue.size() != 1 || fill_queue[0].slot != slot)
+      fail("full lane: the held fill is not alone at the head of the fill queue");
+    fill_queue[0].not_before = f;
+    while (cycle + 1 < f + 6) begin
+      @(negedge clk);
+      ready_seen[cycle + 1] = iss_ready[0];
+    end
+
+    for (longint x = e; x < f + 6; x++) begin
+      bit expected;
+      expected = x < e + LANE_DEPTH || x >= f + 3;
+      if (ready_seen.exists(x) && ready_seen[x] !== expected)
+        fail($sformatf("%s: iss_ready[0] %b at edge E+%0d (fill at E+%0d), expected %b", what, ready_seen[x], x - e, f - e, expected));
+    end
+    expect_edges(0, tags[0], e, f + ADD_LATENCY, {what, ", head"});
+    expect_fill_edge(0, slot, off / 16, f, what);
+    for (int i = 1; i < LANE_DEPTH; i++)
+      expect_edges(0, tags[i], e + i, f + ADD_LATENCY + i, $sformatf("%s, entry %0d", what, i));
+    for (int i = LANE_DEPTH; i < 8; i++)
+      expect_edges(0, tags[i], f + 3 + (i - LANE_DEPTH), f + ADD_LATENCY + i, $sformatf("%s, entry %0d", what, i));
+    expect_edges(1, other_tag, e + 10, e + 10 + ADD_LATENCY, {what, ", other thread"});
+    wait_idle();
+  endtask
+
+  task automatic test_full_lane();
+    full_lane_case();
+    check_counters("end of full lane");
+  endtask
+
+  // RESET WITH THE INPUT REGISTERS FULL
+  // Both threads issue at every edge from idle, and the fill port takes one
+  // fill at each of them. rst_n falls a quarter cycle after the fourth such
+  // edge, so the input registers hold the instructions of that edge and the
+  // next transfers are under way. After the release both threads and the fill
+  // port are offered from the first cycle, and the first instructions complete
+  // at their edges.
+  task automatic reset_issue_case();
+    longint e;
+    longint r;
+    int tag0;
+    int tag1;
+    int ready_wait;
+    int burst [2][8];
+
+    fill_free(16, 23);
+    @(negedge clk);
+    e = edge_ahead();
+    for (int t = 0; t < 2; t++) begin
+      issue_not_before[t] = e;
+      for (int i = 0; i < 8; i++) begin
+        random_add(t, 0, 16, 23, 0);
+        burst[t][i] = last_tag;
+      end
+      issue_not_before[t] = 0;
+    end
+    fill_not_before = e;
+    for (int i = 0; i < 8; i++)
+      send_fill(i % 2, 40 + i / 2, 0, {$urandom, $urandom, $urandom, $urandom});
+    fill_not_before = 0;
+    while (cycle + 1 < e + 3)
+      @(negedge clk);
+    @(posedge clk);
+    #0.001;
+    for (int t = 0; t < 2; t++)
+      for (int i = 0; i < 4; i++)
+        if (!flight[t][burst[t][i]].issued || flight[t][burst[t][i]].issue_cycle != e + i)
+          fail($sformatf("reset with full input registers: thread %0d instruction %0d not issued at edge E+%0d", t, i, i));
+    if (!(iss_valid === 2'b11 && iss_ready === 2'b11 && fil_valid === 1'b1 && fil_ready === 1'b1))
+      fail($sformatf("reset with full input registers: iss_valid %b iss_ready %b fil_valid %b fil_ready %b before rst_n fell",
+                     iss_valid, iss_ready, fil_valid, fil_ready));
+    assert_core_reset("reset with full input registers");
+    hold_core_reset();
+    release_core_reset();
+
+    // first access after the release: fills of A40.0 and B40.0, an AP that reads
+    // them on thread 0 and a RELEASE on thread 1
+    send_fill(0, 40, 0, 128'h1234567C000000000000000000000000);
+    send_fill(1, 40, 0, 128'h7654321D000000000000000000000000);
+    issue(0, make_request(OP_AP, 4, 40, 0, 1'b0, 4, 40, 0, 1'b0));
+    tag0 = last_tag;
+    issue(1, make_request(OP_RELEASE, 4, 41, 0, 1'b1, 4, 41, 0, 1'b1));
+    tag1 = last_tag;
+    // readies sampled between edges, so r is the first edge that sees them high
+    ready_wait = 1;
+    while (!(iss_ready === 2'b11 && fil_ready === 1'b1) && ready_wait <= 8) begin
+      @(negedge clk);
+      ready_wait++;
+    end
+    if (ready_wait > 4)
+      fail($sformatf("reset with full input registers: ready high only for edge %0d after the release", ready_wait));
+    r = cycle + 1;
+    $display("reset with full input registers: first transfer at edge %0d after the release", ready_wait);
+    expect_edges(1, tag1, r, r + ADD_LATENCY, "first RELEASE after the reset");
+    expect_edges(0, tag0, r, r + 1 + ADD_LATENCY, "first AP after the reset, second fill at E+1");
+    expect_fill_edge(0, 40, 0, r, "first fill after the reset");
+    expect_fill_edge(1, 40, 0, r + 1, "second fill after the reset");
+    wait_idle();
+    check_counters("after the reset with full input registers");
+  endtask
+
+  task automatic test_issue_edges();
+    test_fill_edges();
+    test_release_edges();
+    test_dual_issue();
+    test_full_lane();
+    reset_issue_case();
+  endtask
+
   // MAIN
   // Each test is its own process, started by name after the power-up reset
   int     run_test;                    // index of the test in the list below, from 1
   int     seed;
   bit     test_over;
 
+  // +test takes one name or several joined by commas, run in that order
+  string  test_list [$];
+  string  known_tests [$] = '{"add_stream", "add_latency", "mul_div", "virus", "exceptions", "slots",
+                              "long_tie", "store", "resets", "registers", "mbist", "mbist_fault",
+                              "issue_edges", "fill_edges", "release_edges", "dual_issue", "full_lane",
+                              "reset_issue"};
+
   initial begin
+    int start;
+    int index [$];
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     refill_on = 1'b0;
@@ -3082,27 +3565,28 @@ module dxu_tb;
     init_bench();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "add_stream";
-    if (!(test_name inside {"add_stream", "add_latency", "mul_div", "virus", "exceptions", "slots",
-                            "long_tie", "store", "resets", "registers", "mbist", "mbist_fault"}))
-      fail({"unknown test ", test_name});
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (test_list[i]) begin
+      index = known_tests.find_first_index(name) with (name == test_list[i]);
+      if (index.size() == 0)
+        fail({"unknown test ", test_list[i]});
+    end
     reset_both();
-    case (test_name)
-      "add_stream":  run_test = 1;
-      "add_latency": run_test = 2;
-      "mul_div":     run_test = 3;
-      "virus":       run_test = 4;
-      "exceptions":  run_test = 5;
-      "slots":       run_test = 6;
-      "long_tie":    run_test = 7;
-      "store":       run_test = 8;
-      "resets":      run_test = 9;
-      "registers":   run_test = 10;
-      "mbist":       run_test = 11;
-      "mbist_fault": run_test = 12;
-    endcase
-    while (!test_over)
-      @(negedge clk);
-    wait_idle();
+    foreach (test_list[i]) begin
+      index = known_tests.find_first_index(name) with (name == test_list[i]);
+      if (index.size() == 0)
+        continue;
+      test_over = 1'b0;
+      run_test = index[0] + 1;
+      while (!test_over)
+        @(negedge clk);
+      wait_idle();
+    end
     if (test_name != "mbist_fault")
       check_counters("end of run");
     $display("%0d completions, %0d store beats, %0d fills in %0d cycles", completions, beats, fills_done, cycle);
@@ -3136,5 +3620,11 @@ module dxu_tb;
   initial begin wait (run_test == 10);            test_registers();   test_over = 1'b1; end
   initial begin wait (run_test == 11);            test_mbist();       test_over = 1'b1; end
   initial begin wait (run_test == 12);            test_mbist_fault(); test_over = 1'b1; end
+  initial begin wait (run_test == 13);            test_issue_edges(); test_over = 1'b1; end
+  initial begin wait (run_test == 14);            test_fill_edges();  test_over = 1'b1; end
+  initial begin wait (run_test == 15);            test_release_edges(); test_over = 1'b1; end
+  initial begin wait (run_test == 16);            test_dual_issue();  test_over = 1'b1; end
+  initial begin wait (run_test == 17);            test_full_lane();   test_over = 1'b1; end
+  initial begin wait (run_test == 18);            reset_issue_case(); test_over = 1'b1; end
 
 endmodule

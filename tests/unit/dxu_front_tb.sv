@@ -572,8 +572,8 @@ module dxu_front_tb;
     issue(0, OP_AP, 9, 3, 3, 10, 0, 5, 0, 0, 1);
     first = cycle;
     wait_drained();
-    if (last_ex_cycle - first != 2) begin
-      fail($sformatf("%s: check stage %0d cycles after issue, expected 2", test_name, last_ex_cycle - first));
+    if (last_ex_cycle - first != 3) begin
+      fail($sformatf("%s: check stage %0d cycles after issue, expected 3", test_name, last_ex_cycle - first));
     end
 
     // ONE ADD PER CYCLE ON ONE THREAD
@@ -588,8 +588,8 @@ module dxu_front_tb;
       fail($sformatf("%s: 40 issues took %0d cycles", test_name, cycle - first));
     end
     wait_drained();
-    if (last_ex_cycle - first != 40 + 2) begin
-      fail($sformatf("%s: last check stage at %0d, expected %0d", test_name, last_ex_cycle - first, 42));
+    if (last_ex_cycle - first != 40 + 3) begin
+      fail($sformatf("%s: last check stage at %0d, expected %0d", test_name, last_ex_cycle - first, 43));
     end
 
     // BOTH THREADS, RANDOM FIELDS, UNITS AND GAPS
@@ -757,20 +757,20 @@ module dxu_front_tb;
       fail($sformatf("%s: only %0d contests seen", test_name, rounds));
     end
 
-    // FULL QUEUE: FOUR ENTRIES AND THE CAPTURE REGISTER, THEN READY FALLS
+    // FULL LANE: INPUT REGISTER, CAPTURE REGISTER AND FOUR ENTRIES, THEN READY FALLS
     test_name = "full queue";
     sel_gap = 1'b1;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 6; i++) begin
       note(0, 30 + i);
       issue(0, OP_AP, 3, 3, 15, 0, 0, 15, 0, 0, 30 + i);
     end
     idle_cycles(1);
     if (iss_ready[0] !== 1'b0) begin
-      fail($sformatf("%s: ready still high with five instructions held", test_name));
+      fail($sformatf("%s: ready still high with six instructions held", test_name));
     end
     sel_gap = 1'b0;
-    note(0, 35);
-    issue(0, OP_AP, 3, 3, 15, 0, 0, 15, 0, 0, 35);
+    note(0, 36);
+    issue(0, OP_AP, 3, 3, 15, 0, 0, 15, 0, 0, 36);
     wait_drained();
 
     // A QUEUED ENTRY SEES ANOTHER THREAD RELEASE ITS HALF, THEN THE REFILL
@@ -811,8 +811,8 @@ module dxu_front_tb;
     join
     first = cycle;
     wait_drained();
-    if (last_ex_cycle - first != 2) begin
-      fail($sformatf("%s: check stage %0d cycles after issue, expected 2", test_name, last_ex_cycle - first));
+    if (last_ex_cycle - first != 3) begin
+      fail($sformatf("%s: check stage %0d cycles after issue, expected 3", test_name, last_ex_cycle - first));
     end
 
     // A RELEASE LANDING AT THE ISSUE EDGE HOLDS THE FRESH INSTRUCTION BACK
