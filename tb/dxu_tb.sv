@@ -119,6 +119,11 @@ module dxu_tb;
   localparam int MUL_BUSY     = 24;    // 8 + ceil(31/d) at the default d = 2
   localparam int DIVIDE_LIMIT = 330;   // DP alone, issue to completion
   localparam int STALL_LIMIT  = 4000;  // cycles without a completion while work is in flight
+  // MBIST on an idle block, as the ports see it: fil_ready falls three settling
+  // cycles and one idle check after iss_ready, then stays low for three settling
+  // cycles, one idle check, 384 march cycles, three tail cycles and the clearing cycle
+  localparam int MBIST_FILL_AFTER_ISSUE = 4;
+  localparam int MBIST_FILL_LOW         = 392;
 
   localparam int KIND_PLAIN   = 0;
   localparam int KIND_LATENCY = 1;
@@ -253,6 +258,10 @@ module dxu_tb;
   longint       mbist_start_cycle;
   longint       mbist_end_cycle;
   longint       mbist_fill_low_cycle;
+  bit           mbist_timing_on;
+  longint       mbist_issue_fall;      // first edge that sees iss_ready low
+  longint       mbist_fill_fall;       // first edge that sees fil_ready low
+  longint       mbist_rise;            // first edge that sees both high again
 
   // register port
   bit           cfg_busy;
@@ -456,6 +465,7 @@ module dxu_tb;
     mbist_start_cycle = 0;
     mbist_end_cycle = 0;
     mbist_fill_low_cycle = 0;
+    mbist_timing_on = 1'b0;
     cfg_busy = 1'b0;
     cfg_ack_seen = 1'b0;
     cfg_req_seen = 1'b0;
@@ -900,6 +910,8 @@ module dxu_tb;
 
     if (mbist_watch)
       watch_mbist();
+    if (mbist_timing_on)
+      time_mbist();
 
     for (int t = 0; t < 2; t++) begin
       if (count_ready && !iss_ready[t])
@@ -1081,6 +1093,18 @@ module dxu_tb;
               layout_count[b][s][h] = 0;
             end
           end
+    end
+  endtask
+
+  task automatic time_mbist();
+    if (mbist_issue_fall == 0 && iss_ready === 2'b00)
+      mbist_issue_fall = cycle;
+    if (mbist_issue_fall != 0 && mbist_fill_fall == 0 && fil_ready === 1'b0)
+      mbist_fill_fall = cycle;
+    if (mbist_fill_fall != 0 && mbist_rise == 0 && iss_ready !== 2'b00) begin
+      mbist_rise = cycle;
+      if (iss_ready !== 2'b11 || fil_ready !== 1'b1)
+        fail($sformatf("end of an MBIST run: iss_ready %b fil_ready %b, expected both to rise at one edge", iss_ready, fil_ready));
     end
   endtask
 
@@ -3058,6 +3082,21 @@ module dxu_tb;
       fail($sformatf("an MBIST run on an idle unit took %0d cycles, not fewer than 700", second_run));
     expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after the second run");
     wait_idle();
+
+    // idle block: the phases as the ports show them
+    mbist_issue_fall = 0;
+    mbist_fill_fall = 0;
+    mbist_rise = 0;
+    mbist_timing_on = 1'b1;
+    mbist_start("MBIST on an idle block");
+    mbist_run_to_end("MBIST on an idle block", 400);
+    mbist_timing_on = 1'b0;
+    $display("MBIST on an idle block: iss_ready low at %0d edges, fil_ready falls %0d edges after it and is low at %0d edges",
+             mbist_rise - mbist_issue_fall, mbist_fill_fall - mbist_issue_fall, mbist_rise - mbist_fill_fall);
+    if (mbist_fill_fall - mbist_issue_fall != MBIST_FILL_AFTER_ISSUE || mbist_rise - mbist_fill_fall != MBIST_FILL_LOW)
+      fail($sformatf("MBIST on an idle block: fil_ready fell %0d edges after iss_ready and stayed low at %0d edges, expected %0d and %0d",
+                     mbist_fill_fall - mbist_issue_fall, mbist_rise - mbist_fill_fall, MBIST_FILL_AFTER_ISSUE, MBIST_FILL_LOW));
+    expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after the idle run");
     check_counters("end of mbist");
   endtask
 
