@@ -3182,7 +3182,7 @@ module dxu_tb;
     request_t r;
     string what;
 
-    what = $sformatf("fill at E%s%0d of %s%0d.%0d, %s on thread %0d", d < 0 ? "" : "+", d,
+    what = $sformatf("fill at E%s%0d of %s%0d.%0d, %s on thread %0d", d < 0 ? "-" : "+", d < 0 ? -d : d,
                      late ? "B" : "A", slot, half, opcode == OP_AP ? "AP" : (opcode == OP_SP ? "SP" : "CP"), thread);
     kept_slot = slot + 32;
     late_len = $urandom_range(16, 1);
@@ -3236,8 +3236,9 @@ module dxu_tb;
     opcodes = '{OP_AP, OP_SP, OP_CP};
     for (int d = -1; d <= 2; d++)
       for (int late = 0; late < 2; late++)
-        fill_edge_trial(d, late, (d + late + 2) % 2, 3 + 4 * late + 16 * ((d + 1) % 2), (d + 1) / 2 % 2,
-                        opcodes[(d + 1 + late) % 3]);
+        for (int half = 0; half < 2; half++)
+          fill_edge_trial(d, late, (d + late + half + 2) % 2, 3 + 4 * late + 16 * half, half,
+                          opcodes[(d + 1 + late + half) % 3]);
     check_counters("end of fill edges");
   endtask
 
@@ -3266,9 +3267,10 @@ module dxu_tb;
     request_t freeing;
     string what;
 
-    what = $sformatf("release at E+%0d of %s %s%0d.%0d, reader on thread %0d", r,
-                     same_half ? "the read half" : "a neighbour of",
+    what = $sformatf("release at E+%0d of %s%0d.%0d, reader on thread %0d", r,
                      contested ? "B" : "A", slot, half, thread);
+    if (!same_half)
+      what = {what, ", neighbouring halves only"};
     other = 1 - contested;
     slots[contested] = slot;
     slots[other] = slot + 32;
@@ -3339,8 +3341,11 @@ module dxu_tb;
 
   task automatic test_release_edges();
     for (int r = 0; r <= 2; r++)
-      for (int k = 0; k < 4; k++)
-        release_edge_trial(r, k >= 2, (r + k) % 2, 2 + 4 * k + (r == 1 ? 16 : 0), (r + k) % 2, k % 2);
+      for (int contested = 0; contested < 2; contested++)
+        for (int half = 0; half < 2; half++)
+          for (int same_half = 0; same_half < 2; same_half++)
+            release_edge_trial(r, same_half, (r + contested + half) % 2, 2 + 4 * (2 * contested + same_half) + 16 * half,
+                               half, contested);
     check_counters("end of release edges");
   endtask
 
