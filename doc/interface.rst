@@ -338,7 +338,7 @@ A specification, data or divide exception suppresses the result: nothing is writ
 Issue
 -----
 
-Each thread has its own lane, made of an input register, a capture register and a four-entry queue, so up to six accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle and hold the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge.
+Each thread has its own lane, made of an input register, a capture register and a four-entry queue, so up to six accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle and hold the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge. A queue entry freed by a selection takes the capture register's instruction at the next edge, and the input register's instruction moves up at that edge, so a full lane whose head is selected in cycle n accepts again at edge n + 1.
 
 Within a thread, instructions leave the queue in issue order. The head of a queue is selected when every half that its fields touch is valid and its execution unit is free: the add pipeline for AP, SP, ZAP, CP and RELEASE, the multiplier for MP, the divider for DP. RELEASE and instructions with a specification exception need no valid half, and an MP or DP with a specification exception does not wait for its unit but completes through the add pipeline. When both heads can go, the thread that lost the last contest wins, and the other waits one cycle. MP and DP hold only their own unit, so later adds of the same thread are selected while they run, and completion order can differ from issue order within a thread. ``cmp_tag`` identifies the instruction.
 
@@ -432,7 +432,7 @@ Memory BIST
 
 A write of 1 to ``MBIST_CTRL[0]`` makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, the last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
 
-The run applies March C- to the ten macros in parallel, with all-zero and all-one words. Each macro has a read and a write port, so the read and the write of one element at one address take one cycle together. A macro whose read data ever differ from the expected word sets its fail bit. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set, and ``iss_ready`` and ``fil_ready`` rise again. March C- is ten operations per word, 640 per macro in 384 cycles, and a run takes fewer than 400 cycles after the drain.
+The run applies March C- to the ten macros in parallel, with all-zero and all-one words. Each macro has a read and a write port, so the read and the write of one element at one address take one cycle together. A macro whose read data ever differ from the expected word sets its fail bit. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set, and ``iss_ready`` and ``fil_ready`` rise again. March C- is ten operations per word, 640 per macro in 384 cycles. On an idle block ``fil_ready`` falls four cycles after ``iss_ready``, stays low for 392 cycles, and rises at the same edge as ``iss_ready``.
 
 Resets
 ------
