@@ -124,7 +124,7 @@ Review of the issue input register
 
 The change places an input register ahead of each lane's capture register, so that no ``iss_*`` path runs through the valid-bit lookup. Decode and lookup move to the cycle in which the instruction enters the capture register, and add latency goes from 7 to 8 cycles. We worked the cases below through the RTL edge by edge, with edge 0 as the issue transfer, and ran each one as a directed simulation of the whole block.
 
-The lane logic held in every case. The faults are sentences of the specification that the RTL does not follow, and their fixes are proposed here and not yet made.
+The lane logic held in every case. The faults are sentences of the specification that the RTL did not follow, and the specification now reads as the fix column says.
 
 .. list-table::
    :header-rows: 1
@@ -144,19 +144,19 @@ The lane logic held in every case. The faults are sentences of the specification
      - Issue and select says that every input is registered before a decision is taken from it, with ``stq_ready`` as the one exception. ``iss_valid[t]`` also decides the next ``iss_ready[t]``. With three queued instructions, one in the capture register and one in the input register, a transfer at edge n leaves ``iss_ready`` low after edge n, and no transfer would leave it high. The path runs through the transfer term and a few gates into the valid and ready flops of the input register. The plan's rule had the same unstated exception before this change.
      - minor
      - Issue and select names ``iss_valid`` as the second exception and the gates it passes. The next timing run reports the slack of the ``iss_valid`` paths. A ready that ignores ``iss_valid`` would cost the lane one entry, so the logic stays as it is.
-     - sign-off timing (input paths from ``iss_valid``), ``slots`` (a full lane)
+     - sign-off timing (input paths from ``iss_valid``), ``full_lane`` in ``issue_edges`` (``iss_ready`` checked at every edge of a full lane)
    * - 3
      - Issue and select says that the lane decodes the held instruction and looks up its valid bits in the cycle after the transfer. When the capture register is not free, the instruction waits in the input register instead. In a full lane the sixth instruction is accepted at edge 23 and enters the capture register at edge 35, so its decode and lookup take place in cycle 35. The outcome is the same because the lookup reads the live valid bits.
      - minor
      - The sentence reads "In the cycle in which the held instruction moves into the capture register, which is the cycle after the transfer unless the lane is full, the lane decodes it".
-     - ``slots`` (a head that waits for a fill with six instructions accepted behind it)
+     - ``slots`` and ``full_lane`` in ``issue_edges`` (a head that waits for a fill with six instructions accepted behind it)
 
 These cases were worked through and held. Cycle numbers are those of the directed runs.
 
-- A fill of the half that an add reads, written at edge 0, 1, 2 or 3, gives selection at edge 2, 2, 3 or 4 and completion at edge 8, 8, 9 or 10. The bench measures the 8 cycles in ``add_latency`` but has no fill at a set edge of the issue. ``slots`` should add one, with the fill transfer one edge before and at an AP's transfer and ``cmp_valid`` expected 8 cycles after it in both. Later fills break the issue unit's fill rule.
-- The other thread's RELEASE of that half is selected at edge 0, at edge 1, or at edge 2 while the reader waits in the capture register. The same thread's earlier instruction releases it at edge 0, 1 or 2. In every one of these the reader is not selected before the half is refilled, and then completes once. A release of the slot's other half at edge 1 leaves the reader's half valid, and the reader goes at edge 2. Apart from the other-half case these break the issue unit's release rule, so the bench cannot offer them, and ``slots`` covers the legal ones.
-- Both threads issue at every edge, adds on thread 0 and back-to-back MPs on thread 1. 400 adds are accepted in 421 cycles with 12 MPs (1 - 2N/T gives 0.943, measured 0.950). Each MP leaves two adds behind in the lane, so the lane fills and ``iss_ready[0]`` falls for single cycles, 21 in all. No transfer is lost and every instruction completes once. Covered by ``virus`` and ``add_stream``.
-- In a full lane whose head waits for its operand, six instructions are accepted at edges 18 to 23 and ``iss_ready`` is low from cycle 24. The fill is written at edge 33, the head is selected at edge 34 and ``iss_ready`` is high again in cycle 35. The two waiting offers are taken at edges 35 and 36, and all eight are selected at one per edge and complete once. Covered by ``slots`` once it expects six.
-- ``rst_n`` is asserted 0.4 ns after edge 22 with ``iss_valid`` and ``iss_ready`` high and instructions in the input register, the capture register and the queue. ``iss_ready`` falls at once and none of the five accepted instructions completes. After the release the offered add is taken at the fourth edge, with its fills sent from that same cycle, and completes once. Covered by ``resets``.
+- A fill of the half that an add reads, written at edge 0, 1, 2 or 3, gives selection at edge 2, 2, 3 or 4 and completion at edge 8, 8, 9 or 10. Covered by ``fill_edges`` in ``issue_edges``, which writes the fill one edge before, at, and one and two edges after the issue on every half of both buffers and expects ``cmp_valid`` at each exact edge.
+- The other thread's RELEASE of that half is selected at edge 0, at edge 1, or at edge 2 while the reader waits in the capture register. The same thread's earlier instruction releases it at edge 0, 1 or 2. In every one of these the reader is not selected before the half is refilled, and then completes once. A release of the slot's other half at edge 1 leaves the reader's half valid, and the reader goes at edge 2. Covered by ``release_edges`` in ``issue_edges``, for the other-half case and for the half being read.
+- Both threads issue at every edge, adds on thread 0 and back-to-back MPs on thread 1. 400 adds are accepted in 421 cycles with 12 MPs (1 - 2N/T gives 0.943, measured 0.950). Each MP leaves two adds behind in the lane, so the lane fills and ``iss_ready[0]`` falls for single cycles, 21 in all. No transfer is lost and every instruction completes once. Covered by ``dual_issue`` in ``issue_edges``, ``virus`` and ``add_stream``.
+- In a full lane whose head waits for its operand, six instructions are accepted at edges 18 to 23 and ``iss_ready`` is low from cycle 24. The fill is written at edge 33, the head is selected at edge 34 and ``iss_ready`` is high again in cycle 35. The two waiting offers are taken at edges 35 and 36, and all eight are selected at one per edge and complete once. Covered by ``slots`` and ``full_lane`` in ``issue_edges``.
+- ``rst_n`` is asserted 0.4 ns after edge 22 with ``iss_valid`` and ``iss_ready`` high and instructions in the input register, the capture register and the queue. ``iss_ready`` falls at once and none of the five accepted instructions completes. After the release the offered add is taken at the fourth edge, with its fills sent from that same cycle, and completes once. Covered by ``resets`` and ``reset_issue`` in ``issue_edges``.
 - An MBIST start arrives while the sixth instruction of a full lane sits in the input register. The start stays pending, the missing fill is still taken, all six complete and only then does the bank select switch. The valid bits are clear after the run, and an AP issued in the first cycle after it, with its fills, completes once. Covered by ``mbist`` with the addition in case 1.
 - The ``iss_*`` fields are unknown whenever ``iss_valid`` is low in every run above, and no unknown reaches ``cmp_valid``, ``stq_valid``, either ready, the selection or the read and check stage valid bits. The four-state simulation after reset passes. The lane's two assertions never fired in these runs, nor in the bench runs, which evaluate them.
