@@ -79,17 +79,20 @@ for {set step 0} {$step <= 100} {incr step} {
 lassign $best score origin_x bumps
 
 # CORE GRID
-# M1 and M2 rails and the platform's M5 and M6 straps. M7 straps every 1.35 um,
+# M1 and M2 rails and the platform's M5 and M6 straps. M7 straps every 2.025 um,
 # then M8 and M9 straps that carry power only, as close as the LEF's
 # wide-metal spacing of 1.0 um allows. The deck caps M9 at 2.0 um and M8 stays
 # below the 1.805 um from which the LEF asks for two cuts in every via. The
 # static drop is mostly lateral spreading from six bumps, and the short leg's
-# northeast corner lies 60 to 80 um from the nearest VSS bumps, so the M7
-# pitch is that of the banks' own M7 (2.7 um a pair). The M9 pitch of 6.25 um
-# divides the bump pitch, so every bump sees the same straps: a VSS strap is
-# centred under each VSS bump, which puts three VSS straps and two VDD straps
-# under every 16 um landing. The first M9 strap of the grid is VSS, centred at
-# the offset from the core's edge.
+# northeast corner lies 60 to 80 um from the nearest VSS bumps. The VSS peak
+# there is in the channel between banks R0 and R1, and the M7 pitch of 4.05 um
+# a pair is the widest tried that still puts two VSS straps in it. Pitches that
+# left one lost most of the margin, so check the channel again if the banks
+# move. Denser M7 costs a stock-class V7.M8.AUX.2 marker for every V7 cut. The
+# M9 pitch of 6.25 um divides the bump pitch, so every bump sees the same
+# straps: a VSS strap is centred under each VSS bump, which puts three VSS
+# straps and two VDD straps under every 16 um landing. The first M9 strap of
+# the grid is VSS, centred at the offset from the core's edge.
 set m9_pitch 6.25
 set vss_bump_x [lindex [lsearch -inline -index 0 $bumps VSS] 1]
 set core_x0 [expr {[[$block getCoreArea] xMin] / double($dbu)}]
@@ -100,7 +103,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.481 -pitch 4.05 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.7 -spacing 1.0 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
