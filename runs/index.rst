@@ -113,6 +113,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,573 (8,914 with macros)
+   * - `IR grid experiment, fourth round <ir_grid_experiment.rst>`_
+     - b42a2b4
+     - core M7 variants redrawn on the routed database of the second clean make signoff
+     -
+     -
+     -
+     -
+     - 0 DRC violations with the old strap positions kept, 46 where new straps cross the run's signal wires (40 windows)
+     -
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

@@ -124,3 +124,154 @@ The legal redraw of the first clean make signoff (M9 2.0 um at 6.0 um, core M7 e
      - 2.08% (14.6 mV) at (91.80, 92.34)
 
 Every row uses eight feed points a strap. The last row went into ``flow/pdn.tcl`` (commit 92b384c), with the feed points in ``signoff/dxu.toml``. What each change gained on VSS, from the rows above: eight feed points in place of three, 0.03 points; M7 every 5.4 um in place of 10.8 um, 0.09; every 2.7 um, 0.27; a third VSS strap under each VSS bump, 0.11. The core M7 straps then take 0.544 um of every 1.35 um of M7, where the first clean make signoff routed 9,820 um of signal wire; whether routing stays clean was left to the next full run. The second clean make signoff then placed and routed with this grid, with no router marker and no M9.W.5 marker, and its sign-off read VDD 1.85% and VSS 2.08% (runs, second clean make signoff).
+
+Fourth round
+------------
+
+The stock-class markers, which the drc check counts but does not judge, rose from 43,382 in the first clean make signoff to 92,252 in the second, in the 40 sampled windows, 39 of which are the same in both runs. We counted both runs' ``drc/violations.txt`` by rule. Two via rules make up 48,573 of the 48,870 added markers, and every marker of both lies on an M7 power strap.
+
+- V7.M8.AUX.2 (V7 as wide as the M8 over it). The deck marks every V7 cut under the 1.7 um M8 straps, one marker a cut (1,848 cuts and 1,848 markers in one window).
+- V6.M7.AUX.2 (V6 as wide as the M7 over it), on the V6 arrays under the M7 straps.
+
+Away from the banks' own grid these rose from 17,249 and 672 markers to 63,183 and 2,503, close to the factor of four in core M7 straps (every 5.4 um in the first clean make signoff, every 1.35 um in the second). The banks' own grid, which did not change, had 9,044 and 9,786 V7 markers. No other rule moved by more than 176 markers, as expected from a new placement and route.
+
+We then looked for the widest core M7 pitch that keeps each rail at least 1.5 mV under the 16.8 mV limit. As before, the grid was drawn again on the routed database of the second clean make signoff with only the core M7 changed, and judged by ``signoff run --only power,ir`` with the feed points that the grid script writes (M9 and the feed points are the run's). The redraw at the run's own pitch read the run's sign-off figures to the fourth digit (VDD 1.8511%, VSS 2.0849%), so the redraw adds no error of its own. Power read 47.99 to 48.03 mW in every redraw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - core M7 straps (pitch of a pair)
+     - VDD
+     - VSS
+     - VSS straps in the R0 to R1 channel
+   * - every 1.35 um (2.7 um), as in the run
+     - 1.85% (13.0 mV) at bank B3
+     - 2.08% (14.6 mV) at clkbuf_leaf_27_clk_short8617 (91.96, 92.34)
+     - 2
+   * - every 1.8 um (3.6 um)
+     - 1.92% (13.4 mV) at bank B3
+     - 2.16% (15.2 mV), same place
+     - 1
+   * - every 2.025 um (4.05 um)
+     - 2.00% (14.0 mV) at a result-buffer flop (156.36, 42.93)
+     - 2.15% (15.0 mV), same place
+     - 2
+   * - two of every three pairs of the 2.7 um pattern (8.1 um)
+     - 1.94% (13.6 mV) at bank B3
+     - 2.27% (15.9 mV), same place
+     - 1
+   * - every 2.7 um (5.4 um)
+     - 2.08% (14.6 mV) at the same flop
+     - 2.26% (15.8 mV), same place
+     - 1
+
+The VSS peak stays at the same clock leaf buffer, in the 6 um of core between the halos of R0 and R1, and it follows the number of VSS straps in that channel more than the pitch. Every variant that leaves one strap there reads 15.2 mV or more, while the 4.05 um pitch keeps two and reads 15.0 mV. That pitch went into ``flow/pdn.tcl``. It leaves VSS 1.8 mV and VDD 2.8 mV under the limit and draws two thirds of the core M7 straps. The channel's strap count depends on where the banks sit, so a floorplan change must check it again.
+
+The sign-off drc on the 4.05 um redraw::
+
+    FAIL  drc          3 of 7 items passed, 1111 s
+            fail rule/M6.AUX.3: 3 of 'M6 may not bend' at (47.80, 82.45) in dxu, (63.83, 98.65) in dxu, (63.56, 98.66) in dxu; stock blocks have none
+            fail rule/M6.S.1: 6 of 'Min. vertical spacing between M6 : 32nm' at (47.65, 87.85) in dxu, (47.65, 87.84) in dxu, (48.26, 87.84) in dxu and 3 more; stock blocks have none
+            fail rule/M7.AUX.3: 20 of 'M7 may not bend' at (82.33, 74.81) in dxu, (82.30, 76.83) in dxu, (85.86, 76.83) in dxu and 17 more; stock blocks have none
+            fail rule/M7.S.1: 17 of 'Min. horizontal spacing between M7 : 32nm' at (90.43, 79.16) in dxu, (90.43, 79.16) in dxu, (154.68, 19.54) in dxu and 14 more; stock blocks have none
+            note: 70716 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Most of the 4.05 um straps lie off the old positions, across signal wires that the run had routed between the old straps, and each of the 46 markers lies within 0.1 um of such an M6 or M7 signal wire. The flow builds the grid before placement, so the router works around it. Whether that leaves no marker is for the next full run to show.
+
+The subset variant keeps straps only where the run had them, and its drc passed with nothing judged::
+
+    PASS  drc          3 of 3 items passed, 1538 s
+            note: 69565 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Fewer M7 straps therefore break no judged rule by themselves. Per rule, where the redraws sample the second run's windows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - first clean make signoff (core M7 strap every 5.4 um)
+     - second clean make signoff (every 1.35 um)
+     - redraw, every 2.025 um
+     - redraw, two of three pairs
+   * - GATE.ACTIVE.S.4
+     - 11
+     - 11
+     - 11
+     - 11
+   * - LIG.S.4-5
+     - 1,809
+     - 1,767
+     - 1,767
+     - 1,767
+   * - M1.S.2
+     - 2,026
+     - 1,984
+     - 1,984
+     - 1,984
+   * - M1.S.6
+     - 123
+     - 114
+     - 114
+     - 114
+   * - M4.S.3
+     - 10
+     - 9
+     - 9
+     - 9
+   * - M4.S.4
+     - 8
+     - 7
+     - 7
+     - 7
+   * - M4.S.5
+     - 946
+     - 1,090
+     - 1,090
+     - 1,090
+   * - M5.S.5
+     - 132
+     - 104
+     - 104
+     - 104
+   * - V0.S.1
+     - 4
+     - 4
+     - 4
+     - 4
+   * - V1.S.4
+     - 363
+     - 362
+     - 362
+     - 362
+   * - V2.M3.AUX.2
+     - 2,031
+     - 2,030
+     - 2,030
+     - 2,030
+   * - V4.M5.AUX.2
+     - 5,015
+     - 5,117
+     - 5,117
+     - 5,117
+   * - V5.M6.AUX.2
+     - 3,297
+     - 3,473
+     - 3,473
+     - 3,473
+   * - V6.M7.AUX.2
+     - 1,314
+     - 3,211
+     - 2,419
+     - 2,337
+   * - V7.M8.AUX.2
+     - 26,293
+     - 72,969
+     - 52,225
+     - 51,156
+   * - total
+     - 43,382
+     - 92,252
+     - 70,716
+     - 69,565
+
+Not checked: routing, lvs and timing on the redraws (their signal wires are the run's), DRC outside the 40 sampled windows, and a full run with the new grid, which will route signals on the freed M7 tracks.
