@@ -140,6 +140,15 @@ Runs
      - 0
      - not run
      - 8,824 with macros after global route
+   * - `IR grid experiment, fourth round <ir_grid_experiment.rst>`_
+     - b42a2b4
+     - core M7 variants redrawn on the routed database of the second clean make signoff
+     -
+     -
+     -
+     -
+     - 0 DRC violations with the old strap positions kept, 46 where new straps cross the run's signal wires (40 windows)
+     -
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and both clean make signoff runs, and the flow's SDC on global routes for the scan restitch. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
