@@ -751,7 +751,7 @@ Power grid
      - 0.288 um wide at 5.4 um pitch, VDD and VSS 0.384 um apart
    * - M7
      - vertical
-     - 0.544 um wide at 2.7 um pitch, VDD and VSS 1.35 um apart, as over the banks
+     - 0.544 um wide at 4.05 um pitch, VDD and VSS 2.025 um apart, which keeps two VSS straps in the channel between R0 and R1
    * - M8
      - horizontal
      - 1.7 um wide at 5.4 um pitch, VDD and VSS 2.7 um apart, power only
