@@ -139,7 +139,7 @@ The lane logic held in every case. The faults are sentences of the specification
      - Adds are offered on thread 0 at every edge when an MBIST start is taken at edge s. The hold is high from edge s, but ``iss_ready[0]`` is a register and falls only at edge s + 1, so one more add is accepted at edge s + 1 while the start is pending. Issue and select says that ``iss_ready`` is low while a start is pending. The add drains and completes before the run, so the drain is correct and only the sentence is wrong. The lag was already there before this change.
      - minor
      - Issue and select says that ``iss_ready[t]`` falls at the first edge after the start is taken, so each lane can accept one more transfer in the first cycle of the pending phase, and that this instruction drains with the others before the run.
-     - ``mbist``, which must also start a run under adds offered on both threads at every edge and check that every accepted instruction completes once, with its result, before ``done`` is set. The run now stops its traffic before the start.
+     - ``mbist``, which takes a start at edge s while both threads offer adds at every edge and checks that no transfer is accepted after edge s + 1 until the run ends, that every accepted add completes once with its result before the March run, and that an AP issued after the run, with its fills, completes.
    * - 2
      - Issue and select says that every input is registered before a decision is taken from it, with ``stq_ready`` as the one exception. ``iss_valid[t]`` also decides the next ``iss_ready[t]``. With three queued instructions, one in the capture register and one in the input register, a transfer at edge n leaves ``iss_ready`` low after edge n, and no transfer would leave it high. The path runs through the transfer term and a few gates into the valid and ready flops of the input register. The plan's rule had the same unstated exception before this change.
      - minor

@@ -124,6 +124,11 @@ module dxu_tb;
   // cycles, one idle check, 384 march cycles, three tail cycles and the clearing cycle
   localparam int MBIST_FILL_AFTER_ISSUE = 4;
   localparam int MBIST_FILL_LOW         = 392;
+  localparam int MBIST_MARCH            = 384;
+  // The core takes a start at the fifth clk edge after the second cfg_clk edge
+  // of the write: two synchronizer flops, the access, the start register and the
+  // MBIST engine.
+  localparam int MBIST_START_EDGES      = 5;
 
   localparam int KIND_PLAIN   = 0;
   localparam int KIND_LATENCY = 1;
@@ -3015,6 +3020,104 @@ module dxu_tb;
       fail($sformatf("%s: iss_ready %b after the MBIST start was acknowledged", what, iss_ready));
   endtask
 
+  // Adds offered on both lanes at every edge while offers_on is set. They
+  // release nothing, so the offers still queued can be withdrawn.
+  bit offers_on;
+  bit offers_busy;
+
+  task automatic offer_adds();
+    logic [2:0] opcode;
+    int slot1;
+    int off1;
+    int len1;
+    int slot2;
+    int off2;
+    int len2;
+    for (int t = 0; t < 2; t++)
+      while (offers_on && issue_queue[t].size() < 3) begin
+        case ($urandom_range(2, 0))
+          0:       opcode = OP_AP;
+          1:       opcode = OP_SP;
+          default: opcode = OP_CP;
+        endcase
+        pick_field(0, 0, 15, slot1, off1, len1);
+        pick_field(1, 0, 15, slot2, off2, len2);
+        issue(t, make_request(opcode, len1, slot1, off1, 1'b0, len2, slot2, off2, 1'b0));
+      end
+  endtask
+
+  initial begin
+    offers_on = 1'b0;
+    offers_busy = 1'b0;
+    forever begin
+      @(negedge clk);
+      if (offers_on && !core_in_reset) begin
+        offers_busy = 1'b1;
+        offer_adds();
+        offers_busy = 1'b0;
+      end
+    end
+  end
+
+  // Drops the offers not taken and their bookings
+  task automatic withdraw_offers();
+    flight_t f;
+    offers_on = 1'b0;
+    while (offers_busy)
+      @(negedge clk);
+    for (int t = 0; t < 2; t++)
+      while (issue_queue[t].size() != 0) begin
+        f = flight[t][issue_queue[t].pop_back()];
+        for (int h = 0; h < 2; h++) begin
+          readers[0][f.req.slot1][h] -= int'(f.reads1[h]);
+          readers[1][f.req.slot2][h] -= int'(f.reads2[h]);
+        end
+        tag_busy[t][f.tag] = 1'b0;
+        rslot_busy[f.rslot] = 1'b0;
+        in_flight--;
+      end
+  endtask
+
+  // Start edge and the lanes around it
+  bit     start_watch;
+  int     start_write_edges;
+  longint start_taken;
+  longint issued_before [2];   // up to edge s - 1
+  longint issued_start [2];    // up to edge s
+  longint issued_pending [2];  // up to edge s + 1
+  longint offered_before [2];
+  bit     pending_ready_high;
+
+  always @(posedge cfg_clk)
+    if (start_watch && cfg_req && cfg_we && cfg_addr == REG_MBIST_CTRL && cfg_wdata[0]) begin
+      start_write_edges++;
+      if (start_write_edges == 2) begin
+        start_taken = cycle + MBIST_START_EDGES;
+        start_watch = 1'b0;
+      end
+    end
+
+  always @(negedge clk)
+    if (start_taken != 0) begin
+      if (cycle == start_taken - 1)
+        for (int t = 0; t < 2; t++) begin
+          issued_before[t] = issued_count[t];
+          offered_before[t] = offered_count[t];
+        end
+      if (cycle == start_taken)
+        for (int t = 0; t < 2; t++)
+          issued_start[t] = issued_count[t];
+      if (cycle == start_taken + 1) begin
+        for (int t = 0; t < 2; t++) begin
+          issued_pending[t] = issued_count[t];
+          if (offered_count[t] - offered_before[t] != 2)
+            fail($sformatf("MBIST under offers: thread %0d offered at %0d of the edges s and s + 1",
+                           t, offered_count[t] - offered_before[t]));
+        end
+        pending_ready_high = iss_ready !== 2'b00;
+      end
+    end
+
   task automatic test_mbist();
     int slot;
     int off;
@@ -3083,6 +3186,8 @@ module dxu_tb;
     expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after the second run");
     wait_idle();
 
+    mbist_under_offers();
+
     // idle block: the phases as the ports show them
     mbist_issue_fall = 0;
     mbist_fill_fall = 0;
@@ -3098,6 +3203,75 @@ module dxu_tb;
                      mbist_fill_fall - mbist_issue_fall, mbist_rise - mbist_fill_fall, MBIST_FILL_AFTER_ISSUE, MBIST_FILL_LOW));
     expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after the idle run");
     check_counters("end of mbist");
+  endtask
+
+  // An accepted add can still land at the edge after the start is taken,
+  // because iss_ready is a register, and it must drain with the others.
+  task automatic mbist_under_offers();
+    string what;
+    longint completions_base;
+    longint accepted;
+    int slot1;
+    int off1;
+    int slot2;
+    int off2;
+    what = "MBIST under offers";
+
+    // both lanes full of adds on resident operands
+    fill_resident(0, 15, 0);
+    wait_fills();
+    completions_base = completions;
+    accepted = issued_count[0] + issued_count[1];
+    clear_log();
+    log_on = 1'b1;
+    offers_on = 1'b1;
+    wait_cycles(40);
+
+    // start, then keep offering into the March run
+    start_taken = 0;
+    start_write_edges = 0;
+    start_watch = 1'b1;
+    mbist_start(what);
+    while (mbist_fill_low_cycle == 0)
+      @(negedge clk);
+    wait_cycles(100);
+    withdraw_offers();
+    mbist_run_to_end(what, 400);
+    log_on = 1'b0;
+    if (start_taken == 0)
+      fail($sformatf("%s: the start write was not seen on the register port", what));
+    accepted = issued_count[0] + issued_count[1] - accepted;
+    $display("%s: start taken at edge %0d, transfers at edge s %0d and %0d, at edge s + 1 %0d and %0d (threads 0 and 1), %0d accepted, %0d completed, run ended at edge %0d",
+             what, start_taken, issued_start[0] - issued_before[0], issued_start[1] - issued_before[1],
+             issued_pending[0] - issued_start[0], issued_pending[1] - issued_start[1],
+             accepted, completions - completions_base, mbist_end_cycle);
+
+    // no transfer after the first pending cycle, and every accepted add done before the March run
+    if (pending_ready_high)
+      fail($sformatf("%s: iss_ready high in the second cycle after the start was taken", what));
+    for (int t = 0; t < 2; t++)
+      if (issued_count[t] != issued_pending[t])
+        fail($sformatf("%s: thread %0d accepted %0d transfers after edge s + 1", what, t,
+                       issued_count[t] - issued_pending[t]));
+    if (completions - completions_base != accepted || in_flight != 0)
+      fail($sformatf("%s: %0d accepted, %0d completed, %0d still in flight", what, accepted,
+                     completions - completions_base, in_flight));
+    foreach (log_cycle[i])
+      if (log_cycle[i] >= mbist_end_cycle - MBIST_MARCH)
+        fail($sformatf("%s: thread %0d tag %0d completed at edge %0d, after the March run began", what,
+                       log_thread[i], log_tag[i], log_cycle[i]));
+    expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after a run under offers");
+    expect_register(REG_MBIST_CTRL, 32'h7, 32'h4, "MBIST_CTRL after a run under offers");
+    wait_idle();
+
+    // valid bits clear, then an AP with its fills
+    fill_free(0, 15);
+    check_counters("refill after a run under offers");
+    place_operand(0, 128'h0000000000000000000000000000123C, 2, 16, 23, slot1, off1);
+    place_operand(1, 128'h0000000000000000000000000000045C, 2, 16, 23, slot2, off2);
+    issue(1, make_request(OP_AP, 2, slot1, off1, 1'b1, 2, slot2, off2, 1'b1));
+    wait_done(1, last_tag, 200, "AP after a run under offers");
+    wait_idle();
   endtask
 
   task automatic test_mbist_fault();
