@@ -572,7 +572,7 @@ The run applies the six March C- elements (write 0, then read 0 and write 1 upwa
 
 The read and the write of an element's (r, w) pair go to the macro's two ports in the same cycle, and a read of the address being written returns the old word, so each element takes one cycle per address. The run is 6 x 64 = 384 cycles, with each read compared one cycle later, and it ends within 400 cycles after the drain, its tail and the clearing cycle included. The 392 cycles for which ``fil_ready`` is low on an idle block are three settling cycles and one idle check of the fill drain, the 384 March cycles, three tail cycles and the clearing cycle. A miscompare sets the macro's bit in ``MBIST_FAIL``. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set and both ready outputs rise again. The drain needs ``stq_ready``, so a store queue that never accepts keeps the start pending.
 
-The mbist run starts a run under traffic, with a queued instruction still waiting for its fill, and checks every result issued before the start. The mbist_fault run plants a fault in the macro model of each macro in turn and checks its fail bit. Both runs are repeated on the final netlist.
+The mbist run starts a run under traffic, with a queued instruction still waiting for its fill, and again while both threads offer adds at every edge, and checks every result accepted before the run, the one transfer a lane can take at the edge after the start is taken included. The mbist_fault run plants a fault in the macro model of each macro in turn and checks its fail bit. Both runs are repeated on the final netlist.
 
 Floorplan
 ---------
