@@ -6,7 +6,6 @@ read_sdc_checked [file join $root flow dxu_flow.sdc]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # EXTRACTED TIMING
 # The routed wires, extracted in a session of their own, are read at both
@@ -53,31 +52,10 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-# A cell placed beside an unchanged pin can take that pin's access point, and
-# the router then stops (DRT-1231) on a net that still has its old wire. The
-# nets of every cell within a bin of a changed cell are routed again too.
-set bin [expr {1 * $dbu}]
-set changed {}
+set touched {}
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} continue
-  set box [$inst getBBox]
-  dict set changed [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] 1
-  dict set changed [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}] 1
-}
-set touched {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  set near 0
-  for {set x [expr {[$box xMin] / $bin - 1}]} {$x <= [$box xMax] / $bin + 1 && !$near} {incr x} {
-    for {set y [expr {[$box yMin] / $bin - 1}]} {$y <= [$box yMax] / $bin + 1} {incr y} {
-      if {[dict exists $changed $x,$y]} {
-        set near 1
-        break
-      }
-    }
-  }
-  if {!$near} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -85,6 +63,73 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# WIRES CUT ON A PIN
+# The first detailed route left its wires cut at the edges of its workers,
+# which lie on gcell lines. Where a cut falls on a pin's own M2 or M4 shape
+# (here mostly SE, SI and D of SDFHx1, and SRAM pins), the incremental router
+# can meet the pin in a worker that holds none of its access points, and it
+# then stops (DRT-1231) on a net that it was not asked to route. Those nets
+# are routed again from their access points.
+set grid [$block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "[$block getName] has no gcell grid to find cut wires by"
+}
+set lines {}
+foreach x [$grid getGridX] {
+  dict set lines x$x 1
+}
+foreach y [$grid getGridY] {
+  dict set lines y$y 1
+}
+set upper_pins {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1} {
+            dict set upper_pins [$master getName]/[$mterm getName] [$layer getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set decoder [odb::dbWireDecoder]
+set cut 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] eq "NULL"} continue
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set pin [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+    if {[dict exists $upper_pins $pin]} {
+      lappend pins [$iterm getBBox] [dict keys [dict get $upper_pins $pin]]
+    }
+  }
+  if {![llength $pins]} continue
+  $decoder begin [$net getWire]
+  while {![dict exists $touched [$net getName]]} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} continue
+    lassign [$decoder getPoint] x y
+    if {![dict exists $lines x$x] && ![dict exists $lines y$y]} continue
+    set layer [[$decoder getLayer] getName]
+    foreach {box layers} $pins {
+      if {$layer in $layers && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        dict set touched [$net getName] $net
+        incr cut
+        puts "ECO: [$net getName] has a wire cut on a pin at ($x, $y) on $layer"
+        break
+      }
+    }
+  }
+}
+puts "ECO: $cut nets with a wire cut on a pin to route again"
+
 # Nets that stopped an earlier session of this ECO (DRT-1231)
 set ::reroute_list $build/eco/reroute_nets.txt
 if {[file exists $::reroute_list]} {
@@ -105,17 +150,16 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets of changed cells and their neighbours to route again"
+puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # DETAILED ROUTE
-# The router can stop (DRT-1231) on a pin whose access point a new neighbour
-# took, on a net that kept its old wire. The log names the pin. Its net is
-# written to a list, and the stage stops with status 3: the Makefile runs the
-# ECO again in a new session, which gives the listed nets' wires up with the
-# others before routing. Within one session a second detailed_route keeps the
-# stopped run's state: in the first full run that tried it, 4,175 markers
-# stood through all 64 iterations.
+# Should the router still stop on a pin without an access point (DRT-1231),
+# the log names the pin. Its net is written to a list, and the stage stops
+# with status 3: the Makefile runs the ECO again in a new session, which
+# gives the listed nets' wires up with the others before routing. Within one
+# session a second detailed_route keeps the stopped run's state: in the first
+# full run that tried it, 4,175 markers stood through all 64 iterations.
 proc eco_detailed_route {report} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $report -verbose 1} message]
