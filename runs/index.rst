@@ -113,6 +113,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,573 (8,914 with macros)
+   * - `ECO pin access <eco_pin_access.rst>`_
+     - 17871d0
+     - first ECO detailed-route iteration, on the routed database of the second clean make signoff
+     -
+     -
+     -
+     -
+     - 830 router markers after the first iteration
+     -
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, and the sign-off run on the extracted final database for the first full pass and both clean make signoff runs. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
