@@ -21,9 +21,9 @@ report_corners "Routed, extracted"
 
 # REPAIR
 # Port buffers and tie cells are placed with the other cells, so the ECO is
-# left with what routing changed: hold, slew and capacitance. Fillers leave,
-# every cell's place and master are kept, and after repair the nets of new,
-# resized or moved cells lose their wires and are routed again.
+# left with what routing changed: hold, slew and capacitance. Every cell's
+# place and master are kept, and after repair the nets of new, resized or
+# moved cells lose their wires and are routed again.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -32,13 +32,12 @@ global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
 
-# Hold is repaired with scan_en free, so that shift paths are seen. Setup is
-# then repaired as the func and mbist modes see it: the flow's SDC times
-# scan_en at the core period, which no mode asks for, and repair would
-# otherwise rebuild the enable tree across the die.
+# Hold is repaired with scan_en free, so that shift paths are seen, and setup
+# as the func and mbist modes see it, with scan_en and test_mode at 0.
 # 10 ps covers the 8.3 ps of hold that sign-off lost against this session in
-# the second clean make signoff, but not the 25 to 40 ps lost at seven SI pins
-# whose driving nets the slew repair above had split.
+# the second clean make signoff. The 25 to 40 ps lost then at seven SI pins,
+# whose driving nets the slew repair had split, is now seen here because
+# those nets are estimated again.
 set eco_hold_margin 10.0
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]
