@@ -31,6 +31,6 @@ foreach inst [$block getInsts] {
 
 # DIE ONE SITE WIDER
 set die [$block getDieArea]
-$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * [$block getDbUnitsPerMicron])}] [$die yMax]]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + round(0.054 * [$block getDbUnitsPerMicron])}] [$die yMax]]
 
 write_db $::env(BAD_DB)
