@@ -7,6 +7,14 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
 
+# Nets named as their driving buffer are renamed as in extract.tcl, so that
+# the SPEF matches and the final database carries distinct names
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename [$net getName]_net
+  }
+}
+
 # EXTRACTED TIMING
 # Nets that repair changes are estimated again from placement, not left with their
 # stale extraction. Fillers leave first, or repair stops with EST-0104.
