@@ -47,7 +47,7 @@ proc drive_by_bins {net iterms bin cell name} {
     }
     set location [list [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
     set buffer [sta::sta_to_db_inst [insert_buffer -net $net -load_pins $pins -buffer_cell $cell \
-      -location $location -buffer_name $name -net_name $name]]
+      -location $location -buffer_name $name -net_name ${name}_net]]
     lappend inputs [$buffer findITerm A]
   }
   return $inputs

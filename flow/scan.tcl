@@ -288,17 +288,27 @@ proc trace_chain {chain} {
     error "scan chain $chain has no flop"
   }
 
-  # Back from the port through its buffer to the last flop's output net
+  # Back from the port through its buffers to the last flop's output net. The
+  # tail is the pin nearest the port whose net carries other loads as well:
+  # repair buffers on that output can also drive functional pins, and those
+  # must stay on the flop that drives them now.
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tail $port
   set tail_net [$port getNet]
+  set cut ""
   while {$tail_net ne $net} {
+    if {$cut eq "" && [llength [$tail_net getITerms]] + [llength [$tail_net getBTerms]] > 2} {
+      set cut $tail
+    }
     set driver [net_driver $tail_net]
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       error "scan_out\[$chain\] is not driven by the last flop of its chain, [[lindex $flops end] getName]"
     }
     set tail [[$driver getInst] findITerm A]
     set tail_net [$tail getNet]
+  }
+  if {$cut ne ""} {
+    set tail $cut
   }
   list $flops $head $tail $buffers
 }
