@@ -158,6 +158,15 @@ Runs
      -
      - 830 router markers after the first iteration
      -
+   * - `Third clean make signoff <third_clean_rebuild.rst>`_
+     - 4a774de, ECO onward with ed303fd
+     - GDS and the whole sign-off, from a clean checkout; fails equivalence, the final-netlist benches, power, IR, clock and signal slew
+     - +37.9
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (40 windows)
+     - 6,406 (8,747 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and both clean make signoff runs, and the flow's SDC on global routes for the scan restitch. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

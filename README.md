@@ -4,28 +4,28 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the second clean `make signoff` (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the third clean `make signoff` (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off. The RTL is frozen at commit bf5799e. `make signoff` has rebuilt it from a clean checkout to a routed GDS, the hand-off views and the whole sign-off run (the second clean make signoff record). 23 checks pass, among them DRC, LVS, routing, power and IR drop (VDD 1.85%, VSS 2.08%, against 2.4%, on a grid within the deck's 2.0 um M9 width), clock slew and signal slew. Two endpoints miss: setup by 5.6 ps at SS on one input-port path, and hold by 0.47 ps at FF on one scan-in pin. Both stand in `signoff/pending` with their figures.
+**Status.** The design is not signed off, and release 1.0 has not been made. The RTL was frozen at commit bf5799e and has changed once since, when each issue lane got an input register so that no input path runs through the valid-bit lookup (ed14b51, with add latency 8 cycles). The third clean `make signoff` (its run record, from commit 4a774de, ECO onward ed303fd) closed timing in every mode and corner (setup +37.9 ps at SS, hold +11.5 ps at FF) and passed DRC, LVS, routing and 17 other checks. It failed seven: the scan chain restitch broke one functional connection per chain, which fails equivalence, the RTL comparison and the final-netlist benches and leaves power and IR drop without their virus activity, and the scan enable tree's top net and 28 clock pins break their slew limits. The restitch is fixed in `flow/scan.tcl` but not yet rebuilt. Each miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup -5.6 ps at SS in func and mbist (1 endpoint, input port `iss_slot2[7]`); hold -0.47 ps at FF (1 endpoint, an SI pin); shift met | second clean make signoff |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,976 synthesized; 53,512 standard cells after port buffers, tie cells, the tree and repair | second clean make signoff |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, second clean make signoff |
-| add latency | at most 10 cycles | 7 cycles | bench `add_latency`, second clean make signoff |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, second clean make signoff |
-| power virus | 20,000 cycles | 20,000 cycles; 48.0 mW at TT | bench `virus` and sign-off power, second clean make signoff |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 1.85% (13.0 mV) at bank B3, VSS 2.08% (14.6 mV) in the short leg's northeast corner; 8.91% and 6.82% in the first full pass | second clean make signoff, `make ir-maps` |
-| SLVT share | at most 28% of cells | 12.0% of 53,512 standard cells | second clean make signoff, `make slvt` |
-| utilization | 53% of the L-shaped core | 53.5% at floorplan; 60.3% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | first full pass, `scripts/check_floorplan.tcl`; second clean make signoff, sign-off cell area |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in the deck's 40 sampled windows | second clean make signoff, sign-off routing and drc |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist; the latter needs a fail bit from every one of the ten macros | second clean make signoff, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 785 or 786 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | second clean make signoff, `make scan-sim` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +37.9 ps at SS in func and mbist, +966.0 ps in shift; hold +11.5 ps at FF in every mode | third clean make signoff |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,505 synthesized; 50,712 standard cells after port buffers, tie cells, the tree and repair | third clean make signoff |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, third clean make signoff |
+| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, third clean make signoff |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, third clean make signoff |
+| power virus | 20,000 cycles | 20,000 cycles on the RTL; not measured on the final netlist, where the virus run fails (48.0 mW at TT in the second clean make signoff) | bench `virus`, third clean make signoff |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | not judged in the third run; VDD 1.85% and VSS 2.08% in the second clean make signoff, with M7 every 2.7 um; VDD 2.00% and VSS 2.15% on a redraw of that run with the present M7 every 4.05 um | second clean make signoff, `make ir-maps`; IR grid experiment, fourth round |
+| SLVT share | at most 28% of cells | 13.4% of 50,712 standard cells | third clean make signoff, `make slvt` |
+| utilization | 53% of the L-shaped core | 52.9% at floorplan; 59.2% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | third clean make signoff, floorplan log and sign-off cell area |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in the deck's 40 sampled windows | third clean make signoff, sign-off routing and drc |
+| memory BIST | all ten macros, on the final netlist | `mbist` fails on the third run's final netlist with the restitch fault; `mbist` and `mbist_fault` passed on the second run's | third clean make signoff, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 799 or 800 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | third clean make signoff, `make scan-sim` |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The second clean make signoff ran the scripts of commit 95a8c87 up to detailed routing, and from the ECO on those of 37ca931. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The third clean make signoff ran the scripts of commit 4a774de up to detailed routing, and from the ECO on those of ed303fd, which changed only the ECO, the extraction, the bench and documents. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Building
 
@@ -72,11 +72,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 Each failing sign-off item stands in `signoff/pending` with its figure.
 
-- Setup, -5.6 ps at SS on one endpoint: the input port `iss_slot2[7]` to the issue queue's `capture_have[2]`, through the valid-bit lookup described below. No timing ECO has run on the final database; a resize or Vt swap on that path is the next step.
-- Hold, -0.47 ps at FF on one scan-in pin (`g_thread[1].u_issue_queue.queue[3][44]`). The ECO repairs hold to a 10 ps margin on its own extraction, which this pin lost by sign-off; one delay cell there is the next step.
-- The router can stop in the ECO on a pin whose access point a new cell took (DRT-1231). The ECO then lists the net and make runs it again in a new session, which cost one extra session of about 25 min in the second clean make signoff. Which cell took the access point was not looked up.
-- The DRC classes that stock blocks break too, which the drc check does not judge, rose from 43,382 to 92,252 markers in the 40 sampled windows once the core M7 straps went to every 1.35 um; which rules grew was not looked up.
+- Equivalence, the RTL comparison, the final-netlist benches, power and IR drop: the restitch after the clock tree moved, in each chain, the repeaters on the old last flop's output that also drove functional pins. Fixed in `flow/scan.tcl` (the chain is now cut at the pin nearest `scan_out` whose net carries other loads), shown on this run's placed database by the clock tree stage and the sign-off equivalence check on it (6 of 6 items), not yet rebuilt to GDS.
+- Signal slew, up to 0.4865 ns at SS against 0.32, on the top net of the scan enable tree, which repair's repeaters carry about 75 um between region buffers, and on 7 logic pins at SS only. The ECO's `repair_design` leaves that net as it is; the tree needs a trunk of its own.
+- Clock slew, up to 116.8 ps at TT against 60, on 28 clock pins, worst on a 10-sink leaf of the write-stage clock gate only 34 um wide. The cause was not found.
+- IR drop with the core M7 every 4.05 um a pair is known only from a redraw on the second run's routing (VDD 2.00%, VSS 2.15%), since the third run produced no virus activity.
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
-- The issue lane looks up the valid bits of an incoming instruction from the pins, against the rule that every input is registered first. It is one of the tightest input paths.
-- Mutant survivor `u_mbist.wait_count[1]` stuck at 0 (a shorter settle and tail wait in the MBIST engine). No top-level run sees it, because a planted stuck bit is found long before the last reads. The engine's unit bench (`make unit`, run `mbist_last`) does catch it with a miscompare on the final read.
-- The flow's SDC times `scan_en` setup at the core period, which no mode asks for. Repair builds a chain of BUFx16f on it (18 deep in the first clean make signoff), and global routing read -124.6 ps there in the second. Shift times it at 10 ns and passes.
+- Release 1.0 (`signoff run signoff/dxu.toml --release` on the release commit) waits for a clean `make signoff`.
