@@ -213,3 +213,8 @@ Not checked
 - The register-choice offset and the dropped FF arcs remain in every stage that loads both corners (clock tree, global routing, ECO). Only the final timing was changed.
 - TT was not compared, and neither were the hand-off views.
 - Through make, only the func mode ran (both corners). The shift and mbist modes were run by calling the final stage directly with the same variables.
+
+Third clean make signoff
+------------------------
+
+The third clean make signoff built its database with the margins above and timed it with the final stage of one mode and one corner a session. On that database the flow and sign-off read the same worst slack in all twelve mode, corner and check combinations (setup +37.9 ps at SS and hold +11.5 ps at FF in func and mbist), and the same twenty worst endpoints of each, with no difference above 0.005 ps. ``runs/flow_signoff_timing_third.csv`` holds that comparison, written by ``scripts/compare_final_timing.py`` from the run's sign-off timing folder and its final reports. The margins held: the ECO's view read +2.5 ps of hold at FF after routing, against +11.5 ps at sign-off after the ECO, and no setup endpoint came within 15 ps of failing once ``scan_en`` and ``test_mode`` were held at 0.
