@@ -217,4 +217,4 @@ Not checked
 Third clean make signoff
 ------------------------
 
-The third clean make signoff built its database with the margins above and timed it with the final stage of one mode and one corner a session. On that database the flow and sign-off read the same worst slack in all twelve mode, corner and check combinations (setup +37.9 ps at SS and hold +11.5 ps at FF in func and mbist), and the same twenty worst endpoints of each, with no difference above 0.005 ps. ``runs/flow_signoff_timing_third.csv`` holds that comparison, written by ``scripts/compare_final_timing.py`` from the run's sign-off timing folder and its final reports. The margins held: the ECO's view read +2.5 ps of hold at FF after routing, against +11.5 ps at sign-off after the ECO, and no setup endpoint came within 15 ps of failing once ``scan_en`` and ``test_mode`` were held at 0.
+The third clean make signoff built its database with the margins above and timed it with the final stage of one mode and one corner a session. On that database the flow and sign-off read the same worst slack in all twelve mode, corner and check combinations (setup +37.9 ps at SS and hold +11.5 ps at FF in func and mbist), and the same twenty worst endpoints of each, with no difference above 0.005 ps. ``runs/flow_signoff_timing_third.csv`` holds that comparison, written by ``scripts/compare_final_timing.py`` from the run's sign-off timing folder and its final reports. The margins held: the ECO's view read +2.5 ps of hold at FF after routing, against +11.5 ps at sign-off after the ECO, and one setup endpoint, at +7.7 ps in the ECO's view with ``scan_en`` and ``test_mode`` held at 0, was resized to +25.0 ps.
