@@ -68,3 +68,5 @@ Not checked
 -----------
 
 The run was stopped at 10% of the second iteration, so the later iterations, the antenna rounds, the ECO's database, its timing and the sign-off were not run with this change, and whether the 830 markers converge is not known. A stop in a later iteration, where the workers are shifted, is not ruled out for nets that the ECO routes itself. The run was started by hand rather than through make, to skip the extraction, which was taken from the earlier run.
+
+In the third clean make signoff the ECO routed 222 nets again, 55 of them for wires cut on a pin, in one session with no DRT-1231: 1,427, 144, 114 and 0 markers. The restart loop in the Makefile was not needed.

@@ -275,3 +275,5 @@ Fewer M7 straps therefore break no judged rule by themselves. Per rule, where th
      - 69,565
 
 Not checked: routing, lvs and timing on the redraws (their signal wires are the run's), DRC outside the 40 sampled windows, and a full run with the new grid, which will route signals on the freed M7 tracks.
+
+The third clean make signoff built the grid with core M7 every 4.05 um a pair. Its stock-class DRC markers read 71,792 in the 40 sampled windows (70,716 on the redraw), with no judged violation, so the 46 markers of the redraw did not appear once the router saw the straps. Its IR drop was not judged, since the power check had no virus activity on that run's final netlist.

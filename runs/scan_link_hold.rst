@@ -130,3 +130,8 @@ Not checked
 - Detailed routing, the ECO, extraction and sign-off timing were not run on the restitched design. The final hold figure is not known, and the hold miss on global routes above must be understood before this change is taken into a full run.
 - ``make scan-sim`` ran on the netlist after the tree, not on a netlist after routing.
 - About 0.86 hold buffers a link remain on links within one leaf. There the clock term is the 8 ps uncertainty, and the 25 ps hold margin of the flow plus the SI hold time of about 5.5 ps exceed a clock to QN delay of about 32 ps. The margin was left as it is.
+
+In the third clean make signoff
+-------------------------------
+
+The full run kept the restitch's gain: 386 of 5,637 links cross leaves, and 4,949 hold buffers sit on scan links at the end (7,643 in the second clean make signoff), 6,640 hold buffers in all (9,054). It also showed a fault that the counts above did not. The restitch moved each chain's tail from the first buffer after the old last flop, and where repair had put repeaters on that output which also drove functional pins, the whole branch moved with it, so equivalence failed on 13 registers. The tail is now the pin nearest ``scan_out`` whose net carries other loads (cdacf31); rerun on that run's placed database, the clock tree stage keeps those repeaters on their flops and sign-off's equivalence check on the clock-tree database passes. The run record of the third clean make signoff has the figures.

@@ -262,3 +262,5 @@ Not checked
 - The split of cells without an RTL path is an attribution by connectivity, not a measurement. Logic that feeds several units counts for the one with most loads.
 - ``make virus-fault`` is not part of ``make ci``.
 - The figures were not repeated with the eight-cycle issue latency.
+
+On the RTL of the third clean make signoff (ed303fd, add latency 8 cycles), ``make virus`` read 0.902 adds per cycle on the add thread (18,036), 798 multiplies and 184 divides started, every operand bank read and both result banks written in 95.1% of cycles, a fill write in every cycle, and every counted sum and carry bit of the adder toggling. The power split was not redone, since that run's power check did not run.
