@@ -74,7 +74,7 @@ Each failing sign-off item stands in `signoff/pending` with its figure.
 
 - Equivalence, the RTL comparison, the final-netlist benches, power and IR drop: the restitch after the clock tree moved, in each chain, the repeaters on the old last flop's output that also drove functional pins. Fixed in `flow/scan.tcl` (the chain is now cut at the pin nearest `scan_out` whose net carries other loads), shown on this run's placed database by the clock tree stage and the sign-off equivalence check on it (6 of 6 items), not yet rebuilt to GDS.
 - Signal slew, up to 0.4865 ns at SS against 0.32, on the top net of the scan enable tree, which repair's repeaters carry about 75 um between region buffers, and on 7 logic pins at SS only. The ECO's `repair_design` leaves that net as it is; the tree needs a trunk of its own.
-- Clock slew, up to 116.8 ps at TT against 60, on 28 clock pins, worst on a 10-sink leaf of the write-stage clock gate only 34 um wide. The cause was not found.
+- Clock slew, up to 116.8 ps at TT against 60, on 28 clock pins, worst on a 10-sink leaf of the write-stage clock gate 34 by 4 um wide whose route takes 110.8 um of wire over M2 to M7. The scan enable net above is detoured the same way. Why the router detoured was not found.
 - IR drop with the core M7 every 4.05 um a pair is known only from a redraw on the second run's routing (VDD 2.00%, VSS 2.15%), since the third run produced no virus activity.
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
 - Release 1.0 (`signoff run signoff/dxu.toml --release` on the release commit) waits for a clean `make signoff`.
