@@ -47,6 +47,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make ir-maps` | one static IR drop map per rail, drawn from the voltage files of the sign-off ir check |
 | `make check-views` | the abstract LEF against the routed database (size, pins, the clear notch) and each corner's Liberty view against flat timing of the routed database; `make check-views-fault` shows it failing on views with a moved pin and an edited arc |
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
+| `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make signoff` | the flow to GDS and the views, the whole `signoff run signoff/dxu.toml`, then the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
 
