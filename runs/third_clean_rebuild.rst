@@ -107,6 +107,6 @@ Causes
 
 - Equivalence. The restitch disconnects the pin that carries each chain's last output toward ``scan_out`` and connects it to the new last flop. It took the first buffer after the old last flop's output as that pin. Repair had put a chain of repeaters on that output which also drove functional pins, so the whole branch moved. In one chain ``wire8892``, which feeds the inverter ``_40250_`` that forms ``u_execute.add_rslot[2]``, moved to ``_00763_`` in the clock tree stage, and every later stage kept it. The restitch now cuts at the pin nearest the port whose net carries other loads too. Rerun on this run's ``4_place.odb``, the clock tree stage keeps ``wire8892`` on ``u_execute.add_rslot[2]`` (through a hold buffer), and ``signoff run --only equiv -D layout=...`` on that clock-tree database passed 6 of 6 items (its nets named as their buffers had to be renamed first, or Yosys stops on the netlist; the placement script now gives the scan enable nets names of their own). The rebuild from that fix has not run.
 - Scan enable slew. The top net of the tree is driven by a repeater that repair added between the region buffers, and reaches two region buffers, a leaf and the next repeater over about 75 by 48 um. The ECO's ``repair_design`` did not change it: on this run's routed database it read 0.480 ns at ``wire8929/A`` before and after repair, with or without the placement estimate that the ECO sets ahead of the SPEF. The tree's top level needs a trunk of its own rather than repair's repeaters. Seven logic pins also break the limit at SS only, up to 0.371 ns.
-- Clock slew. 28 clock pins read up to 116.8 ps at TT. The worst leaf has 10 sinks over 34 by 4 um on a BUFx12f, but its route is 110.8 um of wire over M2 to M7 (23.3 um of it on M7), three times its span. The scan enable net above is routed the same way: 284.9 um over M2 to M7 for a 76 by 48 um box. Both routes come from the first detailed route and the ECO left them alone. Why the router detoured was not found; the global routes of those nets were not looked at.
+- Clock slew. 28 clock pins read up to 116.8 ps at TT. The worst leaf has 10 sinks over 34 by 4 um on a BUFx12f, but its route is 110.8 um of wire over M2 to M7 (23.3 um of it on M7), three times its span. The scan enable net above is routed the same way: 284.9 um over M2 to M7 for a 76 by 48 um box. Both routes come from the first detailed route and the ECO left them alone. Over all clock nets the wire is 1.47 times the half-perimeter, as in the second run (1.46), but the three worst leaves are all the write-stage gate's, at 4.4, 2.95 and 2.6 times (the second run's worst leaf was 2.9 times, on the add stage). The global routes of those nets already use M1 to M7. Why they detour was not found.
 
 Not checked in this run: IR drop with the lighter M7 (only redraws on the second run's routing read it), the virus power, the release run (stopped, since closure failed), and DRC outside the deck's 40 sampled windows.
