@@ -100,6 +100,8 @@ The electrical and clocks lines repeat in shift and mbist and at the other corne
 
 The power that the scan enable tree gives back could not be measured under the virus, since the power check did not run; at SS its leakage fell by 16.9 uW and its area by 12.5 um2.
 
+After the run, ``make check-views`` passed on its views (the abstract LEF's size, 501 pins and clear notch, and the Liberty views' port arcs against flat timing at SS and FF), and ``make handoff`` collected 16 files with their manifest. Those views carry the restitch fault too.
+
 Project checks: the scan shift simulation (chains of 799 and 800 flops and one of 48 shift on ``6_final.v``), the four-state Icarus run, the SLVT share (13.4% of 50,712) and the clock check (every SRAM clock pin within 10.1 ps of the registers' mean latency at SS and 13.0 ps at FF) passed. The IR maps failed, since the ir check wrote no voltage files.
 
 Causes
