@@ -119,15 +119,7 @@ lappend tree_nets cfg_clk
 clock_tree_synthesis -clk_nets $tree_nets -buf_list $clock_buffer -root_buf $clock_buffer \
   -sink_clustering_enable -repair_clock_nets
 
-# WIDE LEAVES
-# The builder's clusters reach 50 um across, and in the first full pass a
-# gated leaf 63 um wide (half perimeter) with 14 flops gave its far pins 93 ps
-# of slew at the typical corner, against the specification's 60 ps. A leaf
-# wider than the limit below is split across its longer side: the far half of
-# its registers moves to a copy of its buffer, fed from the same net, so that
-# no register is clocked a level deeper. Each part is split again while it is
-# still too wide.
-set max_leaf_span 40.0
+# Leaf nets
 proc is_leaf {net clock_buffer} {
   set driver [net_driver $net]
   if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $clock_buffer} {
@@ -145,12 +137,61 @@ proc is_leaf {net clock_buffer} {
   }
   return 1
 }
+
+# LEAF BUFFERS AT THEIR REGISTERS
+# The builder hangs each cluster of registers on the nearest tap of its tree,
+# which can lie across a bank from the cluster. In the third full pass the
+# write-stage gate had leaf buffers 17 to 32 um from their registers, routed
+# at up to four times their span, and their registers saw up to 117 ps of
+# clock slew at the typical corner. A leaf buffer further than the offset
+# below from the middle of its registers moves there with its dummy loads, so
+# that the distance is carried by the level above, ahead of a stronger driver.
+set max_leaf_offset 10.0
+set moved_count 0
 set queue {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [is_leaf $net $clock_buffer]} {
-    lappend queue $net
+  if {[$net getSigType] ne "CLOCK" || ![is_leaf $net $clock_buffer]} continue
+  lappend queue $net
+  set x 0.0
+  set y 0.0
+  set registers 0
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend dummies [$iterm getInst]
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+    incr registers
   }
+  if {!$registers} continue
+  set x [expr {round($x / $registers)}]
+  set y [expr {round($y / $registers)}]
+  set driver [[net_driver $net] getInst]
+  lassign [center_of $driver] driver_x driver_y
+  set offset [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+  if {$offset <= $max_leaf_offset} continue
+  foreach inst [list $driver {*}$dummies] {
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+  }
+  incr moved_count
+  puts [format "Clock leaf %s: buffer moved %.1f um to its %d registers" [$net getName] $offset $registers]
 }
+puts "Clock leaf buffers moved: $moved_count"
+
+# WIDE LEAVES
+# The builder's clusters reach 50 um across, and in the first full pass a
+# gated leaf 63 um wide (half perimeter) with 14 flops gave its far pins 93 ps
+# of slew at the typical corner, against the specification's 60 ps. A leaf
+# wider than the limit below is split across its longer side: the far half of
+# its registers moves to a copy of its buffer, fed from the same net, so that
+# no register is clocked a level deeper. Each part is split again while it is
+# still too wide.
+set max_leaf_span 40.0
 set split_count 0
 while {[llength $queue]} {
   set queue [lassign $queue net]

@@ -14,7 +14,12 @@ set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 # detailed router more room there than the platform's 0.25
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.25
+set_global_routing_layer_adjustment M4 0.25
+# A signal can cross a bank row only on M6, and the rows under the banks hold
+# no pins, so M5 to M7 keep more of their tracks. In the third full pass the
+# nets between the channels of the B row were routed round the row at two to
+# four times their span, and one scan enable net read 0.49 ns of slew at SS.
+set_global_routing_layer_adjustment M5-$max_routing_layer 0.1
 
 # GLOBAL ROUTE
 pin_access
@@ -45,5 +50,6 @@ global_connect
 
 estimate_parasitics -global_routing
 report_corners "Repaired on global routes"
+report_check_types -max_slew -max_capacitance -violators
 report_design_area
 write_db $build/5_grt.odb
