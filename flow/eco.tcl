@@ -40,6 +40,213 @@ global_route -start_incremental
 
 repair_design -slew_margin 20 -cap_margin 20
 
+# LONG ROUTES
+# A net routed round a bank row carries two to four times its span, and
+# repair buffers along a Steiner tree of its pins, which is short. In the
+# third full pass such nets kept up to 0.49 ns of slew at SS after this
+# repair. A net whose worst load still has more than 90% of the slew limit is
+# cut half way along its routed wire to that load, off the banks, by a buffer
+# that drives the loads beyond the cut.
+proc wire_graph {net} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set segments {}
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} break
+    if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set last {}
+    } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {[llength $last] && $point ne $last} {
+        lappend segments [list {*}$last {*}$point]
+      }
+      set last $point
+    }
+  }
+  # Layers are dropped, since a via joins two layers at one point. A segment
+  # is cut where another one ends on it.
+  set nodes {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    dict set nodes $x1,$y1 [list $x1 $y1]
+    dict set nodes $x2,$y2 [list $x2 $y2]
+  }
+  set edges {}
+  foreach segment $segments {
+    lassign $segment x1 y1 x2 y2
+    set axis [expr {$x1 == $x2 ? 1 : 0}]
+    set cuts [list [list $x1 $y1] [list $x2 $y2]]
+    dict for {key node} $nodes {
+      lassign $node x y
+      if {($x == $x1 && $x == $x2 && $y > min($y1, $y2) && $y < max($y1, $y2)) ||
+          ($y == $y1 && $y == $y2 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        lappend cuts $node
+      }
+    }
+    set cuts [lsort -integer -index $axis [lsort -unique $cuts]]
+    for {set i 1} {$i < [llength $cuts]} {incr i} {
+      lassign [lindex $cuts [expr {$i - 1}]] ax ay
+      lassign [lindex $cuts $i] bx by
+      set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+      dict lappend edges $ax,$ay [list $bx,$by $length]
+      dict lappend edges $bx,$by [list $ax,$ay $length]
+    }
+  }
+  list $nodes $edges
+}
+
+proc nearest_node {iterm nodes} {
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  dict for {key node} $nodes {
+    lassign $node x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} {
+      set best [list $key $distance]
+    }
+  }
+  lindex $best 0
+}
+
+# Returns the cut {x y loads length}, in database units, or nothing
+proc route_cut {net load macro_boxes} {
+  lassign [wire_graph $net] nodes edges
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [nearest_node $iterm $nodes]
+    } elseif {[$iterm isInputSignal]} {
+      lappend pins $iterm [nearest_node $iterm $nodes]
+    }
+  }
+
+  # Shortest wire from the driver to every node
+  set distance [dict create $driver 0]
+  set parent [dict create $driver ""]
+  set open [list $driver]
+  while {[llength $open]} {
+    set best [lindex $open 0]
+    foreach key $open {
+      if {[dict get $distance $key] < [dict get $distance $best]} {
+        set best $key
+      }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    foreach edge [dict get $edges $best] {
+      lassign $edge next length
+      set through [expr {[dict get $distance $best] + $length}]
+      if {![dict exists $distance $next]} {
+        lappend open $next
+      } elseif {$through >= [dict get $distance $next]} {
+        continue
+      }
+      dict set distance $next $through
+      dict set parent $next $best
+    }
+  }
+
+  # Half way back from the load, moved on past any bank
+  set target [nearest_node $load $nodes]
+  set path {}
+  for {set key $target} {$key ne ""} {set key [dict get $parent $key]} {
+    set path [linsert $path 0 $key]
+  }
+  set half [expr {[dict get $distance $target] / 2.0}]
+  set cut {}
+  for {set i 1} {$i < [llength $path] && ![llength $cut]} {incr i} {
+    set from [lindex $path [expr {$i - 1}]]
+    set to [lindex $path $i]
+    if {[dict get $distance $to] < $half} continue
+    lassign [dict get $nodes $from] ax ay
+    lassign [dict get $nodes $to] bx by
+    set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+    set fraction [expr {$length > 0 ? max(0.0, min(1.0, ($half - [dict get $distance $from]) / double($length))) : 0.0}]
+    set x [expr {round($ax + ($bx - $ax) * $fraction)}]
+    set y [expr {round($ay + ($by - $ay) * $fraction)}]
+    set on_bank 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        set on_bank 1
+      }
+    }
+    if {$on_bank} {
+      set half [dict get $distance $to]
+    } else {
+      set cut [list $x $y $to]
+    }
+  }
+  if {![llength $cut]} {
+    return {}
+  }
+  lassign $cut x y below
+  set loads {}
+  foreach {iterm key} $pins {
+    for {set node $key} {$node ne ""} {set node [dict get $parent $node]} {
+      if {$node eq $below} {
+        lappend loads $iterm
+        break
+      }
+    }
+  }
+  list $x $y $loads [dict get $distance $target]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+# The slew limit is the Liberty's 320 ps: 90% of it for this search alone
+set_max_transition 288 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slews [sta::redirect_string_end]
+set_max_transition 320 [current_design]
+set worst {}
+foreach line [split $slews \n] {
+  if {![regexp {^\s*(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} continue
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
+  set net [$iterm getNet]
+  if {[$net getWire] eq "NULL"} continue
+  if {![dict exists $worst [$net getName]] || $slew > [lindex [dict get $worst [$net getName]] 1]} {
+    dict set worst [$net getName] [list $iterm $slew]
+  }
+}
+set cut_count 0
+dict for {name entry} $worst {
+  lassign $entry load slew
+  set net [$block findNet $name]
+  set cut [route_cut $net $load $macro_boxes]
+  if {![llength $cut]} {
+    puts "ECO: $name has no point off the banks to cut at"
+    continue
+  }
+  lassign $cut x y loads length
+  set cell BUFx6f_ASAP7_75t_R
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set cell [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  insert_buffer -net $name -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] -buffer_cell $cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name long_route -net_name long_route_net
+  incr cut_count
+  puts [format "ECO: %s cut at (%.2f, %.2f) um, %.1f um along its %.1f um to %s (%.1f ps), %d loads beyond" $name \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$length / 2.0 / $dbu}] [expr {$length / double($dbu)}] \
+    [$load getName] $slew [llength $loads]]
+}
+puts "ECO: $cut_count long routes cut"
+repair_design -slew_margin 20 -cap_margin 20
+
 # Hold is repaired with scan_en free, so that shift paths are seen, and setup
 # as the func and mbist modes see it, with scan_en and test_mode at 0.
 # 10 ps covers the 8.3 ps of hold that sign-off lost against this session in
