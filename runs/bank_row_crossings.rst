@@ -73,3 +73,18 @@ Both changes were run together on the placement of the third clean make signoff 
      - 0 (up to 8.9 um)
 
 Detours remain. ``_36941_``, from a weak AO21x1 in the B2/B3 channel to two gates west of the row, still goes round by the south band, and the ECO has to size its driver. The crossing demand comes from the floorplan of operand buffer B. We did not move the banks or thin their M6 straps, since either would need the floorplan and the IR analysis redone.
+
+Long routes in the ECO
+----------------------
+
+Some detours will stay, so the ECO now mends the nets that they leave over the limit. After its repair, every net with a load still above 288 ps (90% of the 320 ps limit) at either corner is cut by a buffer half way along its routed wire from the driver to that load, moved on along the wire past any bank. The buffer is of the driver's size where the driver is a buffer, and ``BUFx6f_ASAP7_75t_R`` otherwise, and it drives the loads beyond the cut. The new nets are routed with the ECO's other changes, and a second repair pass sizes them on placement estimates.
+
+We ran that part of the ECO on the routed database and extracted parasitics of the third clean make signoff, at commit 84ba003, without routing afterwards::
+
+    ECO: net8929 cut at (113.93, 2.89) um, 119.1 um along its 238.2 um to scan_en_region7548/A (480.7 ps), 4 loads beyond
+    ECO: _36977_ cut at (149.12, 13.52) um, 82.7 um along its 165.5 um to _71426_/B (371.3 ps), 2 loads beyond
+    ...
+    ECO: 13 long routes cut
+
+After the second repair pass no load was over 288 ps. The halves were timed on placement estimates there, so the routed figures come from the next full run.
+
