@@ -213,7 +213,11 @@ set_max_transition 320 [current_design]
 set worst {}
 foreach line [split $slews \n] {
   if {![regexp {^\s*(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin slew]} continue
-  set iterm [$block findITerm $pin]
+  set sta_pin [sta::find_pin $pin]
+  if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+    error "the slew report names $pin, which is not in the design"
+  }
+  set iterm [sta::sta_to_db_pin $sta_pin]
   if {$iterm eq "NULL" || ![$iterm isInputSignal]} continue
   set net [$iterm getNet]
   if {[$net getWire] eq "NULL"} continue
