@@ -5,15 +5,16 @@ dxu,bench_mul_busy_cycles,24
 dxu,bench_virus_cycles,20000
 dxu,bench_virus_end_ns,24067.4
 dxu,bench_virus_start_ns,547.428
-dxu,cell_area_um2,6406.13
+dxu,cell_area_um2,6370.13
 dxu,core_area_um2,17854.7
 dxu,die_area_um2,18453
 dxu,excepted_endpoints,198
 dxu,exceptions,15
-dxu,hold_slack_ns,0.011464
+dxu,hold_slack_ns,0.01121
 dxu,max_delays_ns,1.176
 dxu,period_ns,1.176
-dxu,setup_slack_ns,0.037927
+dxu,power_mw,48.3944
+dxu,setup_slack_ns,0.030887
 dxu,synth_cells,40505
 dxu,timed_endpoints,42746
-dxu,wire_length_um,379308
+dxu,wire_length_um,358670
