@@ -167,9 +167,27 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,406 (8,747 with macros)
+   * - `Bank row crossings and clock leaf taps <bank_row_crossings.rst>`_
+     - e574dfd and 84ba003, on the databases of the third clean make signoff
+     - global route with repair; the ECO's long-route cut on the routed database
+     - +5.0
+     - 0
+     - +15.3 (FF)
+     - 0
+     - not run
+     -
+   * - `Fourth clean make signoff <fourth_clean_rebuild.rst>`_
+     - 84deb7e
+     - GDS and the whole sign-off, from a clean checkout; every check passed, the verdict failed only on stale pending rows
+     - +30.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (40 windows)
+     - 6,370 (8,711 with macros)
 
-WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and both clean make signoff runs, and the flow's SDC on global routes for the scan restitch. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
+WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
 The project checks, each seen failing once on a bad input, are listed in `Project checks seen failing <checks_seen_failing.rst>`_.
 
-The repair of the IR hot spots, from the first full pass to the second clean make signoff, is traced with the maps before and after in `Hot-spot repair <hot_spot_repair.rst>`_.
+The repair of the IR hot spots, from the first full pass to the fourth clean make signoff, is traced with the maps before and after in `Hot-spot repair <hot_spot_repair.rst>`_.
