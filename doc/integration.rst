@@ -1,7 +1,7 @@
 Camaqua-DXU integration notes
 =============================
 
-Camaqua-DXU is handed to chip integration as one flat hard block, top module ``dxu``, in ASAP7. It sits beside the fixed-point unit, whose register file takes the notch at the block's northeast corner. These notes give what the level above needs: the outline, the pins, the power grid and its bumps, the clocks and resets, the timing views and their limits, and the test access. The outline and the pins are frozen and no later run moves them. Figures marked "second clean make signoff" come from that run (commit 37ca931, see the run records) and will be refreshed from the final run.
+Camaqua-DXU is handed to chip integration as one flat hard block, top module ``dxu``, in ASAP7. It sits beside the fixed-point unit, whose register file takes the notch at the block's northeast corner. These notes give what the level above needs: the outline, the pins, the power grid and its bumps, the clocks and resets, the timing views and their limits, and the test access. The outline and the pins are frozen and no later run moves them. Figures marked "final run" come from the fourth clean make signoff (commit 84deb7e, see the run records), which passed every sign-off check.
 
 Outline and keep-outs
 ---------------------
@@ -34,7 +34,7 @@ Pins
 
 The pins go by edge and interface. Issue and completion are on the west edge, L1 fill, store, ``clk`` and ``rst_n`` on the south edge, and the register port, ``cfg_clk``, ``cfg_rst_n`` and the test pins on the east edge of the long leg. No pin sits on the north edge of the short leg or on either notch edge. Each group is spread evenly over its stretch of edge, 2 um clear of the corners, on the 48 nm track grid of its layer (M4 on the west and east edges, M5 on the south edge). The signal functions are in Camaqua-DXU interface, section Ports.
 
-The table below is written by ``make pin-table`` from the final database, here that of the second clean make signoff. The supply pins are the block's M9 straps (see Power grid and bumps).
+The table below is written by ``make pin-table`` from the final database. Written again from the final run's database it did not change. The supply pins are the block's M9 straps (see Power grid and bumps).
 
 .. include:: integration_pins.rst
 
@@ -51,7 +51,7 @@ The block's grid runs from the M1 and M2 cell rails up to M9 and is fed only thr
      - straps of each net
    * - M7
      - vertical
-     - 0.544 um wide, VDD and VSS pairs every 2.7 um
+     - 0.544 um wide, VDD and VSS pairs every 4.05 um over the core, every 2.7 um over the banks
    * - M8
      - horizontal
      - 1.7 um wide at 5.4 um pitch, VDD and VSS 2.7 um apart, power only
@@ -87,19 +87,19 @@ The requirement allows a static drop of 3% per rail at 1.25 times the power-viru
    :header-rows: 1
 
    * - rail
-     - block's drop at virus power (second clean make signoff)
+     - block's drop at virus power (final run)
      - at 1.25 times virus power
      - left for the levels above at 1.25 times
    * - VDD
-     - 1.85% (13.0 mV), at bank B3
-     - 2.31% (16.2 mV)
-     - 0.69% (4.8 mV)
+     - 2.10% (14.7 mV), in the channel between banks B2 and B3
+     - 2.62% (18.4 mV)
+     - 0.38% (2.6 mV)
    * - VSS
-     - 2.08% (14.6 mV), in the short leg's northeast corner
-     - 2.60% (18.2 mV)
-     - 0.40% (2.8 mV)
+     - 2.22% (15.6 mV), on the north edge of the short leg between banks R0 and R1
+     - 2.78% (19.4 mV)
+     - 0.22% (1.6 mV)
 
-The virus power in the second clean make signoff was 48.0 mW at TT, 30.4 mW of it in the ten macros at the specified 3 mW each, from the bench's ``virus`` run on the final netlist with extracted parasitics. The IR maps before and after the grid repair are kept in the run records and go into the hand-off.
+The virus power in the final run was 48.4 mW at TT, 30.5 mW of it in the ten macros at the specified 3 mW each, from the bench's ``virus`` run on the final netlist with extracted parasitics. The IR maps before and after the grid repair are kept in the run records and go into the hand-off. The share left to the levels above is small, 1.6 mV on VSS at 1.25 times the virus power: the bumps, the package and the top's grid must drop less than that, or the top must feed the block's R0 to R1 channel better than the three VSS bumps do.
 
 Clocks
 ------
@@ -127,7 +127,7 @@ The block has two clock inputs, each with its own tree inside the block.
 
 The block's timing spends the uncertainty above on each clock, so the clock that the top delivers must have no more jitter than that. ``clk`` and ``cfg_clk`` need no phase relation. The only crossing between them is the register port, whose request and acknowledge pass through two-flop synchronizers inside the block, with address and data held stable while the synchronized handshake qualifies them. The block's constraints bound each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. The top needs no exception of its own for these paths, and in flat timing it must keep the block's.
 
-The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,501 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
+The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,599 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
 
 .. list-table::
    :header-rows: 1
@@ -139,26 +139,26 @@ The insertion delay below runs from the ideal clock edge at the pin, with the sp
      - max (ps)
    * - ``clk``
      - SS
-     - 231.4
-     - 263.8
-     - 335.2
+     - 250.2
+     - 268.7
+     - 290.0
    * - ``clk``
      - FF
-     - 127.8
-     - 151.4
-     - 209.2
+     - 142.2
+     - 158.2
+     - 182.0
    * - ``cfg_clk``
      - SS
-     - 60.3
-     - 61.2
-     - 61.8
+     - 60.6
+     - 61.5
+     - 62.1
    * - ``cfg_clk``
      - FF
-     - 34.3
-     - 35.1
-     - 35.6
+     - 34.6
+     - 35.4
+     - 36.1
 
-All figures are from the second clean make signoff. The port budgets count from the mean, so a register of the top that exchanges data with the block must see its clock edge at the same time as the block's registers, 263.8 ps after the pin at SS and 151.4 ps at FF. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, measured from an undriven pin without derates, for the top's clock tree builder to balance against.
+All figures are from the final run. The port budgets count from the mean, so a register of the top that exchanges data with the block must see its clock edge at the same time as the block's registers, 268.7 ps after the pin at SS and 158.2 ps at FF. Sign-off holds the ``clk`` registers of the ports within 58.8 ps of that mean; the final run's widest was 22.5 ps, at FF. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, measured from an undriven pin without derates, for the top's clock tree builder to balance against.
 
 Resets
 ------
@@ -273,17 +273,17 @@ The block has full scan in eight chains, stitched after global placement along t
    * - chain
      - scan in, scan out
      - clock
-     - flops (second clean make signoff)
+     - flops (final run)
      - inversions from scan in to scan out
    * - 0, 2, 4
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 785
+     - 799
      - odd
    * - 1, 3, 5, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 786
+     - 800
      - even
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
@@ -355,7 +355,7 @@ Checks
 
 ``make check-views`` holds the views to the routed database. The abstract must have the database's size, and every pin must have the same direction, layer and rectangles, with no obstruction over the notch. Each corner's Liberty view is instantiated in a wrapper and timed with the clocks, uncertainty, loads and port clocks of the func SDC, every port delay at 0 and no port driver. Each port's worst setup and hold slack must lie within 5 ps of flat timing of the routed database with its parasitics under the same constraints and the func SDC, with the derates set aside as in the view. The output hold slack is reported but not judged, since the view has no early clock-to-output. ``make check-views-fault`` shows the check failing on views with one LEF pin moved and one setup arc shortened by 20 ps (``tests/cases/bad_views.py``).
 
-The views of the second clean make signoff fail the check. Their abstract obstructs the notch on 20 layers, and their arcs counted the specification's port driver into the clock latency and timed the output loads before the parasitics were read again. The views of this commit, written from the same database, pass at both corners.
+The views of the second clean make signoff fail the check. Their abstract obstructs the notch on 20 layers, and their arcs counted the specification's port driver into the clock latency and timed the output loads before the parasitics were read again. The present ``flow/views.tcl`` wrote views from that database that pass at both corners, and the views of the final run pass too.
 
 .. list-table::
    :header-rows: 1
@@ -372,19 +372,27 @@ The views of the second clean make signoff fail the check. Their abstract obstru
      - 70.3 ps (output ``fil_ready``)
      - 698
      - 26.3 ps (output ``stq_valid``)
-   * - this commit
+   * - second clean make signoff's database, present views script
      - pass
      - 0
      - 0.3 ps
      - 0
      - 0.3 ps
+   * - final run
+     - pass
+     - 0
+     - 0.3 ps (output ``stq_mask[6]``)
+     - 0
+     - 0.3 ps (output ``stq_mask[11]``)
 
 Known limits
 ------------
 
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
-- The Liberty views have no derates (see Liberty views). Timed through a view, a port path of the block shows up to 36.0 ps more slack at SS than flat timing with the 5% and 10% derates (output ``cmp_valid``, and 34.8 ps on the input ``stq_ready``), and up to 21.3 ps more at FF. The top must hold that margin on the block's port paths or time them flat. These figures come from ``make check-views`` on the views of this commit, written from the database of the second clean make signoff.
-- The late clock-to-output of the views overstates hold slack at the top's receivers by up to 262.3 ps at SS (``cmp_valid``) and 158.6 ps at FF (``fil_ready``), against flat timing. Hold on paths out of the block must be timed flat.
-- The second clean make signoff left two endpoints open. Setup misses by 5.6 ps at SS on the input ``iss_slot2[7]``, through the issue lane's valid-bit lookup into ``capture_have[2]`` of thread 1, and hold misses by 0.47 ps at FF on the scan input of one issue-queue flop. A closure run is under way that changes the issue lane's input path, so the ``iss_*`` input arcs of the views will change with the final run. The pins and the outline stay as they are.
+- The Liberty views have no derates (see Liberty views). Timed through a view, a port path of the block shows up to 38.3 ps more slack at SS than flat timing with the 5% and 10% derates (output ``fil_ready``, and 34.8 ps on the input ``stq_ready``), and up to 22.7 ps more at FF (output ``cmp_valid``). The top must hold that margin on the block's port paths or time them flat. These figures come from ``make check-views`` on the views of the final run.
+- The late clock-to-output of the views overstates hold slack at the top's receivers by up to 303.1 ps at SS and 199.4 ps at FF (``cmp_valid`` at both), against flat timing, in the final run's views. Hold on paths out of the block must be timed flat.
+- Timing margins of the final run are thin at the corners that bind: setup +30.9 ps at SS in func and mbist, hold +11.2 ps at FF. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
+- Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there; the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
+- The ECO stage is part of the flow, but the block has no ECO configuration of its own, since no change has been asked for as an ECO.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.
