@@ -185,6 +185,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,370 (8,711 with macros)
+   * - `Release 1.0 <release_1_0.rst>`_
+     - 8331e38
+     - clean make signoff and ``signoff run --release``: SIGNOFF PASS, pending list empty
+     - +30.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (40 windows)
+     - 6,370 (8,711 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

@@ -1,31 +1,37 @@
 # Camaqua-DXU
 
-Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server processor core. It executes AP, SP, ZAP, CP, MP and DP for two threads on operands of 1 to 16 bytes, read from two operand buffers that the L1 data cache fills, and drains its results to the store queue. The block is hardened flat in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with ten `fakeregfile_64x64` SRAMs, and is to be signed off for static IR drop under a power virus.
+Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server processor core. It executes AP, SP, ZAP, CP, MP and DP for two threads on operands of 1 to 16 bytes, read from two operand buffers that the L1 data cache fills, and drains its results to the store queue. The block is hardened flat in ASAP7 at 850 MHz (SS, 0.63 V, 100 C), with ten `fakeregfile_64x64` SRAMs, and is signed off for static IR drop under a power virus.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of the third clean `make signoff` (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of the fourth clean `make signoff` (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** The design is not signed off, and release 1.0 has not been made. The RTL was frozen at commit bf5799e and has changed once since, when each issue lane got an input register so that no input path runs through the valid-bit lookup (ed14b51, with add latency 8 cycles). The third clean `make signoff` (its run record, from commit 4a774de, ECO onward ed303fd) closed timing in every mode and corner (setup +37.9 ps at SS, hold +11.5 ps at FF) and passed DRC, LVS, routing and 17 other checks. It failed seven: the scan chain restitch broke one functional connection per chain, which fails equivalence, the RTL comparison and the final-netlist benches and leaves power and IR drop without their virus activity, and the scan enable tree's top net and 28 clock pins break their slew limits. The restitch is fixed in `flow/scan.tcl` but not yet rebuilt. Each miss stands in `signoff/pending` with its figure.
+**Status.** Signed off. Release 1.0 is commit 8331e38: one `make signoff` from a clean checkout of it gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared, every project check passed (scan shift simulation, four-state check, SLVT share, utilization over the L, clock check, IR maps, bumps), and `signoff run signoff/dxu.toml --release` on that build gave SIGNOFF PASS with every recorded figure equal to `runs/signoff.csv` (run record Release 1.0). Timing closes in every mode and corner (setup +30.9 ps at SS, hold +11.2 ps at FF), with no slew or capacitance miss, the final netlist equal to the RTL, 48.4 mW under the power virus and a static drop of VDD 2.10% and VSS 2.22% against 2.4%. The design and flow are those of commit 84deb7e, whose clean run (fourth clean make signoff) gave the same figures.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +37.9 ps at SS in func and mbist, +966.0 ps in shift; hold +11.5 ps at FF in every mode | third clean make signoff |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,505 synthesized; 50,712 standard cells after port buffers, tie cells, the tree and repair | third clean make signoff |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, third clean make signoff |
-| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, third clean make signoff |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, third clean make signoff |
-| power virus | 20,000 cycles | 20,000 cycles on the RTL; not measured on the final netlist, where the virus run fails (48.0 mW at TT in the second clean make signoff) | bench `virus`, third clean make signoff |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | not judged in the third run; VDD 1.85% and VSS 2.08% in the second clean make signoff, with M7 every 2.7 um; VDD 2.00% and VSS 2.15% on a redraw of that run with the present M7 every 4.05 um | second clean make signoff, `make ir-maps`; IR grid experiment, fourth round |
-| SLVT share | at most 28% of cells | 13.4% of 50,712 standard cells | third clean make signoff, `make slvt` |
-| utilization | 53% of the L-shaped core | 52.9% at floorplan; 59.2% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | third clean make signoff, floorplan log and sign-off cell area |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in the deck's 40 sampled windows | third clean make signoff, sign-off routing and drc |
-| memory BIST | all ten macros, on the final netlist | `mbist` fails on the third run's final netlist with the restitch fault; `mbist` and `mbist_fault` passed on the second run's | third clean make signoff, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 799 or 800 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | third clean make signoff, `make scan-sim` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +30.9 ps at SS in func and mbist, +970.3 ps in shift; hold +11.2 ps at FF in every mode | release 1.0 run |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,505 synthesized; 50,384 standard cells after port buffers, tie cells, the tree and repair | release 1.0 run |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.0 run |
+| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.0 run |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.0 run |
+| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 48.4 mW at TT (30.5 mW in the ten macros) | bench `virus`, sign-off power, release 1.0 run |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.10% (14.7 mV), VSS 2.22% (15.6 mV) at virus power, so 2.62% and 2.78% at 1.25 times | release 1.0 run, sign-off ir and `make ir-maps` |
+| SLVT share | at most 28% of cells | 13.5% of 50,384 standard cells | release 1.0 run, `make slvt` |
+| utilization | 53% of the L-shaped core | 52.9% at floorplan; 58.9% routed (cells and macros over the L-shaped core), after port buffers, tie cells, the tree and repair | release 1.0 run, floorplan log and sign-off cell area |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in the deck's 40 sampled windows | release 1.0 run, sign-off routing and drc |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.0 run, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 799 or 800 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.0 run, `make scan-sim` |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The third clean make signoff ran the scripts of commit 4a774de up to detailed routing, and from the ECO on those of ed303fd, which changed only the ECO, the extraction, the bench and documents. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.0 run is the clean `make signoff` and the `--release` run of commit 8331e38 (`runs/release_1_0.rst`); the fourth clean make signoff (`runs/fourth_clean_rebuild.rst`, commit 84deb7e) gave the same figures, and the figures by stage, by unit and by place come from it. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+
+## Hand-off
+
+`doc/integration.rst` holds the integration notes: outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits. `make handoff` collects the routed database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, the IR maps and the virus activity, with a manifest of commit, target and checksum.
+
+The IR maps of both rails before the hot-spot repair (`runs/ir_before_VDD.png`, `runs/ir_before_VSS.png`, first full pass) and after it (`runs/ir_after_VDD.png`, `runs/ir_after_VSS.png`, fourth clean make signoff, equal to the release run's) are drawn by `make ir-maps` in one scale, ten steps of 1.68 mV up to the 16.8 mV limit. `runs/hot_spot_repair.rst` traces each hot spot to its fix, and `runs/virus_run.rst` gives the virus run's rates, toggles and power by unit.
 
 ## Building
 
@@ -71,11 +77,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 ## Open items
 
-Each failing sign-off item stands in `signoff/pending` with its figure.
+`signoff/pending` is empty. What sign-off does not judge, or judges only in part:
 
-- Equivalence, the RTL comparison, the final-netlist benches, power and IR drop: the restitch after the clock tree moved, in each chain, the repeaters on the old last flop's output that also drove functional pins. Fixed in `flow/scan.tcl` (the chain is now cut at the pin nearest `scan_out` whose net carries other loads), shown on this run's placed database by the clock tree stage and the sign-off equivalence check on it (6 of 6 items), not yet rebuilt to GDS.
-- Signal slew, up to 0.4865 ns at SS against 0.32, on the top net of the scan enable tree, which repair's repeaters carry about 75 um between region buffers, and on 7 logic pins at SS only. The ECO's `repair_design` leaves that net as it is; the tree needs a trunk of its own.
-- Clock slew, up to 116.8 ps at TT against 60, on 28 clock pins, worst on a 10-sink leaf of the write-stage clock gate 34 by 4 um wide whose route takes 110.8 um of wire over M2 to M7. The scan enable net above is detoured the same way. Why the router detoured was not found.
-- IR drop with the core M7 every 4.05 um a pair is known only from a redraw on the second run's routing (VDD 2.00%, VSS 2.15%), since the third run produced no virus activity.
+- DRC: the deck ran on 40 of the die's 198 windows; the rest of the die was not checked by it. 71,540 markers in 16 rules that stock blocks also break are not judged.
+- SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+- The IR budget left to the levels above is 1.6 mV on VSS at 1.25 times the virus power (integration notes, IR drop budget).
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
-- Release 1.0 (`signoff run signoff/dxu.toml --release` on the release commit) waits for a clean `make signoff`.
