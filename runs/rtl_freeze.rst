@@ -50,16 +50,16 @@ Each strap under a landing is fed at three points, 6 um apart, which ``signoff/d
 Since freeze
 ------------
 
-The record above is the state at freeze and is left as it was. The RTL and the bump centres have not changed since. The outline is now fixed by its frozen figures, W 171.720 um by H 107.460 um with the notch corner at (114.480, 53.730) um, instead of following the netlist's area. At freeze the floorplan derived it from the synthesized area, and every run since has given these same figures (``2_floorplan.log`` of the second clean make signoff repeats the lines above). The floorplan script is being changed to build the outline from these figures directly, so that a change of cell area can no longer move the outline, the bumps or the grid.
+The record above is the state at freeze and is left as it was. The bump centres have not changed since, and the RTL changed once, when each issue lane got an input register (ed14b51). The outline is now fixed by its frozen figures, W 171.720 um by H 107.460 um with the notch corner at (114.480, 53.730) um, instead of following the netlist's area. At freeze the floorplan derived it from the synthesized area, and every run since has given these same figures (``2_floorplan.log`` of the second clean make signoff repeats the lines above). Since ed14b51 the floorplan builds the outline from these figures directly (``flow/settings.tcl``), so that a change of cell area moves the utilization and no longer the outline, the bumps or the grid.
 
-The power grid under the bumps has changed twice, so the M9 straps and the three feed points a strap listed under Bumps hold for the first full pass only.
+The power grid under the bumps has changed three times, so the M9 straps and the three feed points a strap listed under Bumps hold for the first full pass only.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - at freeze (first full pass)
-     - now (commit 92b384c, second clean make signoff)
+     - now (release 1.0, commit 8331e38)
    * - bump centres
      - VDD (11, 25), (61, 75), (111, 25); VSS (11, 75), (61, 25), (161, 25) um
      - unchanged
@@ -71,7 +71,7 @@ The power grid under the bumps has changed twice, so the M9 straps and the three
      - 2.0 um wide, 6.25 um pitch, with a VSS strap centred under each VSS bump; 4.4 um at 10.8 um pitch from 0ba5dfa until 92b384c
    * - core M7 straps
      - a pair every 10.8 um
-     - a pair every 2.7 um (a strap every 1.35 um), from 92b384c
+     - a pair every 4.05 um, from f29a36e; a pair every 2.7 um (a strap every 1.35 um) from 92b384c until then
    * - banks' own straps
      - none
      - M5 every 1.08 um, M6 and M7 every 2.7 um, from 0ba5dfa
@@ -88,4 +88,4 @@ The power grid under the bumps has changed twice, so the M9 straps and the three
      - 12 VDD, 15 VSS
      - 48 VDD, 72 VSS
 
-The grid changes were chosen in the IR grid experiment (second and third rounds) and first built in the first clean make signoff (0ba5dfa) and the second clean make signoff (92b384c). Both records give the drop that each grid reached. ``make bumps-check`` still compares the sources in ``signoff/dxu.toml`` with the grid that ``flow/pdn.tcl`` builds.
+The grid changes were chosen in the IR grid experiment (second and third rounds) and first built in the first clean make signoff (0ba5dfa) and the second clean make signoff (92b384c); the core M7 pitch of 4.05 um came from the fourth round (f29a36e) and was first built in the third clean make signoff. The run records give the drop that each grid reached; the release 1.0 run read VDD 2.10% and VSS 2.22%. ``make bumps-check`` still compares the sources in ``signoff/dxu.toml`` with the grid that ``flow/pdn.tcl`` builds.
