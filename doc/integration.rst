@@ -393,6 +393,6 @@ Known limits
 - The Liberty views have no derates (see Liberty views). Timed through a view, a port path of the block shows up to 38.3 ps more slack at SS than flat timing with the 5% and 10% derates (output ``fil_ready``, and 34.8 ps on the input ``stq_ready``), and up to 22.7 ps more at FF (output ``cmp_valid``). The top must hold that margin on the block's port paths or time them flat. These figures come from ``make check-views`` on the views of the final run.
 - The late clock-to-output of the views overstates hold slack at the top's receivers by up to 303.1 ps at SS and 199.4 ps at FF (``cmp_valid`` at both), against flat timing, in the final run's views. Hold on paths out of the block must be timed flat.
 - Timing margins of the final run are thin at the corners that bind: setup +30.9 ps at SS in func and mbist, hold +11.2 ps at FF. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
-- Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there; the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
+- Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there, and the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
 - The ECO stage is part of the flow, but the block has no ECO configuration of its own, since no change has been asked for as an ECO.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

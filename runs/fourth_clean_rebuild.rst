@@ -1,7 +1,7 @@
 Fourth clean make signoff
 =========================
 
-``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 84deb7e with an empty build folder, from 14:01 to 15:31 on 12 threads. It is the first run with the restitch that cuts each chain at the pin nearest ``scan_out`` whose net carries other loads, the scan enable nets named apart from their buffers, the clock leaf buffers moved to their registers, the global-route adjustments of 0.25 on M4 and 0.1 on M5 to M7, and the ECO's cut of long routes (see Bank row crossings and clock leaf taps). An earlier start of the same commit on another machine was cut off with that machine during the ECO's detailed route; up to there its logs gave the same figures as this run, stage by stage.
+``make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`` ran on a fresh clone of commit 84deb7e with an empty build folder, from 14:01 to 15:31 on 12 threads. It is the first run with the restitch that cuts each chain at the pin nearest ``scan_out`` whose net carries other loads, the scan enable nets named apart from their buffers, the clock leaf buffers moved to their registers, the global-route adjustments of 0.25 on M4 and 0.1 on M5 to M7, and the ECO's cut of long routes (see Bank row crossings and clock leaf taps). An earlier start of the same commit on another machine was cut off with that machine during the ECO's detailed route. Up to there its logs gave the same figures as this run, stage by stage.
 
 Every check of the sign-off passed. The run still ended in SIGNOFF FAIL, because ``signoff/pending`` held the seven rows of the third run, and the sign-off fails a row under which nothing fails any more. The rows were removed and this run's figures recorded in ``runs/signoff.csv`` (8331e38).
 
@@ -215,14 +215,14 @@ Project checks
 
 ``make signoff`` ran them after the sign-off, on the final database and netlist, and all passed:
 
-- scan shift simulation: chains of 799 and 800 ``clk`` flops and one of 48 ``cfg_clk`` flops shift on ``6_final.v`` (``SCAN SHIFT PASS: 8 chains shift``);
-- the four-state Icarus run: no control output unknown in 400 cycles after reset;
-- SLVT share: 6,802 of 50,384 standard cells, 13.5% (limit 28%);
-- clock check: insertion delay of ``clk`` 250.2 to 290.0 ps (mean 268.7) at SS and 142.2 to 182.0 ps (mean 158.2) at FF, and every SRAM clock pin within 15.8 ps of the registers' mean at SS and 3.1 ps at FF (limit 25 ps);
+- scan shift simulation: chains of 799 and 800 ``clk`` flops and one of 48 ``cfg_clk`` flops shift on ``6_final.v`` (``SCAN SHIFT PASS: 8 chains shift``)
+- the four-state Icarus run: no control output unknown in 400 cycles after reset
+- SLVT share: 6,802 of 50,384 standard cells, 13.5% (limit 28%)
+- clock check: insertion delay of ``clk`` 250.2 to 290.0 ps (mean 268.7) at SS and 142.2 to 182.0 ps (mean 158.2) at FF, and every SRAM clock pin within 15.8 ps of the registers' mean at SS and 3.1 ps at FF (limit 25 ps)
 - IR maps: VDD worst 14.68 mV (2.10%), VSS worst 15.56 mV (2.22%), no 2 um bin over the 16.8 mV limit on either rail.
 
 The floorplan check (utilization over the L) and the bump check ran inside the flow and passed. ``.ci/run`` on a fresh clone of 84deb7e, with an empty HOME and three threads, passed its 6 steps in 10 minutes 27 seconds.
 
-After the run, on its database: ``make picture`` drew ``runs/routed.png``; ``make virus`` and ``make virus-power`` gave the figures of the virus run record; ``make check-views`` passed (the abstract's size and 501 pins, and each corner's Liberty view against flat timing, within 5 ps on every judged port check).
+After the run, ``make picture`` drew ``runs/routed.png`` from its database, and ``make virus`` and ``make virus-power`` gave the figures of the virus run record. ``make check-views`` passed (the abstract's size and 501 pins, and each corner's Liberty view against flat timing, within 5 ps on every judged port check).
 
 Not checked in this run: DRC outside the deck's 40 sampled windows, and the lock. Every figure that involves an SRAM rests on the kit's typical-only model and on the specified 3 mW a macro.

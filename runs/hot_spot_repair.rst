@@ -33,7 +33,7 @@ From the analysis log of each rail in the ir check of each run, and from the sig
     fourth clean  drop/VDD  2.0973 % (at most 2.4), 14.7 mV at _71348_ (156.438, 35.91)
     fourth clean  drop/VSS  2.2223 % (at most 2.4), 15.6 mV at load_slew8805 (92.502, 104.22)
 
-The fourth run's items are quoted from its ``report.json``, which gives no status word in the item text; both passed.
+The fourth run's items are quoted from its ``report.json``, which gives no status word in the item text. Both passed.
 
 Maps
 ----

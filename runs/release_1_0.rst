@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 8331e38. Its design, flow and sign-off configuration are those of 84deb7e, the commit of the fourth clean make signoff; 8331e38 empties ``signoff/pending`` and records that run's figures in ``runs/signoff.csv``.
+Release 1.0 is commit 8331e38. Its design, flow and sign-off configuration are those of 84deb7e, the commit of the fourth clean make signoff. 8331e38 empties ``signoff/pending`` and records that run's figures in ``runs/signoff.csv``.
 
 The clean make signoff
 ----------------------
@@ -59,7 +59,7 @@ The floorplan check (utilization over the L) and the bump check ran inside the f
 The release run
 ---------------
 
-``signoff run signoff/dxu.toml --release -j 10 --out build/signoff/release`` then ran in the same clone on the same build, from 17:11 to 17:26. Its report gives ``"verdict": "PASS"``, ``"release": true`` and no check left out. The record check compared all 19 figures with ``runs/signoff.csv`` and found each equal to its recorded value; its other two items found no figure missing on either side::
+``signoff run signoff/dxu.toml --release -j 10 --out build/signoff/release`` then ran in the same clone on the same build, from 17:11 to 17:26. Its report gives ``"verdict": "PASS"``, ``"release": true`` and no check left out. The record check compared all 19 figures with ``runs/signoff.csv`` and found each equal to its recorded value. Its other two items found no figure missing on either side::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    4 of 4 items passed, 39 s

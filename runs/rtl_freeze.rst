@@ -88,4 +88,4 @@ The power grid under the bumps has changed three times, so the M9 straps and the
      - 12 VDD, 15 VSS
      - 48 VDD, 72 VSS
 
-The grid changes were chosen in the IR grid experiment (second and third rounds) and first built in the first clean make signoff (0ba5dfa) and the second clean make signoff (92b384c); the core M7 pitch of 4.05 um came from the fourth round (f29a36e) and was first built in the third clean make signoff. The run records give the drop that each grid reached; the release 1.0 run read VDD 2.10% and VSS 2.22%. ``make bumps-check`` still compares the sources in ``signoff/dxu.toml`` with the grid that ``flow/pdn.tcl`` builds.
+The grid changes were chosen in the IR grid experiment (second and third rounds) and first built in the first clean make signoff (0ba5dfa) and the second clean make signoff (92b384c). The core M7 pitch of 4.05 um came from the fourth round (f29a36e) and was first built in the third clean make signoff. The run records give the drop that each grid reached, and the release 1.0 run read VDD 2.10% and VSS 2.22%. ``make bumps-check`` still compares the sources in ``signoff/dxu.toml`` with the grid that ``flow/pdn.tcl`` builds.

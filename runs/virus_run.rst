@@ -261,4 +261,4 @@ Not checked
 - The dump comes from the RTL and does not feed sign-off, whose power and IR drop rest on its own simulation of the final netlist. No gate-level dump was written.
 - The split of cells without an RTL path is an attribution by connectivity, not a measurement. Logic that feeds several units counts for the one with most loads.
 - ``make virus-fault`` is not part of ``make ci``.
-- ``make virus-vcd-power`` was not run again on the final database; its result above is from the second clean make signoff.
+- ``make virus-vcd-power`` was not run again on the final database, so its result above is from the second clean make signoff.

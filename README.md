@@ -25,7 +25,7 @@ The picture is the routed database of the fourth clean `make signoff` (`make pic
 | memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.0 run, sign-off gatesim |
 | scan | full scan, eight chains | seven chains of 799 or 800 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.0 run, `make scan-sim` |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.0 run is the clean `make signoff` and the `--release` run of commit 8331e38 (`runs/release_1_0.rst`); the fourth clean make signoff (`runs/fourth_clean_rebuild.rst`, commit 84deb7e) gave the same figures, and the figures by stage, by unit and by place come from it. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.0 run is the clean `make signoff` and the `--release` run of commit 8331e38 (`runs/release_1_0.rst`). The fourth clean make signoff (`runs/fourth_clean_rebuild.rst`, commit 84deb7e) gave the same figures, and the figures by stage, by unit and by place come from it. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
 
@@ -79,7 +79,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 `signoff/pending` is empty. What sign-off does not judge, or judges only in part:
 
-- DRC: the deck ran on 40 of the die's 198 windows; the rest of the die was not checked by it. 71,540 markers in 16 rules that stock blocks also break are not judged.
+- DRC: the deck ran on 40 of the die's 198 windows, and the rest of the die was not checked by it. 71,540 markers in 16 rules that stock blocks also break are not judged.
 - SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 - The IR budget left to the levels above is 1.6 mV on VSS at 1.25 times the virus power (integration notes, IR drop budget).
 - The ECO stage is part of `make signoff`, but the block has no ECO configuration of its own (`eco/`, a [frozen] table), since no change has been asked for as an ECO.
