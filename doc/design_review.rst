@@ -1,7 +1,7 @@
 Camaqua-DXU design review
 =========================
 
-The plan was reviewed twice from the requirements and the plan alone, and a later change to the issue lanes was reviewed the same way from the specification and the RTL. Each review worked concrete cases through the design step by step. Every row below gives the failing case, its severity, the fix now in the specification (Camaqua-DXU specification and Camaqua-DXU interface), and the bench run or script that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed twice from the requirements and the plan alone, a later change to the issue lanes was reviewed the same way from the specification and the RTL, and release 1.1's counter rule from the interface document and its patch. Each review worked concrete cases through the design step by step. Every row below gives the failing case, its severity, the fix now in the specification (Camaqua-DXU specification and Camaqua-DXU interface), and the bench run or script that covers it. Bench runs are named by their ``+test`` argument.
 
 Plan review
 -----------
@@ -160,3 +160,38 @@ These cases were worked through and held. Cycle numbers are those of the directe
 - ``rst_n`` is asserted 0.4 ns after edge 22 with ``iss_valid`` and ``iss_ready`` high and instructions in the input register, the capture register and the queue. ``iss_ready`` falls at once and none of the five accepted instructions completes. After the release the offered add is taken at the fourth edge, with its fills sent from that same cycle, and completes once. Covered by ``resets`` and ``reset_issue`` in ``issue_edges``.
 - An MBIST start arrives while the sixth instruction of a full lane sits in the input register. The start stays pending, the missing fill is still taken, all six complete and only then does the bank select switch. The valid bits are clear after the run, and an AP issued in the first cycle after it, with its fills, completes once. Covered by ``mbist`` with the addition in case 1.
 - The ``iss_*`` fields are unknown whenever ``iss_valid`` is low in every run above, and no unknown reaches ``cmp_valid``, ``stq_valid``, either ready, the selection or the read and check stage valid bits. The four-state simulation after reset passes. The lane's two assertions never fired in these runs, nor in the bench runs, which evaluate them.
+
+Review of release 1.1's counter rule
+------------------------------------
+
+Release 1.1 keeps the event of the clearing cycle in an error counter. The change was reviewed from the interface document and the patch alone. Each case was worked through both, and the counter logic, the model's ``counter_next`` and the bench's expectations were also run together against release 1.0's rule and two altered rules. The patched RTL gives the document's outcome in every case. The faults are in what the bench can tell apart from the ports. Bench runs are named by their ``+test`` argument, and the release 1.1 bench runs ``registers,clear_meets_event`` as one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A clearing write to a saturated counter with no event. The patch replaced the register test's plain clear after saturation by a clear that meets a fill, so a design that cleared a saturated counter to 1 would pass.
+     - minor
+     - The register test saturates ``ERR_FILL`` a second time and clears it with no event, expecting 0.
+     - ``registers``
+   * - 2
+     - The bench finds the access cycle by reads, since the ports show no write cycle. Release 1.0's rule with writes made one ``clk`` edge ahead of reads would pass every check, because the document's rule is stated per core cycle and only the sentence that reads and writes are made in the same cycle rules this out.
+     - minor
+     - The interface document states the rule at the ports as well: a clearing write keeps exactly the events that a read made in its place would not have counted.
+     - ``clear_meets_event`` (a read search for each counter, then a clear one cycle before, in and one cycle after the event)
+
+These cases were worked through and held.
+
+- A clearing write in the cycle of an event leaves 1, and a clearing write with no event leaves 0, for all five counters. Covered by ``clear_meets_event``, which also checks an event one cycle before the clear (0) and one cycle after it (1).
+- A clearing write to a saturated counter in the cycle of an event leaves 1, since the write comes before the saturation test. Covered by ``registers`` for ``ERR_FILL`` only.
+- A write to another counter in the cycle of this counter's event leaves this counter counting. Covered by ``clear_meets_event`` for each counter with the next one written, 5 of the 20 pairs.
+- A clearing write made in the first cycle after ``rst_n`` ends leaves 0, since the counter is already 0 and no fill or completion can happen in that cycle. No run of the patch places a clearing write there. ``resets`` checks the counters after each reset.
+- A clearing write caught by ``cfg_rst_n`` either takes effect under the new rule or not at all, since the counter acts only on the core-side write strobe, which the patch leaves as it was. No run of the patch places a clearing write under ``cfg_rst_n``.
+- A read in the cycle of an event returns the count before it. Covered by the read search of ``clear_meets_event``, whose "event one cycle before the clear" check would fail if a read saw its own cycle's event.
+- A read followed by a clear still loses the events between the two accesses, a full handshake apart, in both releases. Only an access that reads and clears at once would close that gap, and none is planned.

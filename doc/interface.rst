@@ -425,7 +425,9 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester raises
      - 0
      - [9:0] fail bit per macro: A0 to A3, B0 to B3, R0, R1
 
-The error counters saturate at 0xFFFF. A write of any value to a counter clears it, and an event in the same cycle as the clearing write is lost. ``done`` and the fail bits hold until the next start, which clears them. A start while a run is pending or running is ignored.
+The error counters saturate at 0xFFFF. A write of any value to a counter clears it. An event in the same core cycle as the clearing write is counted after the clear, so the counter then holds 1, also when it was saturated. Release 1.0 loses such an event and leaves the counter at 0. A write to one counter leaves the other counters and their events alone, and ``rst_n`` clears them all.
+
+A read and a write are made in one core cycle, the same number of ``clk`` edges after the synchronized request. A read returns the count before that cycle's event, and a clearing write keeps that cycle's event. Seen at the ports, a clearing write keeps exactly the events that a read made in its place would not have counted. ``done`` and the fail bits hold until the next start, which clears them. A start while a run is pending or running is ignored.
 
 Memory BIST
 -----------
@@ -479,7 +481,7 @@ Requests that meet
      - accepted instructions finish and drain; then the run starts (see Memory BIST)
    * - a register access during either reset
      - see Resets
-   * - a counter event and a write clearing that counter
-     - the write wins, and the event is lost
+   * - a counter event and a write clearing that counter in one core cycle
+     - the counter holds 1 after the cycle (release 1.0: the write wins, the event is lost, and the counter holds 0)
    * - the first access after either reset ends
      - taken normally as soon as the port's ready (or, for the register port, the handshake) allows
