@@ -8,6 +8,28 @@ endif
 
 BUILD ?= build/flow
 NUM_CORES ?= 8
+
+# RELEASE 1.1
+# ECO=eco1 points every target at release 1.1: the patched copy of the RTL,
+# model and bench in build/eco1/src, and the ECO's database and views in
+# build/eco1/flow, made from release 1.0's final database in build/flow.
+RELEASE_BUILD := build/flow
+ECO1_SRC := build/eco1/src
+ECO1_BUILD := build/eco1/flow
+ECO ?=
+SOURCE_DIR := .
+ifeq ($(ECO),eco1)
+override BUILD := $(ECO1_BUILD)
+override SOURCE_DIR := $(ECO1_SRC)
+override CHECK_OUT := build/eco1/checks
+override SCAN_CHAINS := $(RELEASE_BUILD)/reports/scan_chains.rpt
+override IR_DIR := build/signoff/dxu_eco1/ir
+override IR_CONFIG := signoff/dxu_eco1.toml
+override HANDOFF := build/eco1/handoff
+override VIRUS_OUT := build/eco1/virus
+override POWER_TABLE := build/signoff/dxu_eco1/power/instances.tsv
+override VIRUS_SPEF := build/signoff/dxu_eco1/parasitics/TT.spef
+endif
 OPENROAD ?= openroad
 PYTHON ?= python3
 export NUM_CORES
@@ -21,6 +43,10 @@ SRAM_LIB := build/lib/fakeregfile_64x64.lib
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.sv))
+FROZEN_SOURCES := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.vlt))
+ifeq ($(ECO),eco1)
+RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+endif
 SDC := $(sort $(wildcard constraints/*.sdc))
 # The stages read the flow's SDC, which shares the interface budgets with the
 # modes; the mode SDCs reach only the timing reports
@@ -122,6 +148,24 @@ $(BUILD)/6_route.odb: $(BUILD)/route.hash
 # ECO
 # Repair on the extracted routed database, then incremental routing
 eco: $(BUILD)/6_eco.odb
+ifeq ($(ECO),eco1)
+# Release 1.1's change on release 1.0's final database: the fan-in cones of
+# the registers whose next state changed, from the patched RTL's synthesis,
+# placed and routed with every release cell in place
+ECO1_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+ECO1_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
+$(eval $(call stamp,eco1,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco1_nets.tcl flow/eco1.tcl scripts/eco_cones.py $(SRAM_LIB)))
+$(BUILD)/6_eco.odb: $(BUILD)/eco1.hash
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/cones
+	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
+	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_NETS=$(BUILD)/release_nets.tsv \
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco1_nets.tcl > $(BUILD)/logs/6_eco1_nets.log 2>&1
+	$(PYTHON) scripts/eco_cones.py $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/release_nets.tsv $(ECO1_LEFS) \
+	  --lib $(ECO1_LIBS) --plan $(BUILD)/eco1_plan.tcl --report $(BUILD)/reports/eco1_cones.txt --work $(BUILD)/cones \
+	  2>&1 | tee $(BUILD)/logs/6_eco1_cones.log
+	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco1_plan.tcl \
+	  $(STAGE) flow/eco1.tcl 2>&1 | tee $(BUILD)/logs/6_eco1.log
+else
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
 	EXTRACT_DB=$(abspath $(BUILD))/6_route.odb EXTRACT_SPEF=$(abspath $(BUILD))/eco/6_route.spef \
@@ -136,6 +180,22 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	  [ $$status -eq 3 ] || break; \
 	done; \
 	exit $$status
+endif
+
+# PATCHED SOURCES
+# The patch of release 1.1 applied to a copy of the frozen RTL, model and bench
+.PHONY: eco1-src eco1
+$(eval $(call stamp,eco1_src,eco/eco1.patch $(FROZEN_SOURCES)))
+eco1-src: $(ECO1_SRC)/patched
+$(ECO1_SRC)/patched: $(BUILD)/eco1_src.hash
+	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	cp -r rtl model tb $(ECO1_SRC)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1.patch
+	touch $@
+
+# Release 1.1's database and views, after release 1.0's
+eco1: final eco1-src
+	$(MAKE) --no-print-directory ECO=eco1 final views
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at each
@@ -172,8 +232,8 @@ check_floorplan: $(BUILD)/4_1_global_place.odb
 # The sign-off configuration carries the bump list that the grid was built for
 bumps-check: $(BUILD)/3_pdn.odb
 	@grep '^sources\.' $(BUILD)/dxu_bumps.toml > $(BUILD)/bumps.built
-	@grep '^sources\.' signoff/dxu.toml > $(BUILD)/bumps.configured
-	@diff $(BUILD)/bumps.built $(BUILD)/bumps.configured || { echo "signoff/dxu.toml [power] sources differ from the grid's bumps"; exit 1; }
+	@grep '^sources\.' signoff/dxu.common.toml > $(BUILD)/bumps.configured
+	@diff $(BUILD)/bumps.built $(BUILD)/bumps.configured || { echo "signoff/dxu.common.toml [power] sources differ from the grid's bumps"; exit 1; }
 
 # The flow's own checks, each shown to stop on a planted fault
 FAULT_DIR := $(BUILD)/faults
@@ -202,8 +262,9 @@ SIGNOFF_CORES ?= 6
 CI_OUT := build/ci
 
 .PHONY: bench model-check unit early ci bumps-check picture flow-faults
-bench:
+bench: eco1-src
 	signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
+	signoff run signoff/dxu_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_eco1
 
 model-check:
 	mkdir -p $(CI_OUT)/model
@@ -236,7 +297,7 @@ scan-sim:
 	scripts/scan_shift_sim $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_OUT)/scan_shift_sim
 
 xcheck:
-	scripts/xcheck_icarus $(CHECK_OUT)/xcheck
+	scripts/xcheck_icarus $(CHECK_OUT)/xcheck $(if $(ECO),$(RTL))
 
 slvt:
 	$(PYTHON) scripts/slvt_share $(SLVT_DESIGN)
@@ -320,12 +381,13 @@ pin-table:
 IR_DIR ?= build/signoff/dxu/ir
 IR_DEF ?= $(BUILD)/6_final.def
 IR_SUPPLY ?= 0.7
+IR_CONFIG ?= signoff/dxu.toml
 IR_OUT := $(CHECK_OUT)/ir
 IR_MAP = $${PYTHON_EXE:-python3} scripts/ir_map.py
 ir-maps:
 	mkdir -p $(IR_OUT)
-	$(IR_MAP) $(IR_DIR)/VDD.voltage.csv VDD $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VDD.png
-	$(IR_MAP) $(IR_DIR)/VSS.voltage.csv VSS $(IR_SUPPLY) $(IR_DEF) signoff/dxu.toml $(IR_OUT)/VSS.png
+	$(IR_MAP) $(IR_DIR)/VDD.voltage.csv VDD $(IR_SUPPLY) $(IR_DEF) $(IR_CONFIG) $(IR_OUT)/VDD.png
+	$(IR_MAP) $(IR_DIR)/VSS.voltage.csv VSS $(IR_SUPPLY) $(IR_DEF) $(IR_CONFIG) $(IR_OUT)/VSS.png
 
 # VIRUS ACTIVITY
 # The bench's virus run on the RTL, dumped as VCD over the window that the
@@ -336,8 +398,8 @@ VIRUS_OUT := build/virus
 VIRUS_VCD := $(VIRUS_OUT)/dxu_virus.vcd
 VIRUS_BENCH := $(VIRUS_OUT)/obj/dxu_virus
 VIRUS_ARGS := +verilator+seed+1 +test=virus +period_ns=1.176
-VIRUS_SOURCES := tb/dxu_virus.vlt $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
-  macros/fakeregfile_64x64.sv $(RTL) model/dxu_ref_pkg.sv tb/dxu_tb.sv tb/dxu_tb_dump.sv
+VIRUS_SOURCES := $(SOURCE_DIR)/tb/dxu_virus.vlt $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  macros/fakeregfile_64x64.sv $(RTL) $(SOURCE_DIR)/model/dxu_ref_pkg.sv $(SOURCE_DIR)/tb/dxu_tb.sv $(SOURCE_DIR)/tb/dxu_tb_dump.sv
 
 .PHONY: virus virus-fault virus-power virus-vcd-power
 virus: $(VIRUS_VCD)
@@ -399,7 +461,7 @@ HANDOFF_FILES := dxu.odb:$(BUILD)/6_final.odb:final \
   dxu_slow.lib:$(VIEWS)/dxu_slow.lib:views dxu_fast.lib:$(VIEWS)/dxu_fast.lib:views \
   dxu.v:$(VIEWS)/dxu.v:views dxu.spef:$(VIEWS)/dxu.spef:views \
   $(foreach mode,$(MODES),dxu_$(mode).sdc:$(VIEWS)/dxu_$(mode).sdc:views) \
-  dxu_scan_chains.rpt:$(BUILD)/reports/scan_chains.rpt:global_place \
+  dxu_scan_chains.rpt:$(SCAN_CHAINS):global_place \
   $(foreach map,$(wildcard runs/ir_*.png),$(notdir $(map)):$(map):committed) \
   dxu_virus.vcd:$(VIRUS_ACTIVITY):virus
 HANDOFF_OPTIONAL := $(foreach rail,VDD VSS,ir_signoff_$(rail).png:$(IR_OUT)/$(rail).png:ir-maps)
@@ -424,11 +486,15 @@ handoff: views
 # The project's own checks then run on the final views and the sign-off
 # figures, whatever the verdict, and the target fails if either failed.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Release 1.1 follows with its own configuration and checks on the ECO's
+# database.
 PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps
 SIGNOFF_FLAGS ?=
-signoff: final views bumps-check
+signoff: final views bumps-check eco1
 	status=0; signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
+	signoff run signoff/dxu_eco1.toml -j $(NUM_CORES) --out build/signoff/dxu_eco1 $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory -k ECO=eco1 $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 clean-flow:

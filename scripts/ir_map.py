@@ -83,32 +83,33 @@ def read_outline(path):
 
 
 # BUMPS AND LIMIT
-# The limit is the configuration's ir_drop_pct, found through its include
-def read_config(path, net):
+# Bumps and the limit come from the configuration or the files that it includes
+def read_toml(path):
     if not os.path.isfile(path):
-        fail(f"{path}: no such file")
+        fail(f"{path}: no such file (run from the project's root)")
     try:
         with open(path, "rb") as handle:
-            config = tomllib.load(handle)
+            return tomllib.load(handle)
     except tomllib.TOMLDecodeError as error:
         fail(f"{path}: {error}")
-    sources = config.get("power", {}).get("sources", {}).get(net)
-    if not sources:
-        fail(f"{path}: no [power] sources for {net}")
+
+
+def read_config(path, net):
+    config = read_toml(path)
+    includes = config.get("include", [])
+    tables = [config] + [read_toml(include) for include in ([includes] if isinstance(includes, str) else includes)]
+    sources = [table["power"]["sources"][net] for table in tables if net in table.get("power", {}).get("sources", {})]
+    if len(sources) != 1:
+        fail(f"{path}: {len(sources)} [power] source lists for {net} in it and its includes, expected one")
     feeds = []
-    for source in sources:
+    for source in sources[0]:
         if len(source) != 3 or not all(isinstance(value, (int, float)) for value in source[1:]):
             fail(f"{path}: cannot read the {net} source {source!r}")
         feeds.append((float(source[1]), float(source[2])))
-    includes = config.get("include", [])
-    for include in [includes] if isinstance(includes, str) else includes:
-        if not os.path.isfile(include):
-            fail(f"{path}: included {include} not found (run from the project's root)")
-        with open(include, "rb") as handle:
-            limit = tomllib.load(handle).get("limits", {}).get("ir_drop_pct")
-        if limit is not None:
-            return feeds, float(limit)
-    fail(f"{path}: no [limits] ir_drop_pct in its includes")
+    limits = [table["limits"]["ir_drop_pct"] for table in tables if "ir_drop_pct" in table.get("limits", {})]
+    if not limits:
+        fail(f"{path}: no [limits] ir_drop_pct in it or its includes")
+    return feeds, float(min(limits))
 
 
 # COLOUR RAMP

@@ -1,0 +1,253 @@
+source [file join $::env(DXU_ROOT) flow corners.tcl]
+
+load_stage $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc_checked [file join $root flow dxu_flow.sdc]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source $::env(ECO_PLAN)
+set record [open $build/eco1_changes.tsv w]
+
+proc db_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+global_route -start_incremental
+
+# NEW GATES
+# Gates and nets of the resynthesized netlist that the database lacks, named
+# after their netlist names. Their inputs come from new nets or from nets
+# whose logic the database already has.
+set new_insts {}
+set new_nets {}
+foreach gate $eco_gates {
+  lassign $gate name master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "$master_name of $name is not in the libraries"
+  }
+  set inst [odb::dbInst_create $block $master eco1[string trim $name _]]
+  dict set new_insts $name $inst
+  foreach {pin net} $pins {
+    if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
+      dict set new_nets $net [odb::dbNet_create $block eco1_net[string trim $net _]]
+    }
+  }
+}
+
+proc eco_net {net} {
+  global new_nets eco_reused block
+  if {[dict exists $new_nets $net]} {
+    return [dict get $new_nets $net]
+  }
+  if {![dict exists $eco_reused $net]} {
+    error "$net is neither a new net nor one that the database has"
+  }
+  lassign [dict get $eco_reused $net] kind name
+  set found [$block findNet $name]
+  if {$found eq "NULL"} {
+    error "$name is not in the database"
+  }
+  return $found
+}
+
+set touched {}
+foreach gate $eco_gates {
+  lassign $gate name master_name pins
+  set inst [dict get $new_insts $name]
+  foreach {pin net} $pins {
+    set db_net [eco_net $net]
+    [$inst findITerm $pin] connect $db_net
+    dict set touched [$db_net getName] $db_net
+  }
+  $inst setSourceType TIMING
+  puts $record "added\t[$inst getName]\t$master_name"
+}
+
+# CHANGED REGISTERS
+# Each changed input leaves its old driver. Gates that then drive nothing,
+# back to the first one that still has a load, are removed.
+set removed 0
+proc sweep {net} {
+  global block record removed touched
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  dict unset touched [$net getName]
+  foreach inst $drivers {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock] || [$master getType] ne "CORE"} {
+      error "[$inst getName] drives nothing once the ECO is made, and is not a gate that may go"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    puts $record "removed\t[$inst getName]\t[$master getName]"
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach input $inputs {
+      dict set touched [$input getName] $input
+      sweep $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set moved_inputs {}
+foreach register $eco_registers {
+  lassign $register name pin net
+  set inst [$block findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    error "register $name is not in the database"
+  }
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  set db_net [eco_net $net]
+  $iterm connect $db_net
+  dict set touched [$db_net getName] $db_net
+  puts $record "rewired\t[$inst getName]/$pin\t[expr {$old eq "NULL" ? "none" : [$old getName]}]\t[$db_net getName]"
+  lappend moved_inputs $old
+}
+foreach old $moved_inputs {
+  if {$old ne "NULL" && [$block findNet [$old getName]] ne "NULL"} {
+    dict set touched [$old getName] $old
+    sweep $old
+  }
+}
+puts "ECO: [dict size $new_insts] gates added, $removed removed, [llength $eco_registers] register inputs rewired"
+
+# PLACEMENT
+# Each new gate starts at the mean place of the fixed cells that it connects
+# to. Fillers within reach are removed to give the legalizer room, the new
+# gates keep a site clear on each side, so that no pin of a placed cell loses
+# an access point, and every other cell is locked.
+set new_list [dict values $new_insts]
+set reach 1.0
+# Gates that meet only other new gates take the mean of those already placed
+set unplaced $new_list
+for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
+  set waiting {}
+  set found {}
+  foreach inst $unplaced {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {[dict exists $before [$other_inst getName]] || [$other_inst getPlacementStatus] eq "PLACED"} {
+          lassign [$other_inst getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs]} {
+      lappend found [list $inst [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}] \
+        [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]]
+    } else {
+      lappend waiting $inst
+    }
+  }
+  foreach entry $found {
+    lassign $entry inst x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set unplaced $waiting
+}
+if {[llength $unplaced]} {
+  error "[llength $unplaced] new gates connect to no placed cell"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set step [expr {round($reach * $dbu)}]
+set near {}
+foreach inst $new_list {
+  lassign [$inst getLocation] x y
+  dict set near [expr {$y / $row_height}],[expr {$x / $step}] 1
+}
+set fillers_removed 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller]} continue
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $row_height}]
+  set column [expr {$x / $step}]
+  set hit 0
+  foreach dy {-1 0 1} {
+    foreach dx {-1 0 1} {
+      if {[dict exists $near [expr {$row + $dy}],[expr {$column + $dx}]]} {
+        set hit 1
+      }
+    }
+  }
+  if {$hit} {
+    puts $record "filler\t[$inst getName]\t[[$inst getMaster] getName]"
+    odb::dbInst_destroy $inst
+    incr fillers_removed
+  }
+}
+puts "ECO: $fillers_removed fillers removed within a row and $reach um of the new gates"
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_list $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -instances [lmap inst $new_list {$inst getName}] -left 1 -right 1
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $new_list {
+  lassign [$inst getLocation] x y
+  puts $record [format "placed\t%s\t%.3f\t%.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# ROUTING
+# Only the nets whose pins changed are routed again
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  puts $record "rerouted\t[$net getName]"
+}
+puts "ECO: [dict size $touched] nets to route again"
+close $record
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco1.rpt
+detailed_route -output_drc $build/reports/eco1_drc.rpt -verbose 1
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/eco1_drc.rpt -verbose 1
+}
+check_antennas -report_file $build/reports/eco1_antennas.rpt
+
+# FILL
+filler_placement -prefix ECO1_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement -verbose
+global_connect
+check_macros
+check_supplies
+
+report_design_area
+write_db $build/6_eco.odb
