@@ -25,6 +25,7 @@ override CHECK_OUT := build/eco1/checks
 override SCAN_CHAINS := $(RELEASE_BUILD)/reports/scan_chains.rpt
 override IR_DIR := build/signoff/dxu_eco1/ir
 override IR_CONFIG := signoff/dxu_eco1.toml
+override SIGNOFF_CONFIG := signoff/dxu_eco1.toml
 override HANDOFF := build/eco1/handoff
 override VIRUS_OUT := build/eco1/virus
 override POWER_TABLE := build/signoff/dxu_eco1/power/instances.tsv
@@ -164,7 +165,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco1.hash
 	  --lib $(ECO1_LIBS) --plan $(BUILD)/eco1_plan.tcl --report $(BUILD)/reports/eco1_cones.txt --work $(BUILD)/cones \
 	  2>&1 | tee $(BUILD)/logs/6_eco1_cones.log
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco1_plan.tcl \
-	  $(STAGE) flow/eco1.tcl 2>&1 | tee $(BUILD)/logs/6_eco1.log
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(BUILD)/logs/6_eco1.log
 else
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
@@ -366,6 +367,24 @@ check-views-fault:
 	if $(call views_step,view,$(abspath $(VIEWS_BAD)),slow,bad_view_slow); then \
 	  echo "check-views passed a Liberty view with the setup of fil_valid 20 ps short"; exit 1; fi
 	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_slow.log
+
+# DRC OF THE WHOLE DIE
+# Sign-off's deck judges 40 of the die's 198 windows, drawn by its seed and
+# weighted by each window's wiring. With the default draw, these seeds judge
+# every window of release 1.0's layout, and the record of release 1.1 shows
+# the windows that each drew there. The command names no window, so each run's
+# windows are read from its clips (scripts/drc_windows.py).
+SIGNOFF_CONFIG ?= signoff/dxu.toml
+DRC_SEEDS := 18117 35346 168340 35605 21548 13314 143013 4303 86974 98345 127941 40620 24390 135278 55318 73189
+DRC_OUT := build/signoff/drc_seeds$(if $(ECO),_$(ECO))
+.PHONY: drc-seeds
+drc-seeds: $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)/$(seed).windows)
+	cat $^ | awk '$$1 ~ /^window/ && $$2 != "-" { print $$2 "/" $$3 }' | sort -u | wc -l | sed 's/^/windows with layout judged: /'
+$(DRC_OUT)/%.windows:
+	mkdir -p $(DRC_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j 4 --out $(DRC_OUT)/seed$* > $(DRC_OUT)/seed$*.log 2>&1 || { tail -n 5 $(DRC_OUT)/seed$*.log; exit 1; }
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DRC_OUT)/seed$* > $@
+	grep -E '^(PASS|FAIL|SIGNOFF)' $(DRC_OUT)/seed$*.log | sed 's/^/seed $*: /'
 
 # PIN TABLE
 # doc/integration_pins.rst is made by this target from the final database
