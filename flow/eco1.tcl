@@ -134,77 +134,43 @@ foreach old $moved_inputs {
 puts "ECO: [dict size $new_insts] gates added, $removed removed, [llength $eco_registers] register inputs rewired"
 
 # PLACEMENT
-# Each new gate starts at the mean place of the fixed cells that it connects
-# to. Fillers within reach are removed to give the legalizer room, the new
-# gates keep a site clear on each side, so that no pin of a placed cell loses
-# an access point, and every other cell is locked.
+# Each new gate starts at the register whose cone it belongs to, the first
+# such register for a shared gate, and keeps a site clear on each side, so
+# that no pin of a placed cell loses an access point. Every release cell is
+# locked. The fillers leave first and the gaps are filled again at the end.
+remove_fillers
 set new_list [dict values $new_insts]
-set reach 1.0
-# Gates that meet only other new gates take the mean of those already placed
-set unplaced $new_list
-for {set pass 0} {$pass < 20 && [llength $unplaced]} {incr pass} {
-  set waiting {}
-  set found {}
-  foreach inst $unplaced {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
-        set other_inst [$other getInst]
-        if {[dict exists $before [$other_inst getName]] || [$other_inst getPlacementStatus] eq "PLACED"} {
-          lassign [$other_inst getLocation] x y
-          lappend xs $x
-          lappend ys $y
+set register_of {}
+foreach register $eco_registers {
+  lassign $register name pin net
+  set stack [list $net]
+  while {[llength $stack]} {
+    set stack [lassign $stack net]
+    foreach gate $eco_gates {
+      lassign $gate gate_name master_name pins
+      if {[dict exists $register_of $gate_name] || [lsearch -exact $pins $net] < 0} continue
+      set output [lindex $pins [expr {[lsearch -exact $pins $net] - 1}]]
+      if {[[[ord::get_db] findMaster $master_name] findMTerm $output] eq "NULL" ||
+          [[[[ord::get_db] findMaster $master_name] findMTerm $output] getIoType] ne "OUTPUT"} continue
+      dict set register_of $gate_name $name
+      foreach {gate_pin gate_net} $pins {
+        if {[[[[ord::get_db] findMaster $master_name] findMTerm $gate_pin] getIoType] ne "OUTPUT"} {
+          lappend stack $gate_net
         }
       }
     }
-    if {[llength $xs]} {
-      lappend found [list $inst [expr {round(([tcl::mathop::+ {*}$xs]) / double([llength $xs]))}] \
-        [expr {round(([tcl::mathop::+ {*}$ys]) / double([llength $ys]))}]]
-    } else {
-      lappend waiting $inst
-    }
-  }
-  foreach entry $found {
-    lassign $entry inst x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-  set unplaced $waiting
-}
-if {[llength $unplaced]} {
-  error "[llength $unplaced] new gates connect to no placed cell"
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set step [expr {round($reach * $dbu)}]
-set near {}
-foreach inst $new_list {
-  lassign [$inst getLocation] x y
-  dict set near [expr {$y / $row_height}],[expr {$x / $step}] 1
-}
-set fillers_removed 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isFiller]} continue
-  lassign [$inst getLocation] x y
-  set row [expr {$y / $row_height}]
-  set column [expr {$x / $step}]
-  set hit 0
-  foreach dy {-1 0 1} {
-    foreach dx {-1 0 1} {
-      if {[dict exists $near [expr {$row + $dy}],[expr {$column + $dx}]]} {
-        set hit 1
-      }
-    }
-  }
-  if {$hit} {
-    puts $record "filler\t[$inst getName]\t[[$inst getMaster] getName]"
-    odb::dbInst_destroy $inst
-    incr fillers_removed
   }
 }
-puts "ECO: $fillers_removed fillers removed within a row and $reach um of the new gates"
+foreach gate $eco_gates {
+  lassign $gate name
+  if {![dict exists $register_of $name]} {
+    error "new gate $name lies in the cone of no changed register"
+  }
+  lassign [[$block findInst [db_name [dict get $register_of $name]]] getLocation] x y
+  set inst [dict get $new_insts $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_list $inst] < 0} {
@@ -214,13 +180,68 @@ foreach inst [$block getInsts] {
 }
 set_placement_padding -instances [lmap inst $new_list {$inst getName}] -left 1 -right 1
 detailed_placement
+
+# LONG INPUTS
+# A cone input from across the die would hang a long wire on its release
+# driver. Where a new gate's input lies more than 30 um from its driver, a
+# buffer at the driver takes the new loads, so that the release cell keeps its
+# own load and size. In the second trial of this ECO, a new gate that drove
+# such a wire itself gave 0.40 ns of slew at SS.
+set reach [expr {30 * $dbu}]
+set new_names [lmap inst $new_list {$inst getName}]
+set buffers 0
+foreach net [dict values $touched] {
+  if {[$block findNet [$net getName]] eq "NULL"} continue
+  set driver {}
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "" || [lsearch -exact $new_names [[$driver getInst] getName]] >= 0} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [lsearch -exact $new_names [[$iterm getInst] getName]] < 0} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [sta::find_pin [$iterm getName]]
+    }
+  }
+  if {![llength $far]} continue
+  insert_buffer -net [$net getName] -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_R \
+    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name eco1_buffer -net_name eco1_buffer_net
+  incr buffers
+  puts "ECO: [$net getName] from [[$driver getInst] getName] buffered for [llength $far] new loads over 30 um away"
+}
+set new_list {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_list $inst
+  } elseif {[lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+    error "the ECO changed the release cell [$inst getName]"
+  }
+}
+set_placement_padding -instances [lmap inst $new_list {$inst getName}] -left 1 -right 1
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 foreach inst $new_list {
   lassign [$inst getLocation] x y
-  puts $record [format "placed\t%s\t%.3f\t%.3f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[lsearch -exact [dict values $new_insts] $inst] < 0} {
+    puts $record "buffer\t[$inst getName]\t[[$inst getMaster] getName]"
+  }
+  puts $record [format "placed\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
 }
+puts "ECO: [llength $new_list] new cells placed, $buffers of them buffers"
 
 # ROUTING
 # Only the nets whose pins changed are routed again
@@ -242,7 +263,7 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 check_antennas -report_file $build/reports/eco1_antennas.rpt
 
 # FILL
-filler_placement -prefix ECO1_FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect

@@ -18,3 +18,22 @@ dxu,setup_slack_ns,0.030887
 dxu,synth_cells,40505
 dxu,timed_endpoints,42746
 dxu,wire_length_um,358670
+dxu_eco1,bench_add_interval_cycles,1
+dxu_eco1,bench_add_latency_cycles,8
+dxu_eco1,bench_mul_busy_cycles,24
+dxu_eco1,bench_virus_cycles,20000
+dxu_eco1,bench_virus_end_ns,24067.4
+dxu_eco1,bench_virus_start_ns,547.428
+dxu_eco1,cell_area_um2,6376.17
+dxu_eco1,core_area_um2,17854.7
+dxu_eco1,die_area_um2,18453
+dxu_eco1,excepted_endpoints,198
+dxu_eco1,exceptions,15
+dxu_eco1,hold_slack_ns,0.011208
+dxu_eco1,max_delays_ns,1.176
+dxu_eco1,period_ns,1.176
+dxu_eco1,power_mw,48.3989
+dxu_eco1,setup_slack_ns,0.028976
+dxu_eco1,synth_cells,40520
+dxu_eco1,timed_endpoints,42746
+dxu_eco1,wire_length_um,359686
