@@ -385,6 +385,18 @@ The views of the second clean make signoff fail the check. Their abstract obstru
      - 0
      - 0.3 ps (output ``stq_mask[11]``)
 
+Release 1.1
+-----------
+
+Release 1.1 changes one rule of the register port, made as an ECO on release 1.0's routed database. A clearing write to ``ERR_FILL``, ``ERR_DATA``, ``ERR_SPEC``, ``ERR_DIVIDE`` or ``ERR_OVERFLOW`` in the core cycle of an event of that counter now leaves it at 1. Release 1.0 lost the event and left 0. Firmware that reads and then clears a counter no longer loses an event of the clearing cycle, but events between its read and its clear are still counted and then cleared (Camaqua-DXU interface, Register port). Nothing else that the ports show has changed.
+
+For the chip team:
+
+- The outline, the pins and their order, the bumps, the power grid, the clock tree and every release 1.0 cell keep their places. 76 cells were added next to the five counter registers and at the drivers of five long inputs, and 10 removed (``runs/eco1.rst``).
+- The hand-off of release 1.1 comes from ``make handoff ECO=eco1`` into ``build/eco1/handoff``, with the same files as release 1.0: routed database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, the scan chains (unchanged), the IR maps and the virus activity of the patched RTL. The netlist, the SPEF, the GDS, the database and the Liberty views are new. The abstract LEF is byte for byte release 1.0's. The SDCs hold the same constraints, except that the ``cfg_clk`` port delays count from the clock pin of ``u_cfg_port.cfg_rdata[10]`` where release 1.0's counted from ``cfg_rdata[7]``, since the interface constraints count from the ``cfg_clk`` register nearest the mean clock arrival, and the rerouted wires changed which one that is.
+- ``make check-views ECO=eco1`` passes on release 1.1's views: the abstract matches the database, and no port arc of either corner's Liberty view lies more than 0.3 ps from flat timing. The late clock-to-output overstates hold at the receivers by up to 305.3 ps at SS and 200.6 ps at FF (``cmp_valid``), against 303.1 and 199.4 ps in release 1.0, and the derate margins of Known limits stand as they are (38.3 ps at SS on ``fil_ready``, 22.7 ps at FF on ``cmp_valid``).
+- Timing of release 1.1, routed and extracted: setup +29.0 ps at SS in func and mbist, +966.0 ps in shift, hold +11.2 ps at FF in every mode. Power under the virus 48.4 mW, static drop VDD 2.10% and VSS 2.22%, as in release 1.0.
+
 Known limits
 ------------
 
@@ -394,5 +406,5 @@ Known limits
 - The late clock-to-output of the views overstates hold slack at the top's receivers by up to 303.1 ps at SS and 199.4 ps at FF (``cmp_valid`` at both), against flat timing, in the final run's views. Hold on paths out of the block must be timed flat.
 - Timing margins of the final run are thin at the corners that bind: setup +30.9 ps at SS in func and mbist, hold +11.2 ps at FF. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
 - Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there, and the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
-- The ECO stage is part of the flow, but the block has no ECO configuration of its own, since no change has been asked for as an ECO.
+- Release 1.1 is a base-layer ECO on release 1.0's database. The release 1.0 figures above hold for release 1.0, and the release 1.1 section gives what moved.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.
