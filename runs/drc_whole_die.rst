@@ -113,4 +113,4 @@ Coverage
 - The 30 windows of the notch (columns 12 to 17, rows 6 to 10) hold no layout of the block, apart from a few wires of 12/6, 12/7 and 12/8 along the notch's edge. The runs judged 30 notch clips in all, and the weighting predicts one draw of each notch window, in the numbers per seed seen here (3, 3, 2, 2, 2, 3, 0, 2, 4, 0, 0, 0, 3, 2, 2 and 2). That each notch window was judged rests on that prediction, since their clips look alike.
 - The die's 198 windows were therefore judged once at least: 168 shown by their clips and 30 by count.
 
-Whether the clean run of release 1.1 writes the same GDS is recorded in ``runs/release_1_1.rst``.
+The clean run of release 1.1 (``runs/release_1_1.rst``) wrote a GDS whose MD5 sum differs (8b05a8495c43deee58baacaee33b1e82), since a GDS carries the time it was written. Compared record by record with the dates of its 202 library and structure headers set aside, it equals the GDS judged here, so these results hold for the released GDS.

@@ -3,7 +3,7 @@ ECO 1: a clearing write keeps its cycle's event
 
 Release 1.1 changes one rule of the register port. A write that clears ``ERR_FILL``, ``ERR_DATA``, ``ERR_SPEC``, ``ERR_DIVIDE`` or ``ERR_OVERFLOW`` in the core cycle of an event of that counter now leaves the counter at 1, where release 1.0 lost the event (Camaqua-DXU interface, Register port and Requests that meet). The RTL, model and bench of release 1.0 are frozen, so the change is the patch ``eco/eco1.patch``, which make applies to a copy in ``build/eco1/src``, and the layout change is a scripted stage on release 1.0's final database (``make eco1``, ``flow/eco1.tcl``). Its sign-off configuration is ``signoff/dxu_eco1.toml``.
 
-The figures below come from the fourth trial of the stage, made in a checkout of commit f7027ca plus the changes that the trials asked for (all in the commit that adds this record), on a copy of release 1.0's final database from the release run. Its MD5 sum is b19e4b78b1460f04cd498bce93e281bd, the same as the fourth clean make signoff, the release run, and a clean ``make signoff`` of 8dbdf61 on this machine type (84 minutes on 12 threads, SIGNOFF PASS at ``dxu`` with 29 checks passed and the lock compared). The clean run of release 1.1 is recorded in ``runs/release_1_1.rst``.
+The figures below come from the fourth trial of the stage, whose scripts are those of commit 46610ea, on a copy of release 1.0's final database from the release run. Its MD5 sum is b19e4b78b1460f04cd498bce93e281bd, the same as in the fourth clean make signoff, the release run, and a clean ``make signoff`` of 8dbdf61 on this machine type (84 minutes on 12 threads, SIGNOFF PASS at ``dxu`` with 29 checks passed and the lock compared). The clean run of 46610ea (``runs/release_1_1.rst``) rebuilt release 1.0 to that same database and made an ECO database byte for byte equal to the fourth trial's, so every figure here is also the release's.
 
 The patch
 ---------

@@ -194,6 +194,24 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (40 windows)
      - 6,370 (8,711 with macros)
+   * - `ECO 1 <eco1.rst>`_, trials 1 to 4
+     - f7027ca to 46610ea, on release 1.0's final database
+     - the ECO of release 1.1 to GDS and its sign-off; trial 2 failed signal slew (0.4029 ns at a new gate), trial 3 stopped in repair (RSZ-3006), trial 4 SIGNOFF PASS at ``dxu_eco1``
+     - +29.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (40 windows)
+     - 6,376 (8,717 with macros)
+   * - `Release 1.1 <release_1_1.rst>`_
+     - 46610ea
+     - clean make signoff of release 1.0 and the ECO, and ``signoff run --release``: SIGNOFF PASS at ``dxu`` and ``dxu_eco1``, pending list empty
+     - +29.0
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (198 windows, `DRC of the whole die <drc_whole_die.rst>`_)
+     - 6,376 (8,717 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 
