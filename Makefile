@@ -377,12 +377,13 @@ check-views-fault:
 SIGNOFF_CONFIG ?= signoff/dxu.toml
 DRC_SEEDS := 18117 35346 168340 35605 21548 13314 143013 4303 86974 98345 127941 40620 24390 135278 55318 73189
 DRC_OUT := build/signoff/drc_seeds$(if $(ECO),_$(ECO))
+DRC_THREADS ?= 4
 .PHONY: drc-seeds
 drc-seeds: $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)/$(seed).windows)
 	cat $^ | awk '$$1 ~ /^window/ && $$2 != "-" { print $$2 "/" $$3 }' | sort -u | wc -l | sed 's/^/windows with layout judged: /'
 $(DRC_OUT)/%.windows:
 	mkdir -p $(DRC_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j 4 --out $(DRC_OUT)/seed$* > $(DRC_OUT)/seed$*.log 2>&1 || { tail -n 5 $(DRC_OUT)/seed$*.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out $(DRC_OUT)/seed$* > $(DRC_OUT)/seed$*.log 2>&1 || { tail -n 5 $(DRC_OUT)/seed$*.log; exit 1; }
 	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DRC_OUT)/seed$* > $@
 	grep -E '^(PASS|FAIL|SIGNOFF)' $(DRC_OUT)/seed$*.log | sed 's/^/seed $*: /'
 
