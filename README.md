@@ -76,7 +76,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `tests/` | unit benches and the model cross-check |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared interface budgets |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy and the layout picture |
+| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy, the layout picture, the ECO's cone finder and the DRC window reader |
 | `eco/` | the patch of release 1.1 and its design description |
 | `signoff/` | the sign-off configurations of release 1.0 and 1.1, their shared part and the locked limits |
 | `doc/` | specification, interface, review table and integration notes |
