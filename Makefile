@@ -9,27 +9,28 @@ endif
 BUILD ?= build/flow
 NUM_CORES ?= 8
 
-# RELEASE 1.1
-# ECO=eco1 points every target at release 1.1: the patched copy of the RTL,
-# model and bench in build/eco1/src, and the ECO's database and views in
-# build/eco1/flow, made from release 1.0's final database in build/flow.
+# ECO ON THE RELEASE
+# ECO=NAME points every target at an ECO of the release: eco/NAME.patch
+# applied to a copy of the RTL, model and bench in build/NAME/src, its
+# synthesis, and the ECO's database and views in build/NAME/flow, made from
+# the release's final database in build/flow and signed off by
+# signoff/dxu_NAME.toml. Release 1.1 was made so from release 1.0.
 RELEASE_BUILD := build/flow
-ECO1_SRC := build/eco1/src
-ECO1_BUILD := build/eco1/flow
 ECO ?=
 SOURCE_DIR := .
-ifeq ($(ECO),eco1)
-override BUILD := $(ECO1_BUILD)
-override SOURCE_DIR := $(ECO1_SRC)
-override CHECK_OUT := build/eco1/checks
+ifneq ($(ECO),)
+ECO_SRC := build/$(ECO)/src
+override BUILD := build/$(ECO)/flow
+override SOURCE_DIR := $(ECO_SRC)
+override CHECK_OUT := build/$(ECO)/checks
 override SCAN_CHAINS := $(RELEASE_BUILD)/reports/scan_chains.rpt
-override IR_DIR := build/signoff/dxu_eco1/ir
-override IR_CONFIG := signoff/dxu_eco1.toml
-override SIGNOFF_CONFIG := signoff/dxu_eco1.toml
-override HANDOFF := build/eco1/handoff
-override VIRUS_OUT := build/eco1/virus
-override POWER_TABLE := build/signoff/dxu_eco1/power/instances.tsv
-override VIRUS_SPEF := build/signoff/dxu_eco1/parasitics/TT.spef
+override IR_DIR := build/signoff/dxu_$(ECO)/ir
+override IR_CONFIG := signoff/dxu_$(ECO).toml
+override SIGNOFF_CONFIG := signoff/dxu_$(ECO).toml
+override HANDOFF := build/$(ECO)/handoff
+override VIRUS_OUT := build/$(ECO)/virus
+override POWER_TABLE := build/signoff/dxu_$(ECO)/power/instances.tsv
+override VIRUS_SPEF := build/signoff/dxu_$(ECO)/parasitics/TT.spef
 endif
 OPENROAD ?= openroad
 PYTHON ?= python3
@@ -45,8 +46,8 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 RTL := $(sort $(wildcard rtl/*.sv))
 FROZEN_SOURCES := $(RTL) $(sort $(wildcard model/*.sv tb/*.sv tb/*.vlt))
-ifeq ($(ECO),eco1)
-RTL := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL))
+ifneq ($(ECO),)
+RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 endif
 SDC := $(sort $(wildcard constraints/*.sdc))
 # The stages read the flow's SDC, which shares the interface budgets with the
@@ -149,23 +150,23 @@ $(BUILD)/6_route.odb: $(BUILD)/route.hash
 # ECO
 # Repair on the extracted routed database, then incremental routing
 eco: $(BUILD)/6_eco.odb
-ifeq ($(ECO),eco1)
-# Release 1.1's change on release 1.0's final database: the fan-in cones of
-# the registers whose next state changed, from the patched RTL's synthesis,
-# placed and routed with every release cell in place
-ECO1_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-ECO1_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
-$(eval $(call stamp,eco1,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco1_nets.tcl flow/eco1.tcl scripts/eco_cones.py $(SRAM_LIB)))
-$(BUILD)/6_eco.odb: $(BUILD)/eco1.hash
+ifneq ($(ECO),)
+# The patch's change on the release's final database: the fan-in cones of the
+# registers whose next state changed, from the patched RTL's synthesis, placed
+# and routed with every release cell in place
+ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
+$(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
+$(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/cones
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_NETS=$(BUILD)/release_nets.tsv \
-	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco1_nets.tcl > $(BUILD)/logs/6_eco1_nets.log 2>&1
-	$(PYTHON) scripts/eco_cones.py $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/release_nets.tsv $(ECO1_LEFS) \
-	  --lib $(ECO1_LIBS) --plan $(BUILD)/eco1_plan.tcl --report $(BUILD)/reports/eco1_cones.txt --work $(BUILD)/cones \
-	  2>&1 | tee $(BUILD)/logs/6_eco1_cones.log
-	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco1_plan.tcl \
-	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco1.tcl 2>&1 | tee $(BUILD)/logs/6_eco1.log
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco_patch_nets.tcl > $(BUILD)/logs/6_eco_nets.log 2>&1
+	$(PYTHON) scripts/eco_cones.py $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/release_nets.tsv $(ECO_LEFS) \
+	  --lib $(ECO_LIBS) --plan $(BUILD)/eco_plan.tcl --report $(BUILD)/reports/eco_cones.txt --work $(BUILD)/cones \
+	  2>&1 | tee $(BUILD)/logs/6_eco_cones.log
+	ECO_NAME=$(ECO) ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco_plan.tcl \
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/6_eco_patch.log
 else
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
@@ -184,19 +185,20 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 endif
 
 # PATCHED SOURCES
-# The patch of release 1.1 applied to a copy of the frozen RTL, model and bench
-.PHONY: eco1-src eco1
-$(eval $(call stamp,eco1_src,eco/eco1.patch $(FROZEN_SOURCES)))
-eco1-src: $(ECO1_SRC)/patched
-$(ECO1_SRC)/patched: $(BUILD)/eco1_src.hash
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl model tb $(ECO1_SRC)/
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO1_SRC) < eco/eco1.patch
+# The ECO's patch applied to a copy of the RTL, model and bench
+.PHONY: eco-src eco-build
+$(eval $(call stamp,eco_src,eco/$(ECO).patch $(FROZEN_SOURCES)))
+eco-src: $(ECO_SRC)/patched
+$(ECO_SRC)/patched: $(BUILD)/eco_src.hash
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < eco/$(ECO).patch
 	touch $@
 
-# Release 1.1's database and views, after release 1.0's
-eco1: final eco1-src
-	$(MAKE) --no-print-directory ECO=eco1 final views
+# The ECO's database and views, after the release's: make eco-build ECO=NAME
+eco-build: eco-src
+	$(MAKE) --no-print-directory ECO= final
+	$(MAKE) --no-print-directory ECO=$(ECO) final views
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at each
@@ -263,9 +265,8 @@ SIGNOFF_CORES ?= 6
 CI_OUT := build/ci
 
 .PHONY: bench model-check unit early ci bumps-check picture flow-faults
-bench: eco1-src
+bench:
 	signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/function
-	signoff run signoff/dxu_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(CI_OUT)/function_eco1
 
 model-check:
 	mkdir -p $(CI_OUT)/model
@@ -324,6 +325,29 @@ clock-skew-fault:
 	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
 	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
 
+# HOLD BUFFERS
+# Hold buffers in all and on scan links, counted on the final database at FF
+# and held to release 1.2's bounds
+HOLD_DB ?= $(BUILD)/6_final.odb
+HOLD_SPEF ?= $(BUILD)/6_final.spef
+HOLD_OUT := $(CHECK_OUT)/scan_link_hold
+HOLD_RUN = DXU_CORNER=fast $(RUN_ENV) $(OPENROAD) -threads 4 -no_init -no_splash -exit scripts/scan_link_hold.tcl
+.PHONY: hold-buffers hold-buffers-fault
+hold-buffers:
+	mkdir -p $(HOLD_OUT)
+	SCAN_LINK_DB=$(HOLD_DB) SCAN_LINK_SPEF=$(HOLD_SPEF) SCAN_LINK_OUT=$(abspath $(HOLD_OUT)) $(HOLD_RUN) > $(HOLD_OUT)/check.log 2>&1 || { tail -n 4 $(HOLD_OUT)/check.log; exit 1; }
+	grep -E '^(PASS|FAIL|Links across)' $(HOLD_OUT)/check.log
+
+# The same check on a copy of HOLD_DB with a buffer planted on 1,001 scan links
+hold-buffers-fault:
+	mkdir -p $(HOLD_OUT)/fault
+	HOLD_DB=$(HOLD_DB) BAD_DB=$(HOLD_OUT)/fault/bad.odb $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  tests/cases/extra_hold_buffers.tcl > $(HOLD_OUT)/fault/plant.log 2>&1
+	if SCAN_LINK_DB=$(HOLD_OUT)/fault/bad.odb SCAN_LINK_SPEF=$(HOLD_SPEF) SCAN_LINK_OUT=$(abspath $(HOLD_OUT))/fault \
+	  $(HOLD_RUN) > $(HOLD_OUT)/fault/check.log 2>&1; then \
+	  echo "hold-buffers passed a database with 1,001 planted hold buffers on scan links"; exit 1; fi
+	grep '^FAIL hold buffers on scan links' $(HOLD_OUT)/fault/check.log
+
 # VIEWS AGAINST THE DESIGN
 # The abstract's size, pins and notch against the routed database, and the
 # arcs of each corner's Liberty view against flat timing of the routed
@@ -338,7 +362,7 @@ VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(abspath $(
 define views_step
 VIEWS_STEP=$(1) VIEWS_DIR=$(2) DXU_CORNER=$(3) $(VIEWS_RUN) > $(VIEWS_OUT)/$(4).log 2>&1
 endef
-.PHONY: check-views check-views-fault pin-table
+.PHONY: check-views check-views-fault pin-table pin-check
 check-views:
 	mkdir -p $(VIEWS_OUT)
 	status=0; \
@@ -371,19 +395,21 @@ check-views-fault:
 # DRC OF THE WHOLE DIE
 # Sign-off's deck judges 40 of the die's 198 windows, drawn by its seed and
 # weighted by each window's wiring. With the default draw, these seeds judge
-# every window of release 1.0's layout, and the record of release 1.1 shows
-# the windows that each drew there. The command names no window, so each run's
-# windows are read from its clips (scripts/drc_windows.py).
+# every window with layout of release 1.2's final database (runs/release_1_2.rst
+# lists the windows that each drew). The command names no window, so each
+# run's windows are read from its clips (scripts/drc_windows.py), and the
+# target fails unless every window outside the notch was judged.
 SIGNOFF_CONFIG ?= signoff/dxu.toml
-DRC_SEEDS := 18117 35346 168340 35605 21548 13314 143013 4303 86974 98345 127941 40620 24390 135278 55318 73189
+DRC_SEEDS := default 18117 35346 168340 35605 21548 13314 143013 4303 86974 98345 127941 40620 24390 135278 55318 73189
 DRC_OUT := build/signoff/drc_seeds$(if $(ECO),_$(ECO))
 DRC_THREADS ?= 4
+NOTCH := $(shell awk '$$2 == "outline_width" { printf "%.3f ", $$3 * 2 / 3 } $$2 == "outline_height" { printf "%.3f", $$3 / 2 }' flow/settings.tcl)
 .PHONY: drc-seeds
 drc-seeds: $(foreach seed,$(DRC_SEEDS),$(DRC_OUT)/$(seed).windows)
-	cat $^ | awk '$$1 ~ /^window/ && $$2 != "-" { print $$2 "/" $$3 }' | sort -u | wc -l | sed 's/^/windows with layout judged: /'
+	$${PYTHON_EXE:-python3} scripts/drc_windows.py --cover --notch $(NOTCH) $^
 $(DRC_OUT)/%.windows:
 	mkdir -p $(DRC_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(DRC_THREADS) --out $(DRC_OUT)/seed$* > $(DRC_OUT)/seed$*.log 2>&1 || { tail -n 5 $(DRC_OUT)/seed$*.log; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only drc $(if $(filter default,$*),,--seed $*) -j $(DRC_THREADS) --out $(DRC_OUT)/seed$* > $(DRC_OUT)/seed$*.log 2>&1 || { tail -n 5 $(DRC_OUT)/seed$*.log; exit 1; }
 	$${PYTHON_EXE:-python3} scripts/drc_windows.py $(DRC_OUT)/seed$* > $@
 	grep -E '^(PASS|FAIL|SIGNOFF)' $(DRC_OUT)/seed$*.log | sed 's/^/seed $*: /'
 
@@ -393,6 +419,16 @@ PIN_DB ?= $(BUILD)/6_final.odb
 pin-table:
 	PIN_DB=$(PIN_DB) PIN_DB_NAME=$(PIN_DB) PIN_TABLE=doc/integration_pins.rst \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/pin_table.tcl
+
+# The boundary of release 1.1 stays: the table from the final database must
+# equal the committed one
+pin-check:
+	mkdir -p $(CHECK_OUT)
+	PIN_DB=$(PIN_DB) PIN_DB_NAME=build/flow/6_final.odb PIN_TABLE=$(CHECK_OUT)/integration_pins.rst \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/pin_table.tcl > $(CHECK_OUT)/pin_table.log 2>&1
+	diff doc/integration_pins.rst $(CHECK_OUT)/integration_pins.rst > $(CHECK_OUT)/pin_table.diff || \
+	  { head -n 20 $(CHECK_OUT)/pin_table.diff; echo "the pin table of $(PIN_DB) differs from doc/integration_pins.rst"; exit 1; }
+	@echo "pin table of $(PIN_DB) equals doc/integration_pins.rst"
 
 # IR MAPS
 # One map per supply net from the voltage files of the sign-off ir check, at
@@ -502,19 +538,14 @@ handoff: views
 
 # SIGN-OFF
 # The flow to GDS from a clean checkout, then every check of the sign-off
-# configuration
-# The project's own checks then run on the final views and the sign-off
-# figures, whatever the verdict, and the target fails if either failed.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-# Release 1.1 follows with its own configuration and checks on the ECO's
-# database.
-PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps
+# configuration. The project's own checks then run on the final views and
+# the sign-off figures, whatever the verdict, and the target fails if either
+# failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check
 SIGNOFF_FLAGS ?=
-signoff: final views bumps-check eco1
-	status=0; signoff run signoff/dxu.toml -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
+signoff: final views bumps-check
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
-	signoff run signoff/dxu_eco1.toml -j $(NUM_CORES) --out build/signoff/dxu_eco1 $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory -k ECO=eco1 $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 clean-flow:

@@ -69,7 +69,7 @@
       "+test=long_tie",
       "+test=store",
       "+test=resets",
-      "+test=registers",
+      "+test=registers,clear_meets_event",
       "+test=mbist",
       "+test=mbist_fault +sram_fault=bank"
     ]

@@ -215,6 +215,16 @@ package dxu_ref_pkg;
            (out.spec_exc & mask[2]) | (out.divide_exc & mask[3]);
   endfunction
 
+  // ERROR COUNTERS
+  // Count after one core cycle. A clearing write keeps the event of its own cycle.
+  function automatic logic [15:0] counter_next(logic [15:0] count, bit counted, bit cleared);
+    if (cleared)
+      return {15'd0, counted};
+    if (counted && count != 16'hFFFF)
+      return count + 16'd1;
+    return count;
+  endfunction
+
   // Field of a 32-byte slot image (byte 0 in the top bits), right-aligned
   function automatic logic [127:0] slot_field(logic [255:0] image, int offset, int bytes);
     logic [255:0] shifted;

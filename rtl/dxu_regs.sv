@@ -117,7 +117,7 @@ module dxu_regs (
   end
 
   // ERROR COUNTERS
-  // A clearing write wins over an event in the same cycle.
+  // A clearing write in the cycle of an event leaves the count at 1.
   assign error_event = {err_overflow_event, err_divide_event, err_spec_event, err_data_event, err_fill_event};
 
   always_ff @(posedge clk) begin
@@ -125,7 +125,7 @@ module dxu_regs (
       if (!rst_n) begin
         error_count[i] <= '0;
       end else if (write_strobe && address == ADDR_ERR_FIRST + 6'(i)) begin
-        error_count[i] <= '0;
+        error_count[i] <= {15'd0, error_event[i]};
       end else if (error_event[i] && error_count[i] != 16'hFFFF) begin
         error_count[i] <= error_count[i] + 16'd1;
       end

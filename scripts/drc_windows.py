@@ -97,7 +97,54 @@ class Grid:
         return counts
 
 
+def cover(paths, notch):
+    """Windows with layout that no listing judged; the notch holds none."""
+    judged, grid = set(), None
+    for path in paths:
+        try:
+            lines = path.read_text().splitlines()
+        except OSError as error:
+            fail(f"cannot read {path}: {error}")
+        header = re.match(r"die ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) um, (\d+) x (\d+) = \d+ windows of ([\d.]+) x ([\d.]+) um",
+                          lines[0] if lines else "")
+        if not header:
+            fail(f"{path} does not begin with the die and its windows")
+        if grid is None:
+            grid = header.groups()
+        elif header.groups() != grid:
+            fail(f"{path} has another die or grid than {paths[0]}")
+        if not lines[-1].endswith("not told apart"):
+            fail(f"{path} has no closing count")
+        for line in lines[2:-1]:
+            fields = line.split()
+            if len(fields) < 3:
+                fail(f"{path}: cannot read '{line}'")
+            if fields[1] != "-":
+                judged.add((int(fields[1]), int(fields[2])))
+    left, bottom, right, top, columns, rows, width, height = grid
+    columns, rows = int(columns), int(rows)
+    width, height = float(width), float(height)
+    with_layout = [(column, row) for column in range(columns) for row in range(rows)
+                   if not (float(left) + column * width >= notch[0] - 1e-3 and float(bottom) + row * height >= notch[1] - 1e-3)]
+    missing = [window for window in with_layout if window not in judged]
+    print(f"windows with layout judged: {len(with_layout) - len(missing)} of {len(with_layout)}, "
+          f"{columns * rows - len(with_layout)} windows lie in the notch")
+    if missing:
+        print("not judged: " + " ".join(f"{column}/{row}" for column, row in missing))
+        sys.exit(1)
+
+
 def main():
+    if len(sys.argv) > 1 and sys.argv[1] == "--cover":
+        parser = argparse.ArgumentParser(description="Check that listings of judged windows cover every window with layout.")
+        parser.add_argument("--cover", action="store_true")
+        parser.add_argument("--notch", nargs=2, type=float, required=True, metavar=("X", "Y"),
+                            help="lower left corner of the notch in um")
+        parser.add_argument("listings", nargs="+", type=Path, help="outputs of this script, one for each run")
+        args = parser.parse_args()
+        cover(args.listings, args.notch)
+        return
+
     parser = argparse.ArgumentParser(description="List the windows that a signoff drc run clipped out and judged.")
     parser.add_argument("folder", type=Path, help="a signoff output folder, or its drc folder")
     parser.add_argument("--die", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),

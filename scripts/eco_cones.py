@@ -5,7 +5,7 @@ Usage: eco_cones.py OLD.v NEW.v NETS.tsv LEF... --plan PLAN.tcl --report REPORT.
 
 OLD.v and NEW.v are the synthesized netlists of the frozen and the patched
 RTL, from the same synthesis settings. NETS.tsv lists the routed database's
-nets with their drivers (flow/eco1_nets.tcl). The plan holds the gates of
+nets with their drivers (flow/eco_patch_nets.tcl). The plan holds the gates of
 NEW.v that the database lacks, in the fan-in of every register whose next
 state changed, and the Tcl that adds them.
 """

@@ -134,6 +134,8 @@ proc reach {net} {
       }
     } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend kinds scan
+    } elseif {[[$inst getMaster] isBlock]} {
+      lappend kinds sram
     } else {
       lappend kinds functional
     }
@@ -152,15 +154,15 @@ foreach inst [$block getInsts] {
   set output [[$inst findITerm Y] getNet]
   if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
   set kinds [reach $output]
-  set kind [expr {$kinds eq "scan" ? "scan" : ("scan" in $kinds ? "shared" : "functional")}]
+  set kind [expr {$kinds eq "scan" ? "scan" : ("scan" in $kinds ? "shared" : ("sram" in $kinds ? "sram" : "functional"))}]
   set origin [expr {[string match hold* [$inst getName]] ? "hold" : "other"}]
   dict incr buffer_kinds "$origin $kind"
 }
 say ""
 say "Buffers by origin and by the pins that they reach"
-say [format "%-8s %8s %8s %8s" "" scan shared functional]
+say [format "%-8s %8s %8s %8s %8s" "" scan shared sram functional]
 foreach origin {hold other} {
-  say [format "%-8s %8d %8d %8d" $origin {*}[lmap kind {scan shared functional} {
+  say [format "%-8s %8d %8d %8d %8d" $origin {*}[lmap kind {scan shared sram functional} {
     expr {[dict exists $buffer_kinds "$origin $kind"] ? [dict get $buffer_kinds "$origin $kind"] : 0}
   }]]
 }
@@ -314,6 +316,28 @@ foreach row [lrange [lsort -real -index 1 [lmap row $rows {list $row [dict get $
     [dict get $row distance] [dict get $row levels] [dict get $row hold] [dict get $row launch] [dict get $row capture]]
 }
 
+# HOLD BUFFER BOUNDS
+# Release 1.2's bounds, derived in the specification's closure section
+set max_hold_buffers 2500
+set max_scan_link_hold_buffers 1000
+set hold_count 0
+dict for {key count} $buffer_kinds {
+  if {[lindex $key 0] eq "hold"} {
+    incr hold_count $count
+  }
+}
+set scan_link_count [total $rows hold]
+set failed 0
+say ""
+foreach {name count bound} [list "hold buffers in all" $hold_count $max_hold_buffers \
+    "hold buffers on scan links" $scan_link_count $max_scan_link_hold_buffers] {
+  set verdict [expr {$count <= $bound ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    set failed 1
+  }
+  say "$verdict $name: $count, bound $bound"
+}
+
 set report [open [file join $out scan_link_hold.rpt] w]
 puts $report [join $lines \n]
 close $report
@@ -327,3 +351,9 @@ foreach row $rows {
   }] \t]
 }
 close $table
+
+if {$failed} {
+  puts "HOLD BUFFER CHECK FAILED"
+  exit 1
+}
+puts "HOLD BUFFER CHECK PASSED"

@@ -10,3 +10,10 @@ layout = "build/flow/6_final"
 synth = "build/flow/1_synth.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
+
+# FAULTS
+# Release 1.0's counter rule, where a clearing write loses the event of its
+# cycle, must fail the bench
+[[fault]]
+patch = "tests/cases/release_1_0_counter_rule.patch"
+fails = "bench"

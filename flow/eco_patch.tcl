@@ -8,7 +8,7 @@ set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source $::env(ECO_PLAN)
-set record [open $build/eco1_changes.tsv w]
+set record [open $build/eco_changes.tsv w]
 
 proc db_name {name} {
   string map {[ \\[ ] \\]} $name
@@ -32,11 +32,11 @@ foreach gate $eco_gates {
   if {$master eq "NULL"} {
     error "$master_name of $name is not in the libraries"
   }
-  set inst [odb::dbInst_create $block $master eco1[string trim $name _]]
+  set inst [odb::dbInst_create $block $master $::env(ECO_NAME)[string trim $name _]]
   dict set new_insts $name $inst
   foreach {pin net} $pins {
     if {[[$master findMTerm $pin] getIoType] eq "OUTPUT"} {
-      dict set new_nets $net [odb::dbNet_create $block eco1_net[string trim $net _]]
+      dict set new_nets $net [odb::dbNet_create $block $::env(ECO_NAME)_net[string trim $net _]]
     }
   }
 }
@@ -211,7 +211,7 @@ foreach net [dict values $touched] {
   if {![llength $far]} continue
   insert_buffer -net [$net getName] -load_pins $far -buffer_cell BUFx4f_ASAP7_75t_R \
     -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
-    -buffer_name eco1_buffer -net_name eco1_buffer_net
+    -buffer_name $::env(ECO_NAME)_buffer -net_name $::env(ECO_NAME)_buffer_net
   incr buffers
   puts "ECO: [$net getName] from [[$driver getInst] getName] buffered for [llength $far] new loads over 30 um away"
 }
@@ -254,13 +254,13 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [dict size $touched] nets to route again"
 close $record
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco1.rpt
-detailed_route -output_drc $build/reports/eco1_drc.rpt -verbose 1
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco_patch.rpt
+detailed_route -output_drc $build/reports/eco_patch_drc.rpt -verbose 1
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -output_drc $build/reports/eco1_drc.rpt -verbose 1
+  detailed_route -output_drc $build/reports/eco_patch_drc.rpt -verbose 1
 }
-check_antennas -report_file $build/reports/eco1_antennas.rpt
+check_antennas -report_file $build/reports/eco_patch_antennas.rpt
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
