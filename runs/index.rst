@@ -212,6 +212,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (198 windows, `DRC of the whole die <drc_whole_die.rst>`_)
      - 6,376 (8,717 with macros)
+   * - `Hold margins by stage <hold_margins.rst>`_
+     - final databases of release 1.0 and 1.1, and release 1.0's stage databases
+     - hold at FF of each repair stage's view against sign-off, by class of endpoint; no build
+     -
+     -
+     - +11.2 (FF), as sign-off
+     -
+     -
+     -
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

@@ -60,6 +60,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make eco1` | release 1.1: applies `eco/eco1.patch` to a copy of the RTL, model and bench in `build/eco1/src`, resynthesizes it, and makes the ECO on release 1.0's final database, then its views, in `build/eco1/flow` |
 | `make TARGET ECO=eco1` | any target above on release 1.1's sources and database, for example `make check-views ECO=eco1` or `make handoff ECO=eco1` |
+| `make hold-loss HOLD_DB=... HOLD_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
 | `make drc-seeds` | the drc check once for each of sixteen further seeds, and the windows each judged (`scripts/drc_windows.py`) |
 | `make signoff` | release 1.0's flow to GDS and views, then release 1.1's ECO, the whole `signoff run` of `signoff/dxu.toml` and of `signoff/dxu_eco1.toml`, and after each the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
 
@@ -76,7 +77,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `tests/` | unit benches and the model cross-check |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared interface budgets |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy, the layout picture, the ECO's cone finder and the DRC window reader |
+| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy, the layout picture, the ECO's cone finder, the DRC window reader, and the hold loss of each repair stage's view |
 | `eco/` | the patch of release 1.1 and its design description |
 | `signoff/` | the sign-off configurations of release 1.0 and 1.1, their shared part and the locked limits |
 | `doc/` | specification, interface, review table and integration notes |
