@@ -553,20 +553,20 @@ clean-flow:
 
 # HOLD LOSS
 # Hold slack at FF of every endpoint of one database, in one repair stage's
-# view (HOLD_VIEW: placement, global_route, or spef with HOLD_SPEF) and one
+# view (LOSS_VIEW: placement, global_route, or spef with LOSS_SPEF) and one
 # mode (func, shift, mbist, or flow for the stages' own SDC), for
-# scripts/hold_loss.py. HOLD_RENAME=1 renames nets as extraction does, for the
-# routed database; HOLD_UNBUFFERED=1 times it without its hold buffers.
-HOLD_DB ?= $(BUILD)/6_final.odb
-HOLD_VIEW ?= spef
-HOLD_SPEF ?= $(BUILD)/6_final.spef
-HOLD_MODE ?= func
-HOLD_RENAME ?= 0
-HOLD_UNBUFFERED ?= 0
-HOLD_OUT ?= $(CHECK_OUT)/hold_loss/$(HOLD_VIEW)_$(HOLD_MODE)
+# scripts/hold_loss.py. LOSS_RENAME=1 renames nets as extraction does, for the
+# routed database; LOSS_UNBUFFERED=1 times it without its hold buffers.
+LOSS_DB ?= $(BUILD)/6_final.odb
+LOSS_VIEW ?= spef
+LOSS_SPEF ?= $(BUILD)/6_final.spef
+LOSS_MODE ?= func
+LOSS_RENAME ?= 0
+LOSS_UNBUFFERED ?= 0
+LOSS_OUT ?= $(CHECK_OUT)/hold_loss/$(LOSS_VIEW)_$(LOSS_MODE)
 .PHONY: hold-loss
 hold-loss: $(SRAM_LIB)
-	mkdir -p $(HOLD_OUT)
-	$(RUN_ENV) DXU_CORNER=fast HOLD_DB=$(abspath $(HOLD_DB)) HOLD_VIEW=$(HOLD_VIEW) HOLD_SPEF=$(abspath $(HOLD_SPEF)) \
-	  HOLD_MODE=$(HOLD_MODE) HOLD_RENAME=$(HOLD_RENAME) HOLD_UNBUFFERED=$(HOLD_UNBUFFERED) HOLD_OUT=$(abspath $(HOLD_OUT)) \
-	  $(OPENROAD_RUN) scripts/hold_loss.tcl 2>&1 | tee $(HOLD_OUT)/hold_loss.log
+	mkdir -p $(LOSS_OUT)
+	$(RUN_ENV) DXU_CORNER=fast HOLD_DB=$(abspath $(LOSS_DB)) HOLD_VIEW=$(LOSS_VIEW) HOLD_SPEF=$(abspath $(LOSS_SPEF)) \
+	  HOLD_MODE=$(LOSS_MODE) HOLD_RENAME=$(LOSS_RENAME) HOLD_UNBUFFERED=$(LOSS_UNBUFFERED) HOLD_OUT=$(abspath $(LOSS_OUT)) \
+	  $(OPENROAD_RUN) scripts/hold_loss.tcl 2>&1 | tee $(LOSS_OUT)/hold_loss.log

@@ -17,9 +17,9 @@ Loss is the view's slack less the sign-off view's, so a positive loss means that
 
 The tree and global-route views were timed on release 1.1's final database (``build/eco1/flow``). The sign-off view matched the sign-off timing of ``dxu_eco1`` on every hold endpoint at FF, within 0.0005 ps (18,061 endpoints in shift, 12,395 in func). The ECO view needs release 1.0's routed database, so it was compared with release 1.0's final database, only on endpoints whose data path (pins, cells and the pins of each net) the ECO left unchanged. As a cross-check, the tree view was also timed on release 1.0's stage database ``5_cts.odb`` and compared on endpoints whose data path is unchanged to the end. That comparison also carries what legalisation, routing and later repair did to those paths. A session takes under a minute, except global route (8 minutes on two threads, most of it pin access)::
 
-    make hold-loss HOLD_DB=build/eco1/flow/6_final.odb HOLD_SPEF=build/eco1/flow/6_final.spef HOLD_MODE=shift
-    make hold-loss HOLD_DB=build/flow/6_route.odb HOLD_SPEF=build/flow/eco/6_route.spef HOLD_RENAME=1 HOLD_MODE=func
-    make hold-loss HOLD_DB=build/flow/5_cts.odb HOLD_VIEW=placement HOLD_MODE=shift
+    make hold-loss LOSS_DB=build/eco1/flow/6_final.odb LOSS_SPEF=build/eco1/flow/6_final.spef LOSS_MODE=shift
+    make hold-loss LOSS_DB=build/flow/6_route.odb LOSS_SPEF=build/flow/eco/6_route.spef LOSS_RENAME=1 LOSS_MODE=func
+    make hold-loss LOSS_DB=build/flow/5_cts.odb LOSS_VIEW=placement LOSS_MODE=shift
     python3 scripts/hold_loss.py --unchanged --func ROUTE_FUNC FINAL_FUNC --shift ROUTE_SHIFT FINAL_SHIFT
 
 Loss by stage and class
@@ -232,7 +232,7 @@ Each stage repairs what the later stages will not see, and the ECO repairs the t
 
 One margin a stage serves every class. Within one leaf the loss is smallest, and what sets the scan count is the slack of those links before any buffer, not their loss. A separate pass for SI pins is therefore not needed.
 
-The buffer count was estimated with ``scripts/hold_buffer_estimate.py``. ``scripts/hold_loss.tcl`` with ``HOLD_UNBUFFERED=1`` removed the 6,315 hold buffers of release 1.0's ``5_cts.odb`` and timed it in the tree view with the flow's SDC at FF (worst -33.2 ps, against -32.6 ps in the stage's log before its repair). The endpoints under each margin in that view:
+The buffer count was estimated with ``scripts/hold_buffer_estimate.py``. ``scripts/hold_loss.tcl`` with ``LOSS_UNBUFFERED=1`` removed the 6,315 hold buffers of release 1.0's ``5_cts.odb`` and timed it in the tree view with the flow's SDC at FF (worst -33.2 ps, against -32.6 ps in the stage's log before its repair). The endpoints under each margin in that view:
 
 .. list-table::
    :header-rows: 1

@@ -60,7 +60,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make eco1` | release 1.1: applies `eco/eco1.patch` to a copy of the RTL, model and bench in `build/eco1/src`, resynthesizes it, and makes the ECO on release 1.0's final database, then its views, in `build/eco1/flow` |
 | `make TARGET ECO=eco1` | any target above on release 1.1's sources and database, for example `make check-views ECO=eco1` or `make handoff ECO=eco1` |
-| `make hold-loss HOLD_DB=... HOLD_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
+| `make hold-loss LOSS_DB=... LOSS_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
 | `make drc-seeds` | the drc check once for each of sixteen further seeds, and the windows each judged (`scripts/drc_windows.py`) |
 | `make signoff` | release 1.0's flow to GDS and views, then release 1.1's ECO, the whole `signoff run` of `signoff/dxu.toml` and of `signoff/dxu_eco1.toml`, and after each the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
 
