@@ -11,9 +11,12 @@ if {[info exists ::env(DXU_CORNER)]} {
 }
 set clock_estimate_layers {M5 M6}
 set clock_routing_layers M5-M7
-# Detailed routing and extraction took up to 22 ps of hold from the global
-# route's estimate in the first full pass
-set hold_margin 25.0
+# Each stage repairs hold to the 99th percentile of its own view's loss
+# against sign-off, and the ECO on extracted parasitics catches the tail. The
+# tree's placement estimate lost up to 11.5 ps at that percentile (functional
+# pins), and a scan link within one leaf has 14.8 ps or more before any
+# buffer, so this margin leaves those links alone.
+set hold_margin 12.0
 
 # LIBRARIES
 # Both corners carry the SRAM's view, so that repair sees setup at SS and the

@@ -253,10 +253,11 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Hold is repaired with scan_en free, so that shift paths are seen, and setup
 # as the func and mbist modes see it, with scan_en and test_mode at 0.
-# 10 ps covers the 8.3 ps of hold that sign-off lost against this session in
-# the second clean make signoff. The 25 to 40 ps lost then at seven SI pins,
-# whose driving nets the slew repair had split, is now seen here because
-# those nets are estimated again.
+# This repair catches what the earlier stages' margins left. 10 ps covers
+# this view's largest loss on unchanged paths (4.5 ps), the FF arcs that are
+# dropped with both corners loaded (2.3 ps) and the error on nets that the
+# slew repair above split (3.0 ps), which are estimated again from placement
+# rather than kept at their stale extraction.
 set eco_hold_margin 10.0
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports {scan_en test_mode}]

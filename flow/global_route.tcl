@@ -35,9 +35,9 @@ repair_design -slew_margin 15 -cap_margin 15
 # the second clean make signoff, on the endpoints within 60 ps of failing.
 set global_route_setup_margin 10.0
 repair_timing -setup -setup_margin $global_route_setup_margin -repair_tns 100 -skip_buffer_removal
-# 20 ps covers the 18.0 ps of hold that sign-off lost against this estimate in
-# the second clean make signoff, on the endpoints that the ECO left alone.
-set global_route_hold_margin 20.0
+# 9 ps covers the 99th percentile of this estimate's hold loss against
+# sign-off in every class of endpoint (8.6 ps, on paths from input ports)
+set global_route_hold_margin 9.0
 repair_timing -hold -hold_margin $global_route_hold_margin
 global_route -start_incremental
 detailed_placement
