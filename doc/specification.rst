@@ -814,6 +814,65 @@ The requirement is a static drop of at most 3% per rail at 1.25 times the virus 
 - The drop figures rest on that SRAM model and are estimates.
 - The first places to read in the IR map are the long leg's ends, 60 um from the nearest bump of one rail. The east end, 60.1 um from VDD, holds the B banks, rotator 2, the register port and MBIST. The west end, 60.5 um from VSS in the long leg, holds the fill registers and the west part of the multiplier, the busiest logic under the virus.
 
+Timing closure
+--------------
+
+Timing is repaired at three stages: after the clock tree on placement parasitics, on global routes, and in the ECO stage on the extracted routed database. Each stage loads both corners and the flow's SDC, with ``scan_en`` free, so that shift paths get hold repair. Sign-off times one mode and one corner a session, and the stages' views lose some slack against it. Each margin below is set from that loss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup margin
+     - hold margin
+   * - clock tree
+     - 0 ps
+     - 12 ps
+   * - global route
+     - 10 ps
+     - 9 ps
+   * - ECO
+     - 15 ps
+     - 10 ps
+
+The setup margins cover the largest setup loss of the endpoints within 60 ps of failing in the second clean make signoff (6.8 ps on global routes, 13.7 ps in the ECO), all of them port paths.
+
+Hold was first repaired with 25, 20 and 10 ps, each the largest loss seen on any endpoint, and the tree's margin was never measured. Applied to every endpoint, 25 ps at the tree bought a buffer for nearly every scan link, so release 1.1 carried 6,410 hold buffers, 4,909 of them on scan links. We measured the loss of each stage's view on release 1.1's final netlist and on release 1.0's stage databases, by class of endpoint (runs, Hold margins by stage). The 99th percentiles, in ps, over the endpoints under 40 ps of hold at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - scan link, one leaf
+     - scan link, across leaves
+     - functional
+     - SRAM input
+     - from an input port
+   * - clock tree
+     - 1.9
+     - 6.4
+     - 11.5
+     - 4.2
+     - 14.0
+   * - global route
+     - 3.1
+     - 5.0
+     - 4.7
+     - 5.1
+     - 8.6
+   * - ECO, largest
+     - 2.0
+     - 4.5
+     - 4.3
+     - 0.6
+     - 0.4
+
+The tree and global-route margins cover the 99th percentile of their own view's loss in every class, except the tree's port paths, whose budgets move with each view's clock estimate and which global routing sees within 9 ps. What the earlier stages leave is caught by the ECO on extracted parasitics. Its margin covers its own largest loss (4.5 ps), about 2.3 ps from the FF arcs of some RVT XOR2, XNOR2 and HA cells that are dropped with both corners loaded, and up to 3.0 ps on the nets that its own slew repair splits. Those nets are estimated again from placement before hold repair, so their stale extraction is not used. One margin a stage serves every class, because the number of scan-link buffers is set by the slack that a link has before any buffer, not by its loss. In the tree's view no link within one leaf has less than 14.8 ps (median 20.1 ps), so the 12 ps margin leaves them alone, where 25 ps buffered nearly all of them.
+
+The scan chains are stitched again along the clock tree after it is built, so most links join flops on one leaf, whose hold check carries only the 8 ps uncertainty. In release 1.1, 383 of the 5,637 links crossed leaves.
+
+Release 1.2 holds the final database to at most 2,500 hold buffers in all and at most 1,000 on scan links, counted at FF by ``make hold-buffers``. A link within one leaf has about 18 ps of hold at sign-off before any buffer and a link one level up about 14 ps, while the loss of the global-route view has a median of 1.0 ps and a 95th percentile of 7.5 ps. Most of the 5,600 links therefore need no buffer once the margins follow the loss. In release 1.1 (``make hold-buffers`` on its final database) the 383 links across leaves held 371 hold buffers, and 1,495 hold buffers reached only functional pins or SRAM inputs, 135 of them SRAM inputs. Lower margins need fewer of both, so 2,500 leaves room for the functional paths and 1,000 for the links.
+
 Measured and estimated figures
 ------------------------------
 
