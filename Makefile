@@ -83,7 +83,7 @@ $(eval $(call stamp,lib,scripts/strip_macro_power.py $(PLATFORM_DIR)/lib/NLDM/fa
 $(eval $(call stamp,synth,$(RTL) flow/config.mk $(SRAM_LIB),$(DONT_USE_CELLS)))
 $(eval $(call stamp,floorplan,$(BUILD)/1_synth.v $(FLOW_SDC) $(FLOW_TCL) flow/scan.tcl flow/floorplan.tcl $(SRAM_LIB)))
 $(eval $(call stamp,pdn,$(BUILD)/2_floorplan.odb $(FLOW_TCL) flow/pdn.tcl))
-$(eval $(call stamp,global_place,$(BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_TCL) flow/scan.tcl flow/global_place.tcl))
+$(eval $(call stamp,global_place,$(BUILD)/3_pdn.odb $(FLOW_SDC) $(FLOW_TCL) flow/scan.tcl flow/spares.tcl flow/global_place.tcl))
 $(eval $(call stamp,place,$(BUILD)/4_1_global_place.odb $(FLOW_SDC) $(FLOW_TCL) flow/place.tcl))
 $(eval $(call stamp,timing,$(BUILD)/4_place.odb $(SDC) $(FLOW_TCL) flow/report_timing.tcl))
 POST_PLACE_TCL := $(FLOW_TCL) flow/corners.tcl

@@ -1,6 +1,7 @@
 source [file join $::env(DXU_ROOT) flow platform.tcl]
 source [file join $root flow checks.tcl]
 source [file join $root flow scan.tcl]
+source [file join $root flow spares.tcl]
 
 read_db $build/3_pdn.odb
 setup_design
@@ -10,6 +11,10 @@ read_sdc_checked [file join $root flow dxu_flow.sdc]
 # Timing-driven placement weighs nets by slack but keeps none of its trial
 # buffers: repair comes after the scan chains are stitched.
 global_placement -density $place_density -timing_driven -keep_resize_below_overflow 0
+
+# SPARE CELLS
+# Placed before the stitch, so that their flops join chains 0 to 6
+place_spares
 
 # SCAN CHAINS
 set chains [scan_stitch 10.0]

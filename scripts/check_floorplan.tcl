@@ -315,6 +315,121 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Every group holds the whole mix at its masters, with dont_touch gates, and
+# every spare input is tied. A spare flop has only D tied: it sits on one of
+# chains 0 to 6, with its clock on clk and SE on scan_en. Every register lies
+# within the reach of a spare of each kind, Manhattan between centres.
+source [file join $root flow spares.tcl]
+set wanted {}
+set kinds {}
+foreach {kind master count} $spare_mix {
+  dict set wanted $kind [list $master $count]
+  lappend kinds $kind
+}
+set groups {}
+set group_cells {}
+set spare_centers [dict create]
+foreach kind $kinds {
+  dict set spare_centers $kind {}
+}
+proc spare_tied {iterm} {
+  set driver [net_driver [$iterm getNet]]
+  expr {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^spare_g(\d+)_tie$} $name -> group]} {
+    dict lappend groups $group tie
+    continue
+  }
+  if {![regexp {^spare_g(\d+)_(\w+)\d$} $name -> group kind] || ![dict exists $wanted $kind]} continue
+  dict lappend groups $group $kind
+  dict lappend group_cells $group [spare_center $inst]
+  set master [[$inst getMaster] getName]
+  if {$master ne [lindex [dict get $wanted $kind] 0]} {
+    fail "spare $name is $master, not [lindex [dict get $wanted $kind] 0]"
+  }
+  dict lappend spare_centers $kind [spare_center $inst]
+  if {$kind eq "flop"} {
+    if {![spare_tied [$inst findITerm D]]} {
+      fail "spare flop $name has D untied"
+    }
+    if {[clock_root [$inst findITerm CLK]] ne "clk"} {
+      fail "spare flop $name is not clocked from clk"
+    }
+    if {[clock_root [$inst findITerm SE]] ne "scan_en"} {
+      fail "spare flop $name has SE off scan_en"
+    }
+    if {[spare_tied [$inst findITerm SI]]} {
+      fail "spare flop $name has SI tied"
+    }
+    if {![dict exists $on_chain $name] || [dict get $on_chain $name] > 6} {
+      fail "spare flop $name is on none of chains 0 to 6"
+    }
+    continue
+  }
+  if {![$inst isDoNotTouch]} {
+    fail "spare $name is not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isInputSignal] && ![spare_tied $iterm]} {
+      fail "spare $name has [[$iterm getMTerm] getName] untied"
+    }
+  }
+}
+if {![dict size $groups]} {
+  fail "no spare cells"
+}
+dict for {group members} $groups {
+  foreach kind $kinds {
+    set count [llength [lsearch -all -exact $members $kind]]
+    if {$count != [lindex [dict get $wanted $kind] 1]} {
+      fail "spare group $group holds $count $kind, not [lindex [dict get $wanted $kind] 1]"
+    }
+  }
+  if {"tie" ni $members} {
+    fail "spare group $group has no tie cell"
+  }
+  if {[dict exists $group_cells $group]} {
+    set cells [dict get $group_cells $group]
+    puts [format "Spare group %d at (%.1f, %.1f) um" $group \
+      [microns [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]] / [llength $cells]}]] \
+      [microns [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / [llength $cells]}]]]
+  }
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[spare_is_register $inst]} {
+    lappend registers [spare_center $inst]
+  }
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set figures {}
+foreach kind $kinds {
+  set centers [dict get $spare_centers $kind]
+  if {![llength $centers]} {
+    fail "no spare $kind"
+    continue
+  }
+  set worst 0
+  set beyond 0
+  foreach register $registers {
+    set distance [spare_nearest $register $centers]
+    set worst [expr {max($worst, $distance)}]
+    if {$distance > $reach} {
+      incr beyond
+    }
+  }
+  lappend figures [format "%s %.1f" $kind [microns $worst]]
+  if {$beyond} {
+    fail [format "%d registers lie beyond %.0f um of a spare %s, the farthest %.1f um" $beyond $spare_reach $kind [microns $worst]]
+  }
+}
+set spare_count [tcl::mathop::+ {*}[lmap kind $kinds {llength [dict get $spare_centers $kind]}]]
+puts "Spare cells: [dict size $groups] groups, $spare_count spares and their tie cells, farthest register from each kind (um): [join $figures {, }]"
+
 # LAYERS
 # Signals use M1 to M7, and M8 and M9 carry power only
 set top [[[ord::get_db_tech] findLayer $max_routing_layer] getRoutingLevel]
