@@ -14,13 +14,13 @@ gds = "$layout.gds"
 # RELEASE 1.2 GOALS
 # Against release 1.1's sign-off figures (runs/release_1_2.rst derives them).
 # Its 6,410 hold buffers took 467.3 um2 and 0.757 mW. At the bound of 2,500
-# they take at most 182.3 um2 and 0.295 mW, and the 52 spare groups add
-# 63.7 um2 and their flops' clock power. Cell area: 6,376.2 - 285.0 + 63.7.
+# they take at most 182.3 um2 and 0.295 mW, and the 57 spare groups add
+# 69.8 um2 and their flops' clock power. Cell area: 6,376.2 - 285.0 + 69.8.
 # Power: 48.399 - 0.462 + 0.06, with 0.2 mW left for a new placement's
 # wiring. IR drop: no higher than release 1.1's.
 [[goal]]
 figure = "cell_area_um2"
-max = 6155
+max = 6161
 
 [[goal]]
 figure = "power_mw"
