@@ -212,17 +212,23 @@ $(BUILD)/reports/final_timing_%.rpt: $(BUILD)/final_timing.hash
 	cat $(foreach corner,$(CORNERS),$(BUILD)/reports/final_timing_$*_$(corner).rpt) > $@
 
 # HAND-OFF VIEWS
-# GDS, LEF, Liberty at both corners, netlist, parasitics and the three modes'
-# constraints, in build/flow/views
+# GDS, LEF, a late and an early Liberty view of func and shift at both
+# corners, netlist, parasitics and the three modes' constraints, in
+# build/flow/views
 VIEWS := $(BUILD)/views
 CORNERS := slow fast
+VIEW_MODES := func shift
+LIBERTY_VIEWS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(CORNERS),dxu_$(mode)_$(corner)_late.lib dxu_$(mode)_$(corner)_early.lib))
 .PHONY: views
-views: $(foreach corner,$(CORNERS),$(VIEWS)/dxu_$(corner).lib) $(foreach mode,$(MODES),$(VIEWS)/dxu_$(mode).sdc)
+views: $(addprefix $(VIEWS)/,$(LIBERTY_VIEWS)) $(foreach mode,$(MODES),$(VIEWS)/dxu_$(mode).sdc)
 	cp $(BUILD)/6_final.gds $(VIEWS)/dxu.gds
 	cp $(BUILD)/6_final.v $(VIEWS)/dxu.v
 	cp $(BUILD)/6_final.spef $(VIEWS)/dxu.spef
-$(VIEWS)/dxu_%.lib: $(BUILD)/final_timing.hash flow/views.tcl
-	mkdir -p $(@D) && DXU_CORNER=$* $(RUN_ENV) $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
+# One session for each mode and corner writes both its views, and func at
+# slow the abstract too
+$(VIEWS)/dxu_%_late.lib $(VIEWS)/dxu_%_early.lib: $(BUILD)/final_timing.hash flow/views.tcl flow/view_arcs.tcl
+	mkdir -p $(@D) && DXU_MODE=$(firstword $(subst _, ,$*)) DXU_CORNER=$(lastword $(subst _, ,$*)) \
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
 $(VIEWS)/dxu_%.sdc: $(BUILD)/final_timing.hash flow/views.tcl
 	mkdir -p $(@D) && DXU_MODE=$* $(RUN_ENV) $(OPENROAD_RUN) flow/views.tcl 2>&1 | tee $(BUILD)/logs/7_views_$*.log
 
@@ -478,7 +484,7 @@ HANDOFF := build/handoff
 VIRUS_ACTIVITY ?= $(VIRUS_VCD)
 HANDOFF_FILES := dxu.odb:$(BUILD)/6_final.odb:final \
   dxu.gds:$(VIEWS)/dxu.gds:views dxu.lef:$(VIEWS)/dxu.lef:views \
-  dxu_slow.lib:$(VIEWS)/dxu_slow.lib:views dxu_fast.lib:$(VIEWS)/dxu_fast.lib:views \
+  $(foreach view,$(LIBERTY_VIEWS),$(view):$(VIEWS)/$(view):views) \
   dxu.v:$(VIEWS)/dxu.v:views dxu.spef:$(VIEWS)/dxu.spef:views \
   $(foreach mode,$(MODES),dxu_$(mode).sdc:$(VIEWS)/dxu_$(mode).sdc:views) \
   dxu_scan_chains.rpt:$(SCAN_CHAINS):global_place \
