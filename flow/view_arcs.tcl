@@ -33,32 +33,33 @@ proc model_slots {lines} {
 # FLAT TIMING OF ONE ARC
 # Setup and hold as write_timing_model computes them, data arrival against
 # the capture clock's latency plus the check, here with the derates on. The
-# port's delay must be 0 on the arc's clock.
+# largest over the path groups (clock, recovery and removal, path delay)
+# binds. The port's delay must be 0 on the arc's clock.
 proc constraint_value {port clock rf check} {
   set min_max [expr {$check eq "setup" ? "max" : "min"}]
   set ends [find_timing_paths -${rf}_from [get_ports $port] -to [get_clocks $clock] -path_delay $min_max]
   if {[llength $ends] == 0} {
     error "no flat $check path from $port ($rf) to a register on $clock"
   }
-  set end [lindex $ends 0]
-  set data [sta::time_sta_ui [$end data_arrival_time]]
-  set latency [sta::time_sta_ui [$end target_clk_delay]]
-  set margin [sta::time_sta_ui [$end margin]]
-  if {$check eq "setup"} {
-    return [expr {$data - $latency + $margin}]
+  set values {}
+  foreach end $ends {
+    set data [sta::time_sta_ui [$end data_arrival_time]]
+    set latency [sta::time_sta_ui [$end target_clk_delay]]
+    set margin [sta::time_sta_ui [$end margin]]
+    lappend values [expr {$check eq "setup" ? $data - $latency + $margin : $latency - $data + $margin}]
   }
-  return [expr {$latency - $data + $margin}]
+  return [tcl::mathfunc::max {*}$values]
 }
 
 # Arrival at an output from a clock edge at the clock pin, or from an input
-# with its delay at 0, clock tree and derates included. The output's delay
-# must be on the launching clock.
+# with its delay at 0, clock tree and derates included, the latest or earliest
+# over the path groups. The output's delay must be on the launching clock.
 proc output_arrival {from port rf min_max} {
   set ends [find_timing_paths -from $from -${rf}_to [get_ports $port] -path_delay $min_max]
   if {[llength $ends] == 0} {
     error "no flat $min_max path from [get_full_name $from] to $port ($rf)"
   }
-  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+  return [tcl::mathfunc::$min_max {*}[lmap end $ends {sta::time_sta_ui [$end data_arrival_time]}]]
 }
 
 # ARCS FROM FLAT TIMING
