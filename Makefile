@@ -332,8 +332,9 @@ clock-skew-fault:
 
 # VIEWS AGAINST THE DESIGN
 # The abstract's size, pins and notch against the routed database, and the
-# arcs of each corner's Liberty view against flat timing of the routed
-# database in func. VIEWS_DIR=... checks other views.
+# arcs of every Liberty view against flat timing of the routed database with
+# derates, in the view's mode and at its corner. VIEWS_DIR=... checks other
+# views.
 VIEWS_DIR ?= $(VIEWS)
 VIEWS_DB ?= $(BUILD)/6_final.odb
 VIEWS_SPEF ?= $(BUILD)/6_final.spef
@@ -341,8 +342,9 @@ VIEWS_OUT ?= $(CHECK_OUT)/views
 VIEWS_THREADS ?= 2
 VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_OUT=$(abspath $(VIEWS_OUT)) $(RUN_ENV) \
   $(OPENROAD) -threads $(VIEWS_THREADS) -no_init -no_splash -exit scripts/check_views.tcl
+# step, views, mode, corner, late or early, log
 define views_step
-VIEWS_STEP=$(1) VIEWS_DIR=$(2) DXU_CORNER=$(3) $(VIEWS_RUN) > $(VIEWS_OUT)/$(4).log 2>&1
+VIEWS_STEP=$(1) VIEWS_DIR=$(2) VIEWS_MODE=$(3) DXU_CORNER=$(4) VIEWS_ARCS=$(5) $(VIEWS_RUN) > $(VIEWS_OUT)/$(6).log 2>&1
 endef
 .PHONY: check-views check-views-fault pin-table
 check-views:
@@ -350,29 +352,40 @@ check-views:
 	status=0; \
 	VIEWS_STEP=layout VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_RUN) > $(VIEWS_OUT)/layout.log 2>&1 || status=1; \
 	grep -E '^(FAIL|Size|Pins|VIEWS)' $(VIEWS_OUT)/layout.log || status=1; \
-	for corner in $(CORNERS); do \
-	  $(call views_step,flat,$(VIEWS_DIR),$$corner,flat_$$corner) || { status=1; tail -n 3 $(VIEWS_OUT)/flat_$$corner.log; continue; }; \
-	  $(call views_step,view,$(VIEWS_DIR),$$corner,view_$$corner) || status=1; \
-	  grep -E '^(Not in|Mode|check|input|output|Untimed|VIEWS)' $(VIEWS_OUT)/view_$$corner.log || status=1; \
-	  grep '^FAIL' $(VIEWS_OUT)/view_$$corner.log | head -n 5 || true; \
-	  grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/view_$$corner.log || status=1; \
+	for mode in $(VIEW_MODES); do \
+	  for corner in $(CORNERS); do \
+	    $(call views_step,flat,$(VIEWS_DIR),$$mode,$$corner,,flat_$${mode}_$$corner) \
+	      || { status=1; tail -n 3 $(VIEWS_OUT)/flat_$${mode}_$$corner.log; continue; }; \
+	    for arcs in late early; do \
+	      log=$(VIEWS_OUT)/view_$${mode}_$${corner}_$$arcs.log; \
+	      $(call views_step,view,$(VIEWS_DIR),$$mode,$$corner,$$arcs,view_$${mode}_$${corner}_$$arcs) || status=1; \
+	      grep -E '^(Not in|View|check|input|output|Untimed|VIEWS)' $$log || status=1; \
+	      grep '^FAIL' $$log | head -n 5 || true; \
+	      grep -q '^VIEWS CHECK PASSED' $$log || status=1; \
+	    done; \
+	  done; \
 	done; \
 	grep -q '^VIEWS CHECK PASSED' $(VIEWS_OUT)/layout.log || status=1; \
 	exit $$status
 
-# The same check on views with one LEF pin moved and one SS setup arc 20 ps
-# short, each of which it must name
+# The same check on views with one LEF pin moved, one setup arc of the late
+# func view at SS 20 ps short and one clock-to-output of the early func view at
+# FF 20 ps late, each of which it must name
 VIEWS_BAD := $(VIEWS_OUT)/bad
 check-views-fault:
 	mkdir -p $(VIEWS_OUT)
 	$(PYTHON) tests/cases/bad_views.py $(VIEWS_DIR) $(VIEWS_BAD)
-	if $(call views_step,layout,$(abspath $(VIEWS_BAD)),slow,bad_layout); then \
+	if $(call views_step,layout,$(abspath $(VIEWS_BAD)),func,slow,,bad_layout); then \
 	  echo "check-views passed an abstract with cfg_ack moved"; exit 1; fi
 	grep '^FAIL pin cfg_ack' $(VIEWS_OUT)/bad_layout.log
-	$(call views_step,flat,$(VIEWS_DIR),slow,bad_flat_slow)
-	if $(call views_step,view,$(abspath $(VIEWS_BAD)),slow,bad_view_slow); then \
-	  echo "check-views passed a Liberty view with the setup of fil_valid 20 ps short"; exit 1; fi
-	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_slow.log
+	$(call views_step,flat,$(VIEWS_DIR),func,slow,,bad_flat_func_slow)
+	if $(call views_step,view,$(abspath $(VIEWS_BAD)),func,slow,late,bad_view_func_slow_late); then \
+	  echo "check-views passed a late view with the setup of fil_valid 20 ps short"; exit 1; fi
+	grep '^FAIL fil_valid setup' $(VIEWS_OUT)/bad_view_func_slow_late.log
+	$(call views_step,flat,$(VIEWS_DIR),func,fast,,bad_flat_func_fast)
+	if $(call views_step,view,$(abspath $(VIEWS_BAD)),func,fast,early,bad_view_func_fast_early); then \
+	  echo "check-views passed an early view with the clock-to-output of cmp_valid 20 ps late"; exit 1; fi
+	grep '^FAIL cmp_valid hold' $(VIEWS_OUT)/bad_view_func_fast_early.log
 
 # DRC OF THE WHOLE DIE
 # Sign-off's deck judges 40 of the die's 198 windows, drawn by its seed and

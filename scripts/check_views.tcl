@@ -3,8 +3,6 @@ source [file join $::env(DXU_ROOT) flow corners.tcl]
 set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_OUT)
 set views $::env(VIEWS_DIR)
-# The Liberty views are written from the func constraints
-set mode func
 # Largest difference between an arc of the view and the flat timing it stands for
 set tolerance 5.0
 file mkdir $out
@@ -24,15 +22,33 @@ proc finish {what} {
   exit 0
 }
 
-# Worst slack of the paths from an input or to an output, INF when none is
-# timed (an unconnected port or one held by case analysis)
+# Worst slack of the paths from an input to registers, or of the paths to an
+# output, INF when none is timed (an unconnected port or one held by case
+# analysis). A path from an input straight to an output counts at the output,
+# whose view arc it takes.
+set straight_limit 50
 proc port_slack {port min_max} {
-  set through [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  if {[get_property $port direction] eq "input"} {
+    set ends {}
+    set straight 0
+    foreach end [find_timing_paths -from $port -path_delay $min_max -group_path_count $::straight_limit -endpoint_path_count 1] {
+      if {[$end is_output_delay]} {
+        incr straight
+      } else {
+        lappend ends $end
+      }
+    }
+    if {$straight >= $::straight_limit} {
+      error "[get_full_name $port] reaches $::straight_limit outputs or more, which hide its registers"
+    }
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1]
+  }
   set slack INF
-  foreach path [find_timing_paths $through $port -path_delay $min_max -group_path_count 1] {
-    set path_slack [get_property $path slack]
-    if {$slack eq "INF" || $path_slack < $slack} {
-      set slack $path_slack
+  foreach end $ends {
+    set end_slack [get_property $end slack]
+    if {$slack eq "INF" || $end_slack < $slack} {
+      set slack $end_slack
     }
   }
   return $slack
@@ -123,14 +139,15 @@ if {$step eq "layout"} {
 }
 
 # FLAT TIMING
-# The routed database with its parasitics and the mode's SDC, one corner in
-# the session as when the view was written. Every port delay is set to 0 on
-# its own clock, with no reference pin, so that a port's slack differs from
-# the view's by the difference of their arcs alone. The ports are left
-# undriven, as in the view, whose arcs do not follow the input transition.
-# The clocks, uncertainty, load and port clocks that the SDC sets are
-# recorded for the view.
+# The routed database with its parasitics and the mode's SDC, derates
+# included, one corner in the session as when the views were written. Every
+# port delay is set to 0 on its own clock, with no reference pin, so that a
+# port's slack differs from the view's by the difference of their arcs alone.
+# The ports are left undriven, as in the views, whose arcs do not follow the
+# input transition. The clocks, uncertainty, load and port clocks that the SDC
+# sets are recorded for the views.
 if {$step eq "flat"} {
+  set mode $::env(VIEWS_MODE)
   set corner [dict keys $corners]
   load_stage $::env(VIEWS_DB)
   read_spef -corner $corner $::env(VIEWS_SPEF)
@@ -194,20 +211,12 @@ if {$step eq "flat"} {
   # The ports' loads are timed right only once the parasitics are read again
   read_spef -corner $corner $::env(VIEWS_SPEF)
 
-  # Slacks with the SDC's derates, then without them, since the timing model
-  # is written with the derates set aside
   set clocks [lmap clock [all_clocks] {get_full_name [lindex [get_property $clock sources] 0]}]
-  set ports [lmap port [get_ports *] {
+  set slacks [open $out/flat_${mode}_$corner.txt w]
+  foreach port [get_ports *] {
     set name [get_full_name $port]
     if {$name in $clocks || $name in {VDD VSS}} continue
-    set port
-  }]
-  set derated [lmap port $ports {list [port_slack $port max] [port_slack $port min]}]
-  unset_timing_derate
-  set slacks [open $out/flat_${mode}_$corner.txt w]
-  foreach port $ports with $derated {
-    puts $slacks [list [get_full_name $port] [get_property $port direction] \
-      [port_slack $port max] [port_slack $port min] {*}$with]
+    puts $slacks [list $name [get_property $port direction] [port_slack $port max] [port_slack $port min]]
   }
   close $slacks
 
@@ -239,11 +248,17 @@ if {$step eq "flat"} {
 }
 
 # TIMING VIEW
-# The Liberty cell of one corner in a wrapper, under the port constraints
-# recorded from the flat session, against the flat slack of every port
+# One Liberty view in a wrapper, under the port constraints recorded from the
+# flat session, against the flat slack of every port. The late view's
+# clock-to-output serves setup at the top's receivers and the early view's
+# serves hold, so the other check of an output is reported but not judged.
+# Setup and hold of the inputs are judged in both views.
 if {$step eq "view"} {
+  set mode $::env(VIEWS_MODE)
   set corner [dict keys $corners]
-  read_liberty -corner $corner $views/dxu_$corner.lib
+  set arcs $::env(VIEWS_ARCS)
+  set view dxu_${mode}_${corner}_$arcs.lib
+  read_liberty -corner $corner $views/$view
   read_lef -library $views/dxu.lef
   read_verilog $out/dxu_view.v
   link_design dxu_view
@@ -251,24 +266,23 @@ if {$step eq "view"} {
   # The view's clock tree latency is its clock pins' clock_tree_path arcs,
   # which count only under a propagated clock
   set_propagated_clock [all_clocks]
+  set unjudged [expr {$arcs eq "late" ? "output hold" : "output setup"}]
 
-  # The func SDC bounds the resets by set_max_delay alone, which the timing
-  # model does not carry. Their flat slack is reported instead.
-  set unmodelled {rst_n cfg_rst_n}
+  # The func SDC bounds the resets by set_max_delay alone, which the view
+  # does not carry. Their flat slack is reported instead.
+  set unmodelled [expr {$mode eq "func" ? {rst_n cfg_rst_n} : {}}]
 
   set flat [open $out/flat_${mode}_$corner.txt]
   set worst [dict create]
   set untimed {}
   set compared 0
   while {[gets $flat line] >= 0} {
-    lassign $line name direction flat_setup flat_hold derated_setup derated_hold
+    lassign $line name direction flat_setup flat_hold
     set port [get_ports $name]
-    foreach check {setup hold} min_max {max min} flat_slack [list $flat_setup $flat_hold] derated_slack [list $derated_setup $derated_hold] {
+    foreach check {setup hold} min_max {max min} flat_slack [list $flat_setup $flat_hold] {
       set view_slack [port_slack $port $min_max]
       set kind "$direction $check"
-      # One clock-to-output arc serves both checks, and it is the late one,
-      # so an output's hold is reported but not held to the tolerance
-      set judged [expr {$kind ne "output hold"}]
+      set judged [expr {$kind ne $unjudged}]
       set flat_timed [expr {$flat_slack ne "INF"}]
       set view_timed [expr {$view_slack ne "INF"}]
       if {!$flat_timed && !$view_timed} {
@@ -276,7 +290,7 @@ if {$step eq "view"} {
         continue
       }
       if {$name in $unmodelled && !$view_timed} {
-        puts [format "Not in the view: %s %s, flat slack %.1f ps (%.1f ps with derates)" $name $check $flat_slack $derated_slack]
+        puts [format "Not in the view: %s %s, flat slack %.1f ps" $name $check $flat_slack]
         continue
       }
       if {$flat_timed != $view_timed} {
@@ -287,20 +301,15 @@ if {$step eq "view"} {
       }
       incr compared
       set difference [expr {$view_slack - $flat_slack}]
-      set derate_share [expr {$view_slack - $derated_slack}]
       if {![dict exists $worst $kind]} {
-        dict set worst $kind [list {} 0.0 none 0.0]
+        dict set worst $kind [list {} 0.0 0]
       }
-      lassign [dict get $worst $kind] worst_name worst_difference derated_name worst_derated
+      lassign [dict get $worst $kind] worst_name worst_difference count
       if {abs($difference) >= abs($worst_difference)} {
         set worst_name $name
         set worst_difference $difference
       }
-      if {$derate_share >= $worst_derated} {
-        set derated_name $name
-        set worst_derated $derate_share
-      }
-      dict set worst $kind [list $worst_name $worst_difference $derated_name $worst_derated]
+      dict set worst $kind [list $worst_name $worst_difference [incr count]]
       if {$judged && abs($difference) > $tolerance} {
         fail [format "%s %s: view slack %.1f ps, flat %.1f ps, differs by %.1f ps" $name $check $view_slack $flat_slack $difference]
       }
@@ -308,14 +317,14 @@ if {$step eq "view"} {
   }
   close $flat
 
-  puts [format "Mode %s at %s: %d port checks compared with flat timing without derates, tolerance %.1f ps" $mode $corner $compared $tolerance]
-  puts [format "%-14s %-18s %10s   %-18s %16s" check "worst port" "view-flat" "most optimistic" "view-derated flat"]
+  puts [format "View %s: %d port checks compared with flat timing with derates, tolerance %.1f ps" $view $compared $tolerance]
+  puts [format "%-14s %6s %-18s %10s" check ports "worst port" "view-flat"]
   dict for {kind record} $worst {
-    lassign $record name difference derated_name derate_share
-    puts [format "%-14s %-18s %7.1f ps   %-18s %13.1f ps" $kind $name $difference $derated_name $derate_share]
+    lassign $record name difference count
+    puts [format "%-14s %6d %-18s %7.1f ps%s" $kind $count $name $difference [expr {$kind eq $unjudged ? "   not judged" : ""}]]
   }
   puts "Untimed in both: [llength $untimed] port checks ([lrange $untimed 0 5] ...)"
-  finish "timing view at $corner"
+  finish "$view"
 }
 
 error "VIEWS_STEP must be layout, flat or view, not $step"

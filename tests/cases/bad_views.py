@@ -6,6 +6,18 @@ from pathlib import Path
 good = Path(sys.argv[1])
 bad = Path(sys.argv[2])
 bad.mkdir(parents=True, exist_ok=True)
+for view in good.glob("dxu_*.lib"):
+    shutil.copy(view, bad / view.name)
+
+
+def shifted(text, pattern, values_count, delta):
+    changed, count = re.subn(r'values\("([-0-9.,]+)"\)',
+                             lambda m: 'values("%s")' % ",".join("%.5f" % (float(value) + delta) for value in m.group(1).split(",")),
+                             pattern)
+    if count != values_count:
+        sys.exit(f"found {count} tables, not {values_count}")
+    return text.replace(pattern, changed)
+
 
 # LEF: cfg_ack ten M4 tracks higher on the east edge
 lef = (good / "dxu.lef").read_text()
@@ -15,21 +27,33 @@ if not pin:
 def moved(match):
     x0, y0, x1, y1 = (float(value) for value in match.groups())
     return "RECT  %g %g %g %g ;" % (x0, y0 + 0.48, x1, y1 + 0.48)
-shifted, count = re.subn(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", moved, pin.group(0))
+moved_pin, count = re.subn(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", moved, pin.group(0))
 if count != 1:
     sys.exit(f"cfg_ack has {count} rectangles, not one")
-(bad / "dxu.lef").write_text(lef.replace(pin.group(0), shifted))
+(bad / "dxu.lef").write_text(lef.replace(pin.group(0), moved_pin))
 
-# Liberty: the setup of fil_valid at SS 20 ps short
-lib = (good / "dxu_slow.lib").read_text()
+# Late func view at SS: the setup of fil_valid 20 ps short
+late = "dxu_func_slow_late.lib"
+lib = (good / late).read_text()
 arc = re.search(r'pin\("fil_valid"\) \{.*?timing_type : setup_rising;.*?\n      \}\n', lib, re.S)
 if not arc:
-    sys.exit("dxu_slow.lib has no setup arc on fil_valid")
+    sys.exit(f"{late} has no setup arc on fil_valid")
 setup = arc.group(0)[arc.group(0).index("timing_type : setup_rising"):]
-shortened, count = re.subn(r'values\("([-0-9.]+)"\)', lambda m: 'values("%.5f")' % (float(m.group(1)) - 20.0), setup)
-if count != 2:
-    sys.exit(f"the setup arc of fil_valid has {count} values, not two")
-(bad / "dxu_slow.lib").write_text(lib.replace(arc.group(0), arc.group(0).replace(setup, shortened)))
+(bad / late).write_text(lib.replace(arc.group(0), shifted(arc.group(0), setup, 2, -20.0)))
 
-shutil.copy(good / "dxu_fast.lib", bad / "dxu_fast.lib")
-print(f"views with cfg_ack moved 0.48 um and the SS setup of fil_valid 20 ps short written to {bad}")
+# Early func view at FF: the clock-to-output of cmp_valid 20 ps late
+early = "dxu_func_fast_early.lib"
+lib = (good / early).read_text()
+arc = re.search(r'pin\("cmp_valid"\) \{.*?timing_type : rising_edge;.*?\n      \}\n', lib, re.S)
+if not arc:
+    sys.exit(f"{early} has no clock-to-output arc on cmp_valid")
+tables = re.findall(r" *cell_(?:rise|fall)\(\w+\) \{\n.*?\n.*?\n *\}\n", arc.group(0))
+if len(tables) != 2:
+    sys.exit(f"the clock-to-output of cmp_valid in {early} has {len(tables)} delay tables, not two")
+output = arc.group(0)
+for table in tables:
+    output = shifted(output, table, 1, 20.0)
+(bad / early).write_text(lib.replace(arc.group(0), output))
+
+print(f"views with cfg_ack moved 0.48 um, the setup of fil_valid 20 ps short in {late}"
+      f" and the clock-to-output of cmp_valid 20 ps late in {early} written to {bad}")
