@@ -245,16 +245,52 @@ In shift every port gets 40% of the 10 ns period. The minimum delay of every por
 Liberty views
 ~~~~~~~~~~~~~
 
-``flow/views.tcl`` writes one Liberty view per corner, ``dxu_slow.lib`` at SS and ``dxu_fast.lib`` at FF, each in a session that loads that corner alone, since with both loaded the fast view would take the slow clock-to-output. The session reads the routed database and its extracted parasitics with the func SDC and propagated clocks. It leaves out the SDC's port driver, so that the top's own drivers count, and reads the parasitics again after the SDC so that the ports' loads are timed right. OpenROAD's ``write_timing_model`` then writes scalar setup and hold arcs for each input and a clock-to-output table over the load for each output.
+``make views`` writes a late and an early Liberty view of func and of shift at each corner. Each holds the cell ``dxu``, in a library named after its file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - late view
+     - early view
+   * - func
+     - SS
+     - ``dxu_func_slow_late.lib``
+     - ``dxu_func_slow_early.lib``
+   * - func
+     - FF
+     - ``dxu_func_fast_late.lib``
+     - ``dxu_func_fast_early.lib``
+   * - shift
+     - SS
+     - ``dxu_shift_slow_late.lib``
+     - ``dxu_shift_slow_early.lib``
+   * - shift
+     - FF
+     - ``dxu_shift_fast_late.lib``
+     - ``dxu_shift_fast_early.lib``
+
+The top reads the late view of a corner as its maximum library and the early view as its minimum library, in OpenSTA for example ``read_liberty -corner slow -max dxu_func_slow_late.lib`` and ``read_liberty -corner slow -min dxu_func_slow_early.lib``. Both views of a mode and corner carry the same setup and hold arcs at every input. They differ in the delays to the outputs only: the late view holds the late clock-to-output, which serves setup at the top's receivers, and the early view the early one, which serves hold. A timer that reads one library for both checks still times the block's inputs right, but hold on paths out of the block needs the early view.
+
+Every arc carries the block's own derates, 5% on cells and nets and 10% on the SRAM (``constraints/dxu_interfaces.sdc``), late in the late direction and early in the early one. The top must not derate the block's arcs again. Where its SDC derates every cell, it must set the block's cell back to 1.0 with ``set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dxu]`` and the same with ``-late``, and likewise for ``-cell_check`` if it derates checks. Timed in OpenSTA through the func views at SS of the run under Checks, with the 5% cell derates applied again, ``cmp_valid`` lost 37.7 ps of setup slack and 19.3 ps of hold slack that it does not lose flat.
+
+Each mode and corner is written in a session that loads that corner alone, since with both loaded the fast views would take the slow clock-to-output. The session reads the routed database and its extracted parasitics with the mode's SDC and propagated clocks. It leaves out the SDC's port driver, so that the top's own drivers count, and the SDC's port delays, and reads the parasitics again after the SDC so that the ports' loads are timed right. OpenROAD's ``write_timing_model`` writes the cell with its pins, arcs and tables. It writes the late clock-to-output only and sets the derates aside, so ``flow/view_arcs.tcl`` then times every arc again flat in the same session, with the derates on:
+
+- Setup and hold of an input: each edge with its delay at 0 on the arc's clock, the data arrival against the capture clock's latency plus the register's own check, the largest over the registers. Recovery and removal at the reset synchronizers count as setup and hold.
+- Clock-to-output: the late and the early arrival at the output from the clock edge at the clock pin, clock tree included, at each load of the table (1.44 to 92.16 fF), with the parasitics read again after each change of load, and the output transition at that load.
+- Input to output, in shift only: the late and the early delay from ``rst_n`` to ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid``, and from ``cfg_rst_n`` to ``cfg_ack``, at each load. With ``test_mode`` high the resets bypass their synchronizers and force these outputs low directly.
+- The ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs stay as the timing model wrote them (see Clocks).
+
+In the shift views ``scan_in``, ``scan_out`` and ``scan_en`` have arcs, ``scan_in[7]`` and ``scan_out[7]`` on ``cfg_clk`` and the others on ``clk``. ``scan_en`` has arcs on both clocks, because it also drives the scan enables of chain 7, and the shift SDC times it on ``clk``. The resets are inputs on their own clocks there, as in the shift SDC.
 
 The views leave out:
 
-- The 5% derates and the SRAM's 10% derate. The timing model sets the derates aside while it writes, and no derate applied at the top can restore them on setup and hold arcs. The most optimistic arc at SS is given under Known limits.
 - The clock uncertainty. The top applies its own.
-- The early clock-to-output. Each output has one arc, the late one, which the top would also use for hold at its receivers (see Known limits).
-- The input transition. The arcs were written from undriven pins and do not change with the slew that the top's drivers give.
-- Shift and mbist. The views are func only, so ``scan_en`` and ``test_mode`` have no arcs, and the scan and BIST paths need flat timing.
-- The resets. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` alone, which the timing model does not carry, so neither pin has an arc. Inside the block the bound of one core period leaves over 1 ns at SS, and the top can treat both pins as asynchronous inputs.
+- The input transition. The arcs are timed from undriven pins and do not change with the slew that the top's drivers give.
+- ``test_mode``. Case analysis holds it at 0 in func and at 1 in shift, so it has no arc in any view, and the top must hold it steady within a mode.
+- The mbist mode, which has no view. BIST paths need flat timing.
+- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. Inside the block the bound leaves over 1 ns at SS, and the top can treat both pins as asynchronous inputs in func.
 - Ports with no timing in func. ``cfg_rdata[31:16]`` and ``stq_mask[0]`` are driven by constants, and ``cfg_wdata[31:4]`` drive nothing, since no register takes more than the low four bits of a write (see Camaqua-DXU interface, section Register port).
 
 ``make check-views`` holds the views to the design (see Checks).
@@ -328,8 +364,8 @@ Hand-off
    * - ``dxu.lef``
      - abstract LEF
      - ``make views``
-   * - ``dxu_slow.lib``, ``dxu_fast.lib``
-     - Liberty views at SS and FF
+   * - ``dxu_MODE_CORNER_late.lib``, ``dxu_MODE_CORNER_early.lib``
+     - late and early Liberty views of func and shift at SS (``slow``) and FF (``fast``), eight files
      - ``make views``
    * - ``dxu.v``, ``dxu.spef``
      - final netlist and its extracted parasitics
@@ -353,37 +389,49 @@ Hand-off
 Checks
 ------
 
-``make check-views`` holds the views to the routed database. The abstract must have the database's size, and every pin must have the same direction, layer and rectangles, with no obstruction over the notch. Each corner's Liberty view is instantiated in a wrapper and timed with the clocks, uncertainty, loads and port clocks of the func SDC, every port delay at 0 and no port driver. Each port's worst setup and hold slack must lie within 5 ps of flat timing of the routed database with its parasitics under the same constraints and the func SDC, with the derates set aside as in the view. The output hold slack is reported but not judged, since the view has no early clock-to-output. ``make check-views-fault`` shows the check failing on views with one LEF pin moved and one setup arc shortened by 20 ps (``tests/cases/bad_views.py``).
+``make check-views`` holds the views to the routed database. The abstract must have the database's size, and every pin must have the same direction, layer and rectangles, with no obstruction over the notch. Each Liberty view is instantiated alone in a wrapper and timed with the clocks, uncertainty, loads and port clocks of its mode's SDC, every port delay at 0 and no port driver. Each port's worst setup and hold slack must lie within 5 ps of flat timing of the routed database with its parasitics and derates, under the same constraints, the mode's SDC and the view's corner. A late view is judged on setup at the outputs and an early view on hold at the outputs, and both on setup and hold at the inputs. A path from an input straight to an output counts at the output. The output check that a view does not serve is reported, and shows what that view would leave out if a top used it for both checks. ``make check-views-fault`` shows the check failing on views with one LEF pin moved, the setup arc of ``fil_valid`` in the late func view at SS 20 ps short, and the clock-to-output of ``cmp_valid`` in the early func view at FF 20 ps late (``tests/cases/bad_views.py``). It names each of the three.
 
-The views of the second clean make signoff fail the check. Their abstract obstructs the notch on 20 layers, and their arcs counted the specification's port driver into the clock latency and timed the output loads before the parasitics were read again. The present ``flow/views.tcl`` wrote views from that database that pass at both corners, and the views of the final run pass too.
+We wrote the views from release 1.1's final database (the ECO's routed database and its SPEF) with commit 2720c78 and checked them with commit 965b507. The abstract and all eight views pass. Every input arc lies within 0.05 ps of flat timing, and the outputs differ by at most 1.0 ps, at the specification's 4 fF load between two points of the tables. The reset bound in func is reported from flat timing alone, with at least 1026.8 ps of slack at SS and 1104.9 ps at FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - views
-     - abstract
-     - arcs outside 5 ps at SS
-     - worst difference at SS
-     - arcs outside 5 ps at FF
-     - worst difference at FF
-   * - second clean make signoff
-     - notch obstructed
-     - 702
-     - 70.3 ps (output ``fil_ready``)
-     - 698
-     - 26.3 ps (output ``stq_valid``)
-   * - second clean make signoff's database, present views script
-     - pass
-     - 0
-     - 0.3 ps
-     - 0
-     - 0.3 ps
-   * - final run
-     - pass
-     - 0
-     - 0.3 ps (output ``stq_mask[6]``)
-     - 0
-     - 0.3 ps (output ``stq_mask[11]``)
+   * - view
+     - port checks compared
+     - largest judged difference
+     - check not judged, largest difference
+   * - ``dxu_func_slow_late.lib``
+     - 896
+     - 1.0 ps (output setup, ``iss_ready[0]``)
+     - output hold, 361.7 ps (``cmp_valid``)
+   * - ``dxu_func_slow_early.lib``
+     - 896
+     - 0.9 ps (output hold, ``iss_ready[0]``)
+     - output setup, 363.4 ps (``cmp_valid``)
+   * - ``dxu_func_fast_late.lib``
+     - 896
+     - 0.4 ps (output setup, ``iss_ready[0]``)
+     - output hold, 234.8 ps (``cmp_valid``)
+   * - ``dxu_func_fast_early.lib``
+     - 896
+     - 0.4 ps (output hold, ``iss_ready[0]``)
+     - output setup, 242.0 ps (``cmp_valid``)
+   * - ``dxu_shift_slow_late.lib``
+     - 902
+     - 0.8 ps (output setup, ``iss_ready[0]``)
+     - output hold, 80.8 ps (``cmp_data_exc``)
+   * - ``dxu_shift_slow_early.lib``
+     - 902
+     - 0.9 ps (output hold, ``iss_ready[0]``)
+     - output setup, 100.6 ps (``fil_ready``)
+   * - ``dxu_shift_fast_late.lib``
+     - 902
+     - 0.4 ps (output setup, ``iss_ready[0]``)
+     - output hold, 46.1 ps (``stq_valid``)
+   * - ``dxu_shift_fast_early.lib``
+     - 902
+     - 0.4 ps (output hold, ``iss_ready[0]``)
+     - output setup, 57.1 ps (``fil_ready``)
 
 Release 1.1
 -----------
@@ -394,7 +442,7 @@ For the chip team:
 
 - The outline, the pins and their order, the bumps, the power grid, the clock tree and every release 1.0 cell keep their places. 76 cells were added next to the five counter registers and at the drivers of five long inputs, and 10 removed (``runs/eco1.rst``).
 - The hand-off of release 1.1 comes from ``make handoff ECO=eco1`` into ``build/eco1/handoff``, with the same files as release 1.0: routed database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, the scan chains (unchanged), the IR maps and the virus activity of the patched RTL. The netlist, the SPEF, the GDS, the database and the Liberty views are new. The abstract LEF is byte for byte release 1.0's. The SDCs hold the same constraints, except that the ``cfg_clk`` port delays count from the clock pin of ``u_cfg_port.cfg_rdata[10]`` where release 1.0's counted from ``cfg_rdata[7]``, since the interface constraints count from the ``cfg_clk`` register nearest the mean clock arrival, and the rerouted wires changed which one that is.
-- ``make check-views ECO=eco1`` passes on release 1.1's views: the abstract matches the database, and no port arc of either corner's Liberty view lies more than 0.3 ps from flat timing. The late clock-to-output overstates hold at the receivers by up to 305.3 ps at SS and 200.6 ps at FF (``cmp_valid``), against 303.1 and 199.4 ps in release 1.0, and the derate margins of Known limits stand as they are (38.3 ps at SS on ``fil_ready``, 22.7 ps at FF on ``cmp_valid``).
+- ``make check-views ECO=eco1`` passes on release 1.1's views: the abstract matches the database, and no port arc of either corner's Liberty view lies more than 0.3 ps from flat timing. Those views held the late clock-to-output only, which overstates hold at the receivers by up to 305.3 ps at SS and 200.6 ps at FF (``cmp_valid``), against 303.1 and 199.4 ps in release 1.0, and had no derates, which left a port path up to 38.3 ps more slack at SS (``fil_ready``) and 22.7 ps at FF (``cmp_valid``) than flat timing with derates. The late and early views with derates (Liberty views) replace them.
 - Timing of release 1.1, routed and extracted: setup +29.0 ps at SS in func and mbist, +966.0 ps in shift, hold +11.2 ps at FF in every mode. Power under the virus 48.4 mW, static drop VDD 2.10% and VSS 2.22%, as in release 1.0.
 
 Known limits
@@ -402,8 +450,7 @@ Known limits
 
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
-- The Liberty views have no derates (see Liberty views). Timed through a view, a port path of the block shows up to 38.3 ps more slack at SS than flat timing with the 5% and 10% derates (output ``fil_ready``, and 34.8 ps on the input ``stq_ready``), and up to 22.7 ps more at FF (output ``cmp_valid``). The top must hold that margin on the block's port paths or time them flat. These figures come from ``make check-views`` on the views of the final run.
-- The late clock-to-output of the views overstates hold slack at the top's receivers by up to 303.1 ps at SS and 199.4 ps at FF (``cmp_valid`` at both), against flat timing, in the final run's views. Hold on paths out of the block must be timed flat.
+- The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
 - Timing margins of the final run are thin at the corners that bind: setup +30.9 ps at SS in func and mbist, hold +11.2 ps at FF. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
 - Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there, and the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
 - Release 1.1 is a base-layer ECO on release 1.0's database. The release 1.0 figures above hold for release 1.0, and the release 1.1 section gives what moved.

@@ -32,7 +32,7 @@ The run records in `runs/` give the commit and the tool lines behind each figure
 
 ## Hand-off
 
-`make handoff ECO=eco1` collects release 1.1's hand-off in `build/eco1/handoff`, and `make handoff` release 1.0's. `doc/integration.rst` holds the integration notes, with what release 1.1 changed for the chip team: outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits. `make handoff` collects the routed database, GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode, the IR maps and the virus activity, with a manifest of commit, target and checksum.
+`make handoff ECO=eco1` collects release 1.1's hand-off in `build/eco1/handoff`, and `make handoff` release 1.0's. `doc/integration.rst` holds the integration notes, with what release 1.1 changed for the chip team: outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits. `make handoff` collects the routed database, GDS, abstract LEF, late and early Liberty views of func and shift at SS and FF, netlist, SPEF, the SDC of each mode, the IR maps and the virus activity, with a manifest of commit, target and checksum.
 
 The IR maps of both rails before the hot-spot repair (`runs/ir_before_VDD.png`, `runs/ir_before_VSS.png`, first full pass) and after it (`runs/ir_after_VDD.png`, `runs/ir_after_VSS.png`, fourth clean make signoff, equal to the release run's) are drawn by `make ir-maps` in one scale, ten steps of 1.68 mV up to the 16.8 mV limit. `runs/hot_spot_repair.rst` traces each hot spot to its fix, and `runs/virus_run.rst` gives the virus run's rates, toggles and power by unit.
 
@@ -52,9 +52,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make slvt SLVT_DESIGN=...` | the SLVT share of cells of a database or netlist |
 | `make clock-skew CLOCK_DB=... CLOCK_SPEF=...` | clock insertion delay at both corners, and every SRAM clock pin within 25 ps of the registers' mean latency |
 | `make cts global_route route eco final` | clock tree, global routing with repair, detailed routing and fill, the ECO on the extracted routed database, then GDS, netlist, parasitics and the timing of each mode |
-| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the flat SDC of each mode |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, late and early Liberty views of func and shift at SS and FF with the derates in their arcs, netlist, SPEF and the flat SDC of each mode |
 | `make ir-maps` | one static IR drop map per rail, drawn from the voltage files of the sign-off ir check |
-| `make check-views` | the abstract LEF against the routed database (size, pins, the clear notch) and each corner's Liberty view against flat timing of the routed database; `make check-views-fault` shows it failing on views with a moved pin and an edited arc |
+| `make check-views` | the abstract LEF against the routed database (size, pins, the clear notch) and every Liberty view against flat timing of the routed database with derates; `make check-views-fault` shows it failing on views with a moved pin, a short setup arc and a late early arc |
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
