@@ -562,7 +562,10 @@ handoff: views
 # failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check
 SIGNOFF_FLAGS ?=
-signoff: final views bumps-check
+# The four view sessions run side by side, since each times one mode and
+# corner on one thread for most of its time.
+signoff: final bumps-check
+	$(MAKE) --no-print-directory -j 4 NUM_CORES=2 views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
