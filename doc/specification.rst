@@ -731,6 +731,75 @@ The pins go by edge and interface. Each group is spread evenly over its stretch 
 
 The tightest group, ``cfg_*``, still gives each pin about seven M4 tracks. The east pins run along the whole east edge of the long leg, so about 32 of them lie beside B3, whose pinless east edge is 4.8 um from the die edge, and their nets leave through that strip or above M4. Signals route on M1 to M7, and M8 and M9 carry power only.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries spare cells, so that a small logic change can be made in the metal layers alone. The mix follows the changes that the block has needed. Release 1.1's change, written by hand, takes at each changed bit one AO21, or an AND3 and an OR2, and a buffer at the driver of each input that comes from across the die. A change to one register also needs a NAND2, a NOR2, an inverter, a two-input multiplexer and a flop. The kit has no MUX2, so an AO22 with the group's inverter on its select stands in for one. Each group holds ten spares and one tie cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per group
+   * - AO21
+     - ``AO21x1_ASAP7_75t_R``
+     - 2
+   * - AND3, OR2
+     - ``AND3x1_ASAP7_75t_R``, ``OR2x2_ASAP7_75t_R``
+     - 1 each
+   * - NAND2, NOR2, inverter
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``, ``INVx1_ASAP7_75t_R``
+     - 1 each
+   * - multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+   * - buffer
+     - ``BUFx4f_ASAP7_75t_R``
+     - 1
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_L``
+     - 1
+   * - tie
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The gates are RVT, the block's most common flavour, at x1, or x2 for the OR2, whose smallest size in the kit is x2. The buffer is the one that release 1.1 put at its long inputs. The flop is the block's own scan flop, so it can stand in for a register with the same timing. No spare is SLVT, so the SLVT share can only fall.
+
+Every register must lie within 20 um of a spare of each kind, measured between cell centres along x and y, because a rewire runs that far in metal. The groups are placed after global placement and before the scan stitch, on a staggered lattice: rows 16 um apart, points 32 um apart along a row, and every other row shifted by 16 um. Every point then lies within 16 um of a lattice point, which is the 20 um reach less 3 um for legalization and for the group's own extent (2.05 by 0.81 um), and less 1 um for snapping to the site grid. A lattice point in a macro, its 1 um halo, a bank channel or the notch moves to the nearest free site. The channels keep their rows for the SRAM inputs' hold buffers, but the placer also puts registers there, up to 17 um from the nearest free site. Each such register gets a group within 1 um of the nearest site that it can have, beside its row or at the channel's mouth. Groups that no register needs are then dropped, and the place stage legalizes the rest.
+
+The inputs of a group share its tie cell. The gates, the tie cell and its net are dont_touch, so repair neither sizes nor removes them, and the place stage's ``repair_tie_fanout`` leaves that tie as it is. The spare flop is not dont_touch, because the clock tree builder stops on a dont_touch sink (ODB-0370). Only its D is tied. CLK is on ``clk`` below no clock gate, SE is on ``scan_en``, and SI and QN lie in one of chains 0 to 6, through the stitch at global placement and the restitch after the tree. A change that uses the flop rewires D and the new load of QN, and leaves the clock and the chain as they are.
+
+The floorplan check holds the rule at global placement: every group has its mix at its masters, every spare input is tied, the gates are dont_touch, every spare flop is on a ``clk`` chain, and every register lies within 20 um of a spare of each kind. ``make flow-faults`` plants a copy with the group that most registers lie near removed, one spare input untied and one spare flop's SI tied, and the check names each of them.
+
+The figures below come from the spare-cell run, commit 186e7cf from release 1.0's synthesis through detailed routing. The same check ran on the databases of global placement, placement, the clock tree and detailed routing. The ECO stage and sign-off's timing were not run on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - spare-cell run (commit 186e7cf)
+   * - groups
+     - 52, of which 26 in the long leg and 26 in the short leg: 47 lattice points, 23 groups added at registers that the lattice left beyond the step, most of them in bank channels, and 18 dropped
+   * - cells added
+     - 520 spares, 1.03% of release 1.1's 50,450 standard cells, and 52 tie cells, together 63.7 um2
+   * - farthest register from a spare of the worst kind
+     - 18.8 um (NOR2) at global placement, after legalization, after the clock tree and after detailed routing
+   * - legalization
+     - spares moved 0.37 um on average and 3.19 um at most from global placement to the clock tree, and 4 of them by up to 0.81 um in global routing's legalization
+   * - chains
+     - 807 flops in each of chains 0 to 6, 48 in chain 7
+   * - later stages
+     - every spare kept its master and stayed in its group through detailed routing; the 52 tie cells were left alone by ``repair_tie_fanout``, and the tree builder clocks every spare flop from a leaf buffer
+   * - scan and sign-off
+     - the scan shift simulation shifts all eight chains of a netlist written from the clock tree's database; sign-off's structure, equiv, rtl, crossings, grid, placement and macros checks pass on that database
+   * - timing after global routing and repair
+     - setup +23.4 ps at SS and hold +14.8 ps at FF, against +5.0 ps and +15.3 ps at the same stage of release 1.0
+   * - detailed routing
+     - no violation, no antenna violation
+
+The group sites and the layers that a metal-only change touches are given in the integration notes, section Release 1.2 spare cells.
+
 Power grid
 ----------
 
