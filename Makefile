@@ -238,6 +238,25 @@ $(VIEWS)/dxu_%.sdc: $(BUILD)/final_timing.hash flow/views.tcl
 check_floorplan: $(BUILD)/4_1_global_place.odb
 	mkdir -p $(BUILD)/logs && CHECK_DB=$< $(RUN_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
+# The same check on the final database, where the utilization is reported only
+FLOORPLAN_DB ?= $(BUILD)/6_final.odb
+.PHONY: floorplan-final floorplan-final-fault
+floorplan-final:
+	mkdir -p $(CHECK_OUT)/floorplan
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_ROUTED=1 $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_OUT)/floorplan/check.log 2>&1 || { grep '^FAIL' $(CHECK_OUT)/floorplan/check.log; tail -n 2 $(CHECK_OUT)/floorplan/check.log; exit 1; }
+	grep -E '^(Utilization|Scan chains|Spare cells|FLOORPLAN)' $(CHECK_OUT)/floorplan/check.log
+
+# ... and on a copy of it with one signal net on M8
+floorplan-final-fault:
+	mkdir -p $(CHECK_OUT)/floorplan
+	CHECK_DB=$(FLOORPLAN_DB) BAD_DB=$(CHECK_OUT)/floorplan/bad.odb $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  tests/cases/signal_on_m8.tcl > $(CHECK_OUT)/floorplan/plant.log 2>&1
+	if CHECK_DB=$(CHECK_OUT)/floorplan/bad.odb CHECK_ROUTED=1 $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan/bad.log 2>&1; then \
+	  echo "the floorplan check passed a final database with cmp_valid on M8"; exit 1; fi
+	grep '^FAIL net cmp_valid' $(CHECK_OUT)/floorplan/bad.log
+
 # The sign-off configuration carries the bump list that the grid was built for
 bumps-check: $(BUILD)/3_pdn.odb
 	@grep '^sources\.' $(BUILD)/dxu_bumps.toml > $(BUILD)/bumps.built
@@ -449,6 +468,14 @@ pin-check:
 	  { head -n 20 $(CHECK_OUT)/pin_table.diff; echo "the pin table of $(PIN_DB) differs from doc/integration_pins.rst"; exit 1; }
 	@echo "pin table of $(PIN_DB) equals doc/integration_pins.rst"
 
+# SPARE TABLE
+# doc/integration_spares.rst is made by this target from the final database
+SPARE_DB ?= $(BUILD)/6_final.odb
+.PHONY: spare-table
+spare-table:
+	SPARE_DB=$(SPARE_DB) SPARE_DB_NAME=$(SPARE_DB) SPARE_CHAINS=$(SCAN_CHAINS) SPARE_TABLE=doc/integration_spares.rst \
+	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/spare_table.tcl
+
 # IR MAPS
 # One map per supply net from the voltage files of the sign-off ir check, at
 # the typical supply that it analyses. IR_DEF must come from the database that
@@ -560,7 +587,7 @@ handoff: views
 # configuration. The project's own checks then run on the final views and
 # the sign-off figures, whatever the verdict, and the target fails if either
 # failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
-PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check
+PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check floorplan-final
 SIGNOFF_FLAGS ?=
 # The four view sessions run side by side, since each times one mode and
 # corner on one thread for most of its time.

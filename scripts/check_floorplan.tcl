@@ -56,7 +56,10 @@ foreach inst [$block getInsts] {
 }
 set share [expr {$used / $core_area}]
 puts [format "Utilization %.1f%% of the L-shaped core (%.1f of %.1f um2)" [expr {100 * $share}] $used $core_area]
-if {abs($share - $utilization) > 0.03} {
+# The specification's 53% is the starting figure. The tree, repair and the
+# spares add cells later, so a routed database reports it only.
+set routed [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)}]
+if {!$routed && abs($share - $utilization) > 0.03} {
   fail [format "utilization %.1f%% is not within 3 points of %.0f%%" [expr {100 * $share}] [expr {100 * $utilization}]]
 }
 
@@ -446,13 +449,16 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top} {
-        fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top} {
+        fail "net [$net getName] is routed on [$layer getName]"
         break
       }
     }
