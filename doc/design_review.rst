@@ -1,7 +1,7 @@
 Camaqua-DXU design review
 =========================
 
-The plan was reviewed twice from the requirements and the plan alone, a later change to the issue lanes was reviewed the same way from the specification and the RTL, and release 1.1's counter rule from the interface document and its patch. Each review worked concrete cases through the design step by step. Every row below gives the failing case, its severity, the fix now in the specification (Camaqua-DXU specification and Camaqua-DXU interface), and the bench run or script that covers it. Bench runs are named by their ``+test`` argument.
+The plan was reviewed twice from the requirements and the plan alone, a later change to the issue lanes was reviewed the same way from the specification and the RTL, release 1.1's counter rule from the interface document and its patch, and the plan and the changed documents of release 1.2 from themselves alone. Each review worked concrete cases through the design step by step. Every row below gives the failing case, its severity, the fix now in the specification (Camaqua-DXU specification and Camaqua-DXU interface), and the bench run or script that covers it. Bench runs are named by their ``+test`` argument.
 
 Plan review
 -----------
@@ -195,3 +195,107 @@ These cases were worked through and held.
 - A clearing write caught by ``cfg_rst_n`` either takes effect under the new rule or not at all, since the counter acts only on the core-side write strobe, which the patch leaves as it was. No run of the patch places a clearing write under ``cfg_rst_n``.
 - A read in the cycle of an event returns the count before it. Covered by the read search of ``clear_meets_event``, whose "event one cycle before the clear" check would fail if a read saw its own cycle's event.
 - A read followed by a clear still loses the events between the two accesses, a full handshake apart, in both releases. Only an access that reads and clears at once would close that gap, and none is planned.
+
+Release 1.2 plan review
+-----------------------
+
+The plan of release 1.2 (hold buffers repaired at their cause, spare cells, late and early views) was read once by one reader from the requirements, the plan and the run records, before the work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - ``write_timing_model`` writes the late clock-to-output only and sets the derates aside, so an early view at FF would still carry the late arc, 200.6 ps optimistic on ``cmp_valid``.
+     - serious
+     - ``flow/view_arcs.tcl`` times every arc again flat, late and early, with the derates, at each load of the tables.
+     - ``make check-views``, and its fault run with the early arc of ``cmp_valid`` 20 ps late
+   * - 2
+     - Sign-off draws its DRC windows by wiring, and the seeds of ``make drc-seeds`` were chosen on release 1.0's wiring, while the target only printed a count.
+     - serious
+     - Seeds chosen again on release 1.2's final database, and the target fails unless every window with layout was judged.
+     - ``make drc-seeds``
+   * - 3
+     - A spare flop added after the stitch is in no chain, which the scan shift simulation rejects, and an SI driven by a tie cell stops the hold-buffer count.
+     - serious
+     - Spare flops are placed before the stitch, on ``clk`` with only D tied, and stitched into chains 0 to 6.
+     - ``make scan-sim``, ``make hold-buffers``, ``make floorplan-final``
+   * - 4
+     - ``repair_timing`` takes one hold margin a call, and SI and D share a flop's clock pin, so margins by class need a stated mechanism. The tree already lost 14.6 ps on one endpoint.
+     - minor
+     - Margins follow each view's loss by class, one margin a stage, and the ECO catches the tail, measured again at its new count (specification, Timing closure).
+     - ``runs/hold_margins.rst``, release 1.2 run record
+   * - 5
+     - The bench run of release 1.1's counter rule ran only under the ECO's configuration.
+     - minor
+     - ``registers,clear_meets_event`` joins the main configuration's bench runs.
+     - sign-off bench and gatesim
+   * - 6
+     - Release 1.1's commit holds release 1.0's RTL, so its lock check fails beside the new lock.
+     - minor
+     - The README says to rebuild it with no lock beside it, or beside that release's lock.
+     - README
+
+Review of release 1.2
+---------------------
+
+The changed sections of the specification (Timing closure, Spare cells) and of the integration notes (Liberty views, Release 1.2 spare cells) were reviewed with the plan of release 1.2 alone, by a reader who had no part in them. Seven cases were worked through them with numbers, and the public sources of OpenSTA's timing model writer and OpenROAD's parasitics estimator were read to check two claims.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 9 32 15
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The ECO's margin of 10 ps was given as 4.5 + 2.3 + 3.0 ps, with no term for the nets of its own new hold buffers, and its loss was measured where it inserted one buffer. An across-leaf link repaired to 10.0 ps would sign off at -0.5 ps if the terms stacked.
+     - moderate
+     - The specification names the three terms and the mechanism that times changed nets, and the ECO's loss was measured again at release 1.2's count of 107 ECO buffers. The worst hold at sign-off is +10.0 ps at FF.
+     - release 1.2 run record, ECO loss at release 1.2's count
+   * - 2
+     - The specification said that split nets are estimated again from placement without saying how. ``estimate_parasitics -placement`` alone would turn the whole ECO view into a placement view, 11.5 ps optimistic at the 99th percentile.
+     - moderate
+     - The specification says that every net is estimated first and the extraction read over it, so only nets that repair changes fall back to the estimate.
+     - ``runs/hold_margins.rst``, split-net session
+   * - 3
+     - The tree's largest losses (14.6 ps in an earlier record, 18.4 ps in the measurement) lie above its 12 ps margin, and the specification gave percentiles only.
+     - minor
+     - The specification gives the largest losses and the stage that sees them.
+     - ``runs/hold_margins.rst``
+   * - 4
+     - The global-route margin of 9 ps lies below the ECO's 10 ps, so an endpoint that global routing lifts to between 9 and 10 ps is buffered again in the ECO.
+     - minor
+     - None in release 1.2. In its run the ECO repaired 103 endpoints with 107 buffers, 7.6% of the 1,409 hold buffers. A global-route margin of 11 ps would move such repairs to global routing rather than remove them, and the change was left for a later implementation.
+     - release 1.2 run record
+   * - 5
+     - The closure section gave "the 5,600 links" and buffer figures that did not add up (4,909 on links against 3,879 + 1,036 by reach).
+     - minor
+     - The section gives the measured link counts of both releases and says where the 6 buffers may lie.
+     - ``make hold-buffers``
+   * - 6
+     - A one-register change that needs the multiplexer (an AO22 with an inverter on its select) and an inverter of its own needs two inverters, and a group holds one.
+     - moderate
+     - None in release 1.2. The group's NAND2 or NOR2 with both inputs joined serves as a second inverter, and the next group lies within 32 um. The integration notes say so.
+     - ``doc/integration_spares.rst``
+   * - 7
+     - The 20 um reach was checked at global placement only, while legalization moved spares up to 3.19 um.
+     - moderate
+     - ``make floorplan-final`` holds the reach, ties and chains on the final database in ``make signoff``. Release 1.2's final database has every register within 19.1 um of a spare of each kind.
+     - ``make floorplan-final``, and its fault run with a signal on M8
+
+These cases were worked through and held.
+
+- A scan link within one leaf has about 18 ps of hold before any buffer, above every stage's margin plus its loss, so no stage buffers it, and it signs off at about +18 ps.
+- A link one level up (about 14 ps) with the largest losses measured reads 20.4, 19.0 and 18.5 ps in the three views, so no stage buffers it either.
+- An SRAM input's losses (4.2, 5.1 and 0.6 ps at the 99th percentile) lie under the three margins, so at least +9.4 ps remains over its 50 ps hold check.
+- A spare gate's open output cannot be observed, so equivalence holds, and the tie cell and its net are dont_touch. The gates draw leakage only (61 nW for all of them in the release 1.2 run), and the 57 spare flops draw 60.9 uW of clock power.
+- A spare flop loads 0 in capture, shifts through SE and SI, is clocked by the tree builder since it is not dont_touch, and sits on its own leaf's link.
+- A top that reads the early view for hold at a receiver of ``cmp_valid`` gets the early, derated arc. Derating the views again is pessimistic and the notes say how to undo it. A top that reads only the late view is optimistic on hold, as the notes say.

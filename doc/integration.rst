@@ -448,124 +448,15 @@ For the chip team:
 Release 1.2 spare cells
 -----------------------
 
-Release 1.2 lays down 52 groups of spare cells, so that a later change of a few registers can be made in the metal layers alone. Each group holds two AO21, one each of AND3, OR2, NAND2, NOR2, inverter, AO22 (which stands in for a multiplexer) and ``BUFx4f``, an ``SDFHx1`` scan flop, and one ``TIELOx1`` that holds every spare input low (Camaqua-DXU specification, section Spare cells). Every register lies within 20 um of a spare of each kind, measured along x and y. The spare gates have no output net and draw leakage only.
+Release 1.2 lays down 57 groups of spare cells, so that a later change of a few registers can be made in the metal layers alone. Each group holds two AO21, one each of AND3, OR2, NAND2, NOR2, inverter, AO22 (which stands in for a multiplexer) and ``BUFx4f``, an ``SDFHx1`` scan flop, and one ``TIELOx1`` that holds every spare input low (Camaqua-DXU specification, section Spare cells). Every register lies within 20 um of a spare of each kind, measured along x and y, and ``make floorplan-final`` holds that on the final database. The spare gates have no output net and draw leakage only.
 
-- The spare flops are scan flops on chains 0 to 6. Each is clocked by ``clk`` below no clock gate, has SE on ``scan_en`` and its D tied low, so in capture it loads 0. A pattern generator must take them as part of the chains. In the spare-cell run each of chains 0 to 6 held 807 flops, against 799 or 800 in release 1.1, and chain 7 kept its 48. The hand-off's chain report lists every position.
-- The sites below are the centres of the groups after the clock tree of the spare-cell run (commit 186e7cf), as the floorplan check prints them. The release places them again from its own global placement, so a change to an earlier stage can move them.
+- The spare flops are scan flops on chains 0 to 6. Each is clocked by ``clk`` below no clock gate, has SE on ``scan_en`` and its D tied low, so in capture it loads 0. A pattern generator must take them as part of the chains. In release 1.2 chains 0 to 6 hold 807 or 808 flops, against 799 or 800 in release 1.1, and chain 7 keeps its 48. The hand-off's chain report lists every position.
+- A multiplexer made of the AO22 takes the group's inverter for its select. A change that also needs an inverter of its own takes the group's NAND2 or NOR2 with both inputs joined, or a spare of the next group, which lies within 32 um.
+- The groups, their centres and the chain position of each spare flop are in the table below, written by ``make spare-table`` from the final database.
 
-.. list-table::
-   :header-rows: 1
+.. include:: integration_spares.rst
 
-   * - group
-     - centre (um)
-     - group
-     - centre (um)
-   * - 0
-     - (161.0, 1.6)
-     - 26
-     - (112.0, 64.9)
-   * - 1
-     - (17.0, 1.7)
-     - 27
-     - (64.9, 81.0)
-   * - 2
-     - (49.0, 1.5)
-     - 28
-     - (97.1, 76.5)
-   * - 3
-     - (80.9, 1.6)
-     - 29
-     - (74.9, 96.9)
-   * - 4
-     - (113.0, 1.6)
-     - 30
-     - (104.5, 105.9)
-   * - 5
-     - (2.0, 17.0)
-     - 31
-     - (115.0, 49.6)
-   * - 6
-     - (32.9, 16.9)
-     - 32
-     - (169.1, 50.0)
-   * - 7
-     - (64.9, 16.8)
-     - 33
-     - (169.0, 47.8)
-   * - 8
-     - (97.0, 17.0)
-     - 34
-     - (114.9, 51.7)
-   * - 9
-     - (129.0, 17.0)
-     - 35
-     - (88.5, 76.4)
-   * - 10
-     - (161.0, 17.0)
-     - 36
-     - (46.8, 76.6)
-   * - 11
-     - (16.9, 32.7)
-     - 37
-     - (104.2, 95.1)
-   * - 12
-     - (48.9, 33.0)
-     - 38
-     - (104.6, 90.3)
-   * - 13
-     - (80.9, 32.9)
-     - 39
-     - (75.1, 103.2)
-   * - 14
-     - (113.0, 32.9)
-     - 40
-     - (104.3, 101.2)
-   * - 15
-     - (145.1, 22.7)
-     - 41
-     - (10.0, 94.8)
-   * - 16
-     - (169.4, 33.0)
-     - 42
-     - (10.1, 93.4)
-   * - 17
-     - (1.9, 48.7)
-     - 43
-     - (9.8, 98.3)
-   * - 18
-     - (32.9, 48.8)
-     - 44
-     - (26.2, 76.4)
-   * - 19
-     - (64.9, 48.7)
-     - 45
-     - (64.9, 105.7)
-   * - 20
-     - (97.1, 48.7)
-     - 46
-     - (63.9, 104.7)
-   * - 21
-     - (115.1, 48.2)
-     - 47
-     - (63.7, 101.5)
-   * - 22
-     - (2.2, 65.1)
-     - 48
-     - (63.7, 102.7)
-   * - 23
-     - (16.7, 65.1)
-     - 49
-     - (63.7, 97.7)
-   * - 24
-     - (48.8, 65.0)
-     - 50
-     - (63.7, 99.4)
-   * - 25
-     - (80.8, 65.1)
-     - 51
-     - (63.7, 94.7)
-
-A metal-only change rewires spare inputs from their tie net to functional nets, and connects the spare's output. The cells' pins are on M1. The table counts the nets that use each layer in two routed databases. In the spare-cell run's detailed route, the tie net of each group joins its ten spares within about 2 by 1 um. Release 1.1's database gives what the flow draws for the other tie nets, each a tie cell about 1 um from its load, and for the nets of the cells that ECO 1 added, five of them from drivers over 30 um away.
+A metal-only change rewires spare inputs from their tie net to functional nets, and connects the spare's output. The cells' pins are on M1. The table counts the nets that use each layer in two routed databases. In the spare-cell run's detailed route, the tie net of each group joins its ten spares within about 2 by 1 um. The spare-cell run (commit 186e7cf, 52 groups from release 1.0's synthesis) routed them so. Release 1.1's database gives what the flow draws for the other tie nets, each a tie cell about 1 um from its load, and for the nets of the cells that ECO 1 added, five of them from drivers over 30 um away.
 
 .. list-table::
    :header-rows: 1
@@ -599,7 +490,7 @@ A metal-only change rewires spare inputs from their tie net to functional nets, 
      - 19
      - 4
 
-A metal-only change with the spares therefore changes the masks from M1 and V1 up to the highest layer that its new wires take. Cutting a spare input from its tie changes the group's tie net, which lies on M1 to M3 with V1 and V2, and on M4 with V3 in 8 of the 52 groups. A short connection takes M1 to M4 with V1 to V3, as nearly every tie net of release 1.1 does, and a connection across the die can go up to M7 with V6, as 4 of ECO 1's 157 nets did. The layers below M1 stay as they are, and so do M8 and M9, which carry power only.
+A metal-only change with the spares therefore changes the masks from M1 and V1 up to the highest layer that its new wires take. Cutting a spare input from its tie changes the group's tie net, which lies on M1 to M3 with V1 and V2, and on M4 with V3 in 8 of the 52 groups of the spare-cell run. A short connection takes M1 to M4 with V1 to V3, as nearly every tie net of release 1.1 does, and a connection across the die can go up to M7 with V6, as 4 of ECO 1's 157 nets did. The layers below M1 stay as they are, and so do M8 and M9, which carry power only.
 
 Known limits
 ------------

@@ -936,11 +936,11 @@ Hold was first repaired with 25, 20 and 10 ps, each the largest loss seen on any
      - 0.6
      - 0.4
 
-The tree and global-route margins cover the 99th percentile of their own view's loss in every class, except the tree's port paths, whose budgets move with each view's clock estimate and which global routing sees within 9 ps. What the earlier stages leave is caught by the ECO on extracted parasitics. Its margin covers its own largest loss (4.5 ps), about 2.3 ps from the FF arcs of some RVT XOR2, XNOR2 and HA cells that are dropped with both corners loaded, and up to 3.0 ps on the nets that its own slew repair splits. Those nets are estimated again from placement before hold repair, so their stale extraction is not used. One margin a stage serves every class, because the number of scan-link buffers is set by the slack that a link has before any buffer, not by its loss. In the tree's view no link within one leaf has less than 14.8 ps (median 20.1 ps), so the 12 ps margin leaves them alone, where 25 ps buffered nearly all of them.
+The tree and global-route margins cover the 99th percentile of their own view's loss in every class, except the tree's port paths, whose budgets move with each view's clock estimate and which global routing sees within 9 ps. The largest single losses of the tree's view lie above its margin (18.4 ps on a functional pin, 17.9 ps on a port path), and global routing, whose own largest loss is 11.9 ps, sees those endpoints with its estimate and repairs them there or leaves them to the ECO. What the earlier stages leave is caught by the ECO on extracted parasitics. Its margin covers three measured terms: its own largest loss on paths it leaves unchanged (4.5 ps), about 2.3 ps from the FF arcs of some RVT XOR2, XNOR2 and HA cells that are dropped with both corners loaded, and up to 3.0 ps on nets that its own repair changes. The stage estimates every net from placement first and then reads the extraction over that estimate. A net that repair changes afterwards (a net split by slew repair, or the nets of a new hold buffer) loses its extraction and is timed on the placement estimate, while every other net keeps its extraction. Measured on release 1.0's routed database, the endpoints behind the 15 nets that slew repair split read between 3.0 ps under and 0.4 ps over sign-off, where their stale extraction had read them 18.5 to 44.3 ps optimistic. One margin a stage serves every class, because the number of scan-link buffers is set by the slack that a link has before any buffer, not by its loss. In the tree's view no link within one leaf has less than 14.8 ps (median 20.1 ps), so the 12 ps margin leaves them alone, where 25 ps buffered nearly all of them.
 
 The scan chains are stitched again along the clock tree after it is built, so most links join flops on one leaf, whose hold check carries only the 8 ps uncertainty. In release 1.1, 383 of the 5,637 links crossed leaves.
 
-Release 1.2 holds the final database to at most 2,500 hold buffers in all and at most 1,000 on scan links, counted at FF by ``make hold-buffers``. A link within one leaf has about 18 ps of hold at sign-off before any buffer and a link one level up about 14 ps, while the loss of the global-route view has a median of 1.0 ps and a 95th percentile of 7.5 ps. Most of the 5,600 links therefore need no buffer once the margins follow the loss. In release 1.1 (``make hold-buffers`` on its final database) the 383 links across leaves held 371 hold buffers, and 1,495 hold buffers reached only functional pins or SRAM inputs, 135 of them SRAM inputs. Lower margins need fewer of both, so 2,500 leaves room for the functional paths and 1,000 for the links.
+Release 1.2 holds the final database to at most 2,500 hold buffers in all and at most 1,000 on scan links, counted at FF by ``make hold-buffers``. A link within one leaf has about 18 ps of hold at sign-off before any buffer and a link one level up about 14 ps, while the loss of the global-route view has a median of 1.0 ps and a 95th percentile of 7.5 ps. Most of the 5,637 links of release 1.1 (5,694 in release 1.2) therefore need no buffer once the margins follow the loss. In release 1.1 (``make hold-buffers`` on its final database) 4,909 hold buffers lay on the links as traced from each scan input, 371 of them on the 383 links across leaves, and 1,495 reached only functional pins or SRAM inputs, 135 of them SRAM inputs. Sorted by what each buffer's output reaches, 3,879 reached scan inputs only and 1,036 both scan and functional pins, 6 more than the traced links hold. The tracing leaves out the eight links from the ``scan_in`` ports, which may hold them, but this was not checked. Lower margins need fewer of both, so 2,500 leaves room for the functional paths and 1,000 for the links.
 
 Measured and estimated figures
 ------------------------------
