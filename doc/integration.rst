@@ -1,7 +1,7 @@
 Camaqua-DXU integration notes
 =============================
 
-Camaqua-DXU is handed to chip integration as one flat hard block, top module ``dxu``, in ASAP7. It sits beside the fixed-point unit, whose register file takes the notch at the block's northeast corner. These notes give what the level above needs: the outline, the pins, the power grid and its bumps, the clocks and resets, the timing views and their limits, and the test access. The outline and the pins are frozen and no later run moves them. Figures marked "final run" come from the fourth clean make signoff (commit 84deb7e, see the run records), which passed every sign-off check.
+Camaqua-DXU is handed to chip integration as one flat hard block, top module ``dxu``, in ASAP7. It sits beside the fixed-point unit, whose register file takes the notch at the block's northeast corner. These notes give what the level above needs: the outline, the pins, the power grid and its bumps, the clocks and resets, the timing views and their limits, and the test access. The outline and the pins are frozen and no later run moves them. Figures marked "final run" come from the clean make signoff of release 1.2 (commit 08617b1, run record Release 1.2), which passed every sign-off check.
 
 Outline and keep-outs
 ---------------------
@@ -91,15 +91,15 @@ The requirement allows a static drop of 3% per rail at 1.25 times the power-viru
      - at 1.25 times virus power
      - left for the levels above at 1.25 times
    * - VDD
-     - 2.10% (14.7 mV), in the channel between banks B2 and B3
-     - 2.62% (18.4 mV)
-     - 0.38% (2.6 mV)
+     - 2.20% (15.4 mV), in the channel between banks B2 and B3
+     - 2.75% (19.2 mV)
+     - 0.25% (1.8 mV)
    * - VSS
-     - 2.22% (15.6 mV), on the north edge of the short leg between banks R0 and R1
-     - 2.78% (19.4 mV)
-     - 0.22% (1.6 mV)
+     - 2.17% (15.2 mV), on the north edge of the short leg between banks R0 and R1
+     - 2.71% (19.0 mV)
+     - 0.29% (2.0 mV)
 
-The virus power in the final run was 48.4 mW at TT, 30.5 mW of it in the ten macros at the specified 3 mW each, from the bench's ``virus`` run on the final netlist with extracted parasitics. The IR maps before and after the grid repair are kept in the run records and go into the hand-off. The share left to the levels above is small, 1.6 mV on VSS at 1.25 times the virus power: the bumps, the package and the top's grid must drop less than that, or the top must feed the block's R0 to R1 channel better than the three VSS bumps do.
+The virus power in the final run was 47.96 mW at TT, 30.4 mW of it in the ten macros at the specified 3 mW each, from the bench's ``virus`` run on the final netlist with extracted parasitics. The IR maps before and after the grid repair are kept in the run records and go into the hand-off. The share left to the levels above is small, 1.8 mV on VDD and 2.0 mV on VSS at 1.25 times the virus power: the bumps, the package and the top's grid must drop less than that, or the top must feed the B2 to B3 channel and the R0 to R1 channel better than the block's three bumps of each rail do. Release 1.1 left 2.6 mV on VDD and 1.6 mV on VSS.
 
 Clocks
 ------
@@ -127,7 +127,7 @@ The block has two clock inputs, each with its own tree inside the block.
 
 The block's timing spends the uncertainty above on each clock, so the clock that the top delivers must have no more jitter than that. ``clk`` and ``cfg_clk`` need no phase relation. The only crossing between them is the register port, whose request and acknowledge pass through two-flop synchronizers inside the block, with address and data held stable while the synchronized handshake qualifies them. The block's constraints bound each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. The top needs no exception of its own for these paths, and in flat timing it must keep the block's.
 
-The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,599 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
+The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,656 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
 
 .. list-table::
    :header-rows: 1
@@ -139,26 +139,26 @@ The insertion delay below runs from the ideal clock edge at the pin, with the sp
      - max (ps)
    * - ``clk``
      - SS
-     - 250.2
-     - 268.7
-     - 290.0
+     - 232.9
+     - 257.9
+     - 274.6
    * - ``clk``
      - FF
-     - 142.2
-     - 158.2
-     - 182.0
+     - 132.7
+     - 149.1
+     - 166.1
    * - ``cfg_clk``
      - SS
-     - 60.6
-     - 61.5
-     - 62.1
+     - 59.6
+     - 60.5
+     - 62.0
    * - ``cfg_clk``
      - FF
-     - 34.6
-     - 35.4
+     - 33.7
+     - 34.7
      - 36.1
 
-All figures are from the final run. The port budgets count from the mean, so a register of the top that exchanges data with the block must see its clock edge at the same time as the block's registers, 268.7 ps after the pin at SS and 158.2 ps at FF. Sign-off holds the ``clk`` registers of the ports within 58.8 ps of that mean; the final run's widest was 22.5 ps, at FF. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, measured from an undriven pin without derates, for the top's clock tree builder to balance against.
+All figures are from the final run. Release 1.2 is placed and routed anew, so its tree is 10.8 ps shorter at SS and 9.1 ps at FF than release 1.1's (268.7 and 158.2 ps). The port budgets count from the mean, so a register of the top that exchanges data with the block must see its clock edge at the same time as the block's registers, 257.9 ps after the pin at SS and 149.1 ps at FF. Sign-off holds the ``clk`` registers of the ports within 58.8 ps of that mean; the final run's widest was 25.0 ps. The Liberty views carry the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``, measured from an undriven pin without derates, for the top's clock tree builder to balance against.
 
 Resets
 ------
@@ -311,15 +311,15 @@ The block has full scan in eight chains, stitched after global placement along t
      - clock
      - flops (final run)
      - inversions from scan in to scan out
-   * - 0, 2, 4
+   * - 0, 3
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 799
+     - 807
      - odd
-   * - 1, 3, 5, 6
+   * - 1, 2, 4, 5, 6
      - ``scan_in[n]``, ``scan_out[n]``
      - ``clk``
-     - 800
+     - 808
      - even
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
@@ -445,6 +445,19 @@ For the chip team:
 - ``make check-views ECO=eco1`` passes on release 1.1's views: the abstract matches the database, and no port arc of either corner's Liberty view lies more than 0.3 ps from flat timing. Those views held the late clock-to-output only, which overstates hold at the receivers by up to 305.3 ps at SS and 200.6 ps at FF (``cmp_valid``), against 303.1 and 199.4 ps in release 1.0, and had no derates, which left a port path up to 38.3 ps more slack at SS (``fil_ready``) and 22.7 ps at FF (``cmp_valid``) than flat timing with derates. The late and early views with derates (Liberty views) replace them.
 - Timing of release 1.1, routed and extracted: setup +29.0 ps at SS in func and mbist, +966.0 ps in shift, hold +11.2 ps at FF in every mode. Power under the virus 48.4 mW, static drop VDD 2.10% and VSS 2.22%, as in release 1.0.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid, placed, clocked and routed anew from the same RTL. Nothing that the ports show has changed.
+
+For the chip team:
+
+- The boundary is release 1.1's. The die, the core, every pin's shape, layer, place and order, the bumps and the grid's supply pins are the same, and ``make pin-check`` found the pin table written from release 1.2's final database equal to the one above. The bump list that the grid script writes equals the sign-off configuration's, which is release 1.1's.
+- The clock tree is new, and its mean insertion delay of ``clk`` is 257.9 ps at SS and 149.1 ps at FF, against 268.7 and 158.2 ps in release 1.1 (see Clocks). A top balanced to release 1.1 must move its clock edge at the block's port registers by the difference.
+- Hold is repaired to the measured loss of each stage (Camaqua-DXU specification, Timing closure), so the block holds 1,409 hold buffers where release 1.1 held 6,410, and 43 of them on scan links where release 1.1 had 4,909. Its virus power is 47.96 mW, 0.44 mW less, and its drop is 2.20% on VDD and 2.17% on VSS (see IR drop budget).
+- The hand-off carries late and early Liberty views of func and shift at SS and FF, with the sign-off derates in their arcs (see Liberty views). They replace the two views of release 1.1, which held the late clock-to-output only and no derates. The top must not derate the block's arcs again.
+- The block carries 57 groups of spare cells for metal-only changes (see Release 1.2 spare cells), and its scan chains 0 to 6 include the spare flops.
+
 Release 1.2 spare cells
 -----------------------
 
@@ -498,7 +511,6 @@ Known limits
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
-- Timing margins of the final run are thin at the corners that bind: setup +30.9 ps at SS in func and mbist, hold +11.2 ps at FF. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
-- Sign-off's DRC deck ran on 40 of the die's 198 windows, drawn by its seed. No judged violation was found there, and the rest of the die was not checked by the deck. 71,540 markers in 16 rules that stock blocks also break are not judged.
-- Release 1.1 is a base-layer ECO on release 1.0's database. The release 1.0 figures above hold for release 1.0, and the release 1.1 section gives what moved.
+- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode. Setup has +53.9 ps at SS in func and mbist. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
+- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and sixteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``). The 30 windows of the notch hold no layout. The markers in 16 rules that stock blocks also break are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

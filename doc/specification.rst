@@ -770,9 +770,13 @@ Every register must lie within 20 um of a spare of each kind, measured between c
 
 The inputs of a group share its tie cell. The gates, the tie cell and its net are dont_touch, so repair neither sizes nor removes them, and the place stage's ``repair_tie_fanout`` leaves that tie as it is. The spare flop is not dont_touch, because the clock tree builder stops on a dont_touch sink (ODB-0370). Only its D is tied. CLK is on ``clk`` below no clock gate, SE is on ``scan_en``, and SI and QN lie in one of chains 0 to 6, through the stitch at global placement and the restitch after the tree. A change that uses the flop rewires D and the new load of QN, and leaves the clock and the chain as they are.
 
-The floorplan check holds the rule at global placement: every group has its mix at its masters, every spare input is tied, the gates are dont_touch, every spare flop is on a ``clk`` chain, and every register lies within 20 um of a spare of each kind. ``make flow-faults`` plants a copy with the group that most registers lie near removed, one spare input untied and one spare flop's SI tied, and the check names each of them.
+The floorplan check holds the rule at global placement and again on the final database (``make floorplan-final`` in ``make signoff``): every group has its mix at its masters, every spare input is tied, the gates are dont_touch, every spare flop is on a ``clk`` chain, and every register lies within 20 um of a spare of each kind. ``make flow-faults`` plants a copy with the group that most registers lie near removed, one spare input untied and one spare flop's SI tied, and the check names each of them.
 
-The figures below come from the spare-cell run, commit 186e7cf from release 1.0's synthesis through detailed routing. The same check ran on the databases of global placement, placement, the clock tree and detailed routing. The ECO stage and sign-off's timing were not run on it.
+In release 1.2 (run record Release 1.2) the lattice gave 47 points, 30 groups were added at registers that it left beyond the step and 20 dropped, so the block holds 57 groups, 627 cells with their tie cells (1.4% of its 46,025 standard cells) and 69.8 um2. On the final database the farthest register lies 19.1 um from a spare inverter, and 18.2 to 18.7 um from the nearest spare of each other kind. The 57 spare flops draw 60.9 uW of clock power under the virus, and the gates 61 nW of leakage.
+
+The spares were first tried on release 1.0's synthesis (the spare-cell run), whose figures follow.
+
+That run, commit 186e7cf, went from release 1.0's synthesis through detailed routing. The same check ran on the databases of global placement, placement, the clock tree and detailed routing. The ECO stage and sign-off's timing were not run on it.
 
 .. list-table::
    :header-rows: 1

@@ -4,37 +4,39 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of release 1.1 (`make picture ECO=eco1`), with the power grid left out. The ECO's cells sit with the register port's, in brown at the lower right. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of release 1.2 (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Signed off. Release 1.1 is commit 46610ea: one `make signoff` from a clean checkout of it rebuilt release 1.0 byte for byte, made the ECO of release 1.1 on it, and gave SIGNOFF PASS at `dxu` and at `dxu_eco1` with `signoff/pending` empty and the locked limits compared. Every project check passed on both databases, and `signoff run signoff/dxu_eco1.toml --release` gave SIGNOFF PASS (run record Release 1.1). Release 1.1 changes one rule of the register port: a clearing write in the cycle of an error counter's event leaves the counter at 1 (Camaqua-DXU interface, Register port). It is a base-layer ECO on release 1.0's routed database, 76 cells added and 10 removed, with every release cell in place (`runs/eco1.rst`).
+**Status.** Signed off. Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
-Release 1.0 is commit 8331e38, signed off by one clean `make signoff` and its `--release` run (run record Release 1.0). Its RTL, model and bench are frozen and compared by the lock, and its configuration `signoff/dxu.toml` still passes.
+Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one rule of the register port (run record Release 1.1, `runs/eco1.rst`), and release 1.0 is commit 8331e38 (run record Release 1.0). Release 1.2's RTL, model and bench are release 1.1's, and the lock holds them. Commit 46610ea keeps release 1.0's RTL beside release 1.1's patch, so its lock check fails beside the present lock. To rebuild release 1.1, run `make signoff` in a clone of 46610ea that has no lock beside it, where the lock is not compared, or beside a copy of that release's lock. That run gave the figures of `runs/release_1_1.rst`.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +29.0 ps at SS in func and mbist, +966.0 ps in shift; hold +11.2 ps at FF in every mode | release 1.1 run |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,520 synthesized; 50,450 standard cells after port buffers, tie cells, the tree, repair and the ECO | release 1.1 run |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.1 run |
-| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.1 run |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.1 run |
-| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 48.4 mW at TT | bench `virus`, sign-off power, release 1.1 run |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.10% (14.7 mV), VSS 2.22% (15.6 mV) at virus power, so 2.62% and 2.78% at 1.25 times | release 1.1 run, sign-off ir and `make ir-maps ECO=eco1` |
-| SLVT share | at most 28% of cells | 13.5% of 50,450 standard cells | release 1.1 run, `make slvt ECO=eco1` |
-| utilization | 53% of the L-shaped core | 52.9% at floorplan; 58.9% routed (cells and macros over the L-shaped core) | release 1.1 run, floorplan log and sign-off cell area |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in any of the die's 198 windows | release 1.1 run, sign-off routing and drc, `make drc-seeds ECO=eco1` |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.1 run, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 799 or 800 `clk` flops and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.1 run, `make scan-sim ECO=eco1` |
-| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event`, release 1.1 run |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +53.9 ps at SS in func and mbist, +1001.1 ps in shift; hold +10.0 ps at FF in every mode | release 1.2 run |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,520 synthesized; 46,025 standard cells after port buffers, tie cells, spares, the tree and repair | release 1.2 run |
+| hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,409, 43 on scan links (release 1.1: 6,410 and 4,909) | release 1.2 run, `make hold-buffers` |
+| spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; farthest register 19.1 um from an inverter | release 1.2 run, `make floorplan-final` |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.2 run |
+| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.2 run |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.2 run |
+| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 47.96 mW at TT (release 1.1: 48.40 mW) | bench `virus`, sign-off power, release 1.2 run |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.2 run, sign-off ir and `make ir-maps` |
+| SLVT share | at most 28% of cells | 15.2% of 46,025 standard cells | release 1.2 run, `make slvt` |
+| utilization | 53% of the L-shaped core | 52.9% at floorplan; 57.5% routed (cells and macros over the L-shaped core) | release 1.2 run, floorplan log and `make floorplan-final` |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in any of the die's 168 windows with layout | release 1.2 run, sign-off routing and drc, `make drc-seeds` |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.2 run, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.2 run, `make scan-sim` |
+| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event`, release 1.2 run |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.1 run is the clean `make signoff` and the `--release` run of commit 46610ea (`runs/release_1_1.rst`), and the DRC of the whole die is in `runs/drc_whole_die.rst`. The release 1.0 run is the clean `make signoff` and the `--release` run of commit 8331e38 (`runs/release_1_0.rst`). For release 1.0, the fourth clean make signoff (`runs/fourth_clean_rebuild.rst`, commit 84deb7e) gave the same figures, and the figures by stage, by unit and by place come from it. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
 
-`make handoff ECO=eco1` collects release 1.1's hand-off in `build/eco1/handoff`, and `make handoff` release 1.0's. `doc/integration.rst` holds the integration notes, with what release 1.1 changed for the chip team: outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits. `make handoff` collects the routed database, GDS, abstract LEF, late and early Liberty views of func and shift at SS and FF, netlist, SPEF, the SDC of each mode, the IR maps and the virus activity, with a manifest of commit, target and checksum.
+`make handoff` collects release 1.2's hand-off in `build/handoff`: the routed database, GDS, abstract LEF, late and early Liberty views of func and shift at SS and FF, netlist, SPEF, the SDC of each mode, the scan chain report, the IR maps and the virus activity, with a manifest of commit, target and checksum. `doc/integration.rst` holds the integration notes, with what release 1.2 changed for the chip team: nothing at the boundary, the new views and the spare cells. It also gives the outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits.
 
-The IR maps of both rails before the hot-spot repair (`runs/ir_before_VDD.png`, `runs/ir_before_VSS.png`, first full pass) and after it (`runs/ir_after_VDD.png`, `runs/ir_after_VSS.png`, fourth clean make signoff, equal to the release run's) are drawn by `make ir-maps` in one scale, ten steps of 1.68 mV up to the 16.8 mV limit. `runs/hot_spot_repair.rst` traces each hot spot to its fix, and `runs/virus_run.rst` gives the virus run's rates, toggles and power by unit.
+The IR maps of both rails before the hot-spot repair (`runs/ir_before_VDD.png`, `runs/ir_before_VSS.png`, first full pass) and after it (`runs/ir_after_VDD.png`, `runs/ir_after_VSS.png`, fourth clean make signoff of release 1.0) are drawn by `make ir-maps` in one scale, ten steps of 1.68 mV up to the 16.8 mV limit. `runs/hot_spot_repair.rst` traces each hot spot to its fix, and `runs/virus_run.rst` gives the virus run's rates, toggles and power by unit.
 
 ## Building
 
@@ -58,11 +60,14 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
-| `make eco1` | release 1.1: applies `eco/eco1.patch` to a copy of the RTL, model and bench in `build/eco1/src`, resynthesizes it, and makes the ECO on release 1.0's final database, then its views, in `build/eco1/flow` |
-| `make TARGET ECO=eco1` | any target above on release 1.1's sources and database, for example `make check-views ECO=eco1` or `make handoff ECO=eco1` |
+| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so; no ECO of release 1.2 exists yet |
 | `make hold-loss LOSS_DB=... LOSS_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
-| `make drc-seeds` | the drc check once for each of sixteen further seeds, and the windows each judged (`scripts/drc_windows.py`) |
-| `make signoff` | release 1.0's flow to GDS and views, then release 1.1's ECO, the whole `signoff run` of `signoff/dxu.toml` and of `signoff/dxu_eco1.toml`, and after each the scan shift simulation, the four-state check, the SLVT count, the clock check and the IR maps |
+| `make hold-buffers` | hold buffers in all and on scan links at FF on the final database, against the bounds of 2,500 and 1,000; `make hold-buffers-fault` shows it failing on 1,001 planted buffers |
+| `make floorplan-final` | the floorplan and scan check on the final database: outline, pins, keep-outs, chains, signal layers, and every register within 20 um of a spare of each kind; `make floorplan-final-fault` shows it failing on a signal wire on M8 |
+| `make pin-check` | the pin table of the final database against `doc/integration_pins.rst`, which must not change |
+| `make spare-table` | the table of spare groups in the integration notes, `doc/integration_spares.rst`, from the final database |
+| `make drc-seeds` | the drc check for the default draw and sixteen further seeds, the windows each judged (`scripts/drc_windows.py`), and a failure unless every window with layout was judged |
+| `make signoff` | the flow to GDS and views, the whole `signoff run` of `signoff/dxu.toml`, then the scan shift simulation, the four-state check, the SLVT count, the clock check, the IR maps, the hold-buffer count, the pin table and the floorplan check on the final database |
 
 `.ci/run` installs what is missing and runs `make ci`.
 
@@ -77,9 +82,8 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `tests/` | unit benches and the model cross-check |
 | `constraints/` | one SDC per mode (`func`, `shift`, `mbist`) and their shared interface budgets |
 | `flow/` | ORFS synthesis settings and the project's own Tcl stages |
-| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy, the layout picture, the ECO's cone finder, the DRC window reader, and the hold loss of each repair stage's view |
-| `eco/` | the patch of release 1.1 and its design description |
-| `signoff/` | the sign-off configurations of release 1.0 and 1.1, their shared part and the locked limits |
+| `scripts/` | the floorplan check, the scan shift simulation, the four-state check, the SLVT count, the clock check, the views check, the IR maps, the pin table, the SRAM Liberty copy, the layout picture, the spare table, the ECO's cone finder, the DRC window reader, and the hold loss of each repair stage's view |
+| `signoff/` | the sign-off configuration, its part shared with an ECO's configuration, and the locked limits |
 | `doc/` | specification, interface, review table and integration notes |
 | `runs/` | the run table, run records and the layout picture |
 
@@ -87,7 +91,8 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 `signoff/pending` is empty. What sign-off does not judge, or judges only in part:
 
-- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.1, sixteen further seeds and the default draw judged every window once at least, with no violation (`runs/drc_whole_die.rst`). The 30 windows of the notch were told apart by the draw rule, not by their clips. 71,589 markers in 16 rules that stock blocks also break are not judged.
+- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, sixteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2). The 30 windows of the notch hold no layout. The markers in 16 rules that stock blocks also break are not judged.
 - SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
-- The IR budget left to the levels above is 1.6 mV on VSS at 1.25 times the virus power (integration notes, IR drop budget).
-- Release 1.1's bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n` (design review, release 1.1's counter rule).
+- The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
+- Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
+- The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n` (design review, release 1.1's counter rule).
