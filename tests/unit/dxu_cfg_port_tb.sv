@@ -416,8 +416,9 @@ module dxu_cfg_port_tb;
     check_register(6'h03, 32'h0, "ERR_SPEC cleared after saturation");
   endtask
 
-  // An event at every clk edge, cleared by a write: every event up to and
-  // including the write's own cycle is lost.
+  // An event at every clk edge, cleared by a write: every event before the
+  // write's own cycle is lost, and the count starts again at 1 with the event
+  // of that cycle.
   task automatic clear_collision_test();
     int after;
     int cycle;
@@ -448,7 +449,7 @@ module dxu_cfg_port_tb;
         write_register(ERR_OVERFLOW, 32'h0);
       end
     join
-    check_register(ERR_OVERFLOW, 32'(after), "ERR_OVERFLOW after a clear under events");
+    check_register(ERR_OVERFLOW, 32'(after + 1), "ERR_OVERFLOW after a clear under events");
   endtask
 
   // A request made during a core reset waits, then reads the reset value.
