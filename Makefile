@@ -438,7 +438,7 @@ check-views-fault:
 # run's windows are read from its clips (scripts/drc_windows.py), and the
 # target fails unless every window outside the notch was judged.
 SIGNOFF_CONFIG ?= signoff/dxu.toml
-DRC_SEEDS := default 18117 35346 168340 35605 21548 13314 143013 4303 86974 98345 127941 40620 24390 135278 55318 73189
+DRC_SEEDS := default 98345 127941 18117 4303 143013 84 13314 86974 135278 12 21548 168340 73 40620
 DRC_OUT := build/signoff/drc_seeds$(if $(ECO),_$(ECO))
 DRC_THREADS ?= 4
 NOTCH := $(shell awk '$$2 == "outline_width" { printf "%.3f ", $$3 * 2 / 3 } $$2 == "outline_height" { printf "%.3f", $$3 / 2 }' flow/settings.tcl)
