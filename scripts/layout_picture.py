@@ -8,6 +8,7 @@ import klayout.lay as lay
 PALETTE = (0xd62728, 0xff7f0e, 0xe6b800, 0x1f77b4, 0x17becf, 0x2ca02c,
            0x9467bd, 0xe377c2, 0x8c564b)
 CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
 OTHER = "buffers of wide nets, tie cells"
 PIN_TICK_UM = 2.5
 DBU = 0.001
@@ -79,7 +80,7 @@ def main():
         view.insert_layer(view.end_layers(), properties)
         return top.shapes(layout.layer(number, 0))
 
-    groups = [name for name in table["group"] if name != CLOCK_TREE]
+    groups = [name for name in table["group"] if name not in (CLOCK_TREE, SPARES)]
     if len(groups) > len(PALETTE):
         fail(f"{len(groups)} units and only {len(PALETTE)} colours")
     macro_fill = layer(0xeeeeee, 0xeeeeee)
@@ -87,6 +88,9 @@ def main():
     units = {name: layer(colour, colour) for name, colour in zip(groups, PALETTE)}
     units[OTHER] = other
     units[CLOCK_TREE] = layer(0x000000, 0x000000)
+    # Spare groups are white boxes in magenta, so that their lattice shows over
+    # the units
+    units[SPARES] = layer(0xffffff, 0xff00ff, width=2)
     pins = layer(0x404040, 0x404040)
     frames = layer(0x000000, 0x000000, hollow=True, width=2)
     text = layer(0x000000, 0x000000)
@@ -131,7 +135,7 @@ def main():
     # LEGEND
     left = box.right + 8
     row = box.top - 4
-    for name in groups + [CLOCK_TREE, OTHER]:
+    for name in groups + [CLOCK_TREE, SPARES, OTHER]:
         units[name].insert(db.DBox(left, row - 1.6, left + 4, row + 1.6))
         label(name, left + 6, row - 1.4, 3.0)
         row -= 6

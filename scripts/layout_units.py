@@ -19,6 +19,7 @@ GROUPS = (
     ("register port, MBIST, resets", ("u_cfg_port", "u_regs", "u_mbist", "u_reset_core", "u_reset_cfg")),
 )
 CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
 UNASSIGNED = "buffers of wide nets, tie cells"
 # Nets wider than this (scan enable, resets, select lines) would pull every
 # cell on them into one unit
@@ -79,7 +80,9 @@ unit = {}
 for name, inst in cells.items():
     inputs = [term.getNet() for term in inst.getITerms()
               if term.getNet() is not None and term.isInputSignal()]
-    if inputs and all(net.getSigType() == "CLOCK" for net in inputs):
+    if name.startswith("spare_g"):
+        unit[name] = SPARES
+    elif inputs and all(net.getSigType() == "CLOCK" for net in inputs):
         unit[name] = CLOCK_TREE
     else:
         found = unit_of(name)
@@ -112,7 +115,7 @@ for _ in range(200):
         votes = collections.Counter()
         for other, weight in neighbours[name]:
             label = unit.get(other)
-            if label and label != CLOCK_TREE:
+            if label and label not in (CLOCK_TREE, SPARES):
                 votes[label] += weight
         if votes:
             found[name] = votes.most_common(1)[0][0]
@@ -139,6 +142,7 @@ with open(out_path, "w") as out:
     for label, _ in GROUPS:
         out.write(f"group\t{label}\n")
     out.write(f"group\t{CLOCK_TREE}\n")
+    out.write(f"group\t{SPARES}\n")
     for label, (x0, y0, x1, y1) in sorted(macros):
         out.write(f"macro\t{label}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
     for name, inst in cells.items():
