@@ -273,7 +273,7 @@ Liberty views
 
 The top reads the late view of a corner as its maximum library and the early view as its minimum library, in OpenSTA for example ``read_liberty -corner slow -max dxu_func_slow_late.lib`` and ``read_liberty -corner slow -min dxu_func_slow_early.lib``. Both views of a mode and corner carry the same setup and hold arcs at every input. They differ in the delays to the outputs only: the late view holds the late clock-to-output, which serves setup at the top's receivers, and the early view the early one, which serves hold. A timer that reads one library for both checks still times the block's inputs right, but hold on paths out of the block needs the early view.
 
-Every arc carries the block's own derates, 5% on cells and nets and 10% on the SRAM (``constraints/dxu_interfaces.sdc``), late in the late direction and early in the early one. The top must not derate the block's arcs again. Where its SDC derates every cell, it must set the block's cell back to 1.0 with ``set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dxu]`` and the same with ``-late``, and likewise for ``-cell_check`` if it derates checks. Timed in OpenSTA through the func views at SS of the run under Checks, with the 5% cell derates applied again, ``cmp_valid`` lost 37.7 ps of setup slack and 19.3 ps of hold slack that it does not lose flat.
+Every arc carries the block's own derates, 5% on cells and nets and 10% on the SRAM (``constraints/dxu_interfaces.sdc``), late in the late direction and early in the early one. The top must not derate the block's arcs again. Where its SDC derates every cell, it must set the block's cell back to 1.0 with ``set_timing_derate -early 1.0 -cell_delay [get_lib_cells */dxu]`` and the same with ``-late``, and likewise for ``-cell_check`` if it derates checks. Timed in OpenSTA through the func views at SS written from release 1.1's final database, with the 5% cell derates applied again, ``cmp_valid`` lost 37.7 ps of setup slack and 19.3 ps of hold slack that it does not lose flat.
 
 Each mode and corner is written in a session that loads that corner alone, since with both loaded the fast views would take the slow clock-to-output. The session reads the routed database and its extracted parasitics with the mode's SDC and propagated clocks. It leaves out the SDC's port driver, so that the top's own drivers count, and the SDC's port delays, and reads the parasitics again after the SDC so that the ports' loads are timed right. OpenROAD's ``write_timing_model`` writes the cell with its pins, arcs and tables. It writes the late clock-to-output only and sets the derates aside, so ``flow/view_arcs.tcl`` then times every arc again flat in the same session, with the derates on:
 
@@ -391,7 +391,7 @@ Checks
 
 ``make check-views`` holds the views to the routed database. The abstract must have the database's size, and every pin must have the same direction, layer and rectangles, with no obstruction over the notch. Each Liberty view is instantiated alone in a wrapper and timed with the clocks, uncertainty, loads and port clocks of its mode's SDC, every port delay at 0 and no port driver. Each port's worst setup and hold slack must lie within 5 ps of flat timing of the routed database with its parasitics and derates, under the same constraints, the mode's SDC and the view's corner. A late view is judged on setup at the outputs and an early view on hold at the outputs, and both on setup and hold at the inputs. A path from an input straight to an output counts at the output. The output check that a view does not serve is reported, and shows what that view would leave out if a top used it for both checks. ``make check-views-fault`` shows the check failing on views with one LEF pin moved, the setup arc of ``fil_valid`` in the late func view at SS 20 ps short, and the clock-to-output of ``cmp_valid`` in the early func view at FF 20 ps late (``tests/cases/bad_views.py``). It names each of the three.
 
-We wrote the views from release 1.1's final database (the ECO's routed database and its SPEF) with commit 2720c78 and checked them with commit 965b507. The abstract and all eight views pass. Every input arc lies within 0.05 ps of flat timing, and the outputs differ by at most 1.0 ps, at the specification's 4 fF load between two points of the tables. The reset bound in func is reported from flat timing alone, with at least 1026.8 ps of slack at SS and 1104.9 ps at FF.
+On the final run's views ``make check-views`` passed: the abstract and all eight views. Every input arc lies within 0.05 ps of flat timing, and the outputs differ by at most 2.3 ps, at the specification's 4 fF load between two points of the tables. The reset bound in func is reported from flat timing alone. The views were first written and checked on release 1.1's final database, where the outputs differed by at most 1.0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -402,36 +402,37 @@ We wrote the views from release 1.1's final database (the ECO's routed database 
      - check not judged, largest difference
    * - ``dxu_func_slow_late.lib``
      - 896
-     - 1.0 ps (output setup, ``iss_ready[0]``)
-     - output hold, 361.7 ps (``cmp_valid``)
+     - 2.3 ps (output setup, ``iss_ready[1]``)
+     - output hold, 367.0 ps (``stq_valid``)
    * - ``dxu_func_slow_early.lib``
      - 896
-     - 0.9 ps (output hold, ``iss_ready[0]``)
-     - output setup, 363.4 ps (``cmp_valid``)
+     - 2.1 ps (output hold, ``iss_ready[1]``)
+     - output setup, 343.9 ps (``stq_valid``)
    * - ``dxu_func_fast_late.lib``
      - 896
-     - 0.4 ps (output setup, ``iss_ready[0]``)
-     - output hold, 234.8 ps (``cmp_valid``)
+     - 0.9 ps (output setup, ``iss_ready[1]``)
+     - output hold, 216.6 ps (``stq_valid``)
    * - ``dxu_func_fast_early.lib``
      - 896
-     - 0.4 ps (output hold, ``iss_ready[0]``)
-     - output setup, 242.0 ps (``cmp_valid``)
+     - 0.9 ps (output hold, ``iss_ready[1]``)
+     - output setup, 204.9 ps (``stq_valid``)
    * - ``dxu_shift_slow_late.lib``
      - 902
-     - 0.8 ps (output setup, ``iss_ready[0]``)
-     - output hold, 80.8 ps (``cmp_data_exc``)
+     - 1.8 ps (output setup, ``iss_ready[1]``)
+     - output hold, 81.8 ps (``iss_ready[1]``)
    * - ``dxu_shift_slow_early.lib``
      - 902
-     - 0.9 ps (output hold, ``iss_ready[0]``)
-     - output setup, 100.6 ps (``fil_ready``)
+     - 2.1 ps (output hold, ``iss_ready[1]``)
+     - output setup, 112.1 ps (``stq_valid``)
    * - ``dxu_shift_fast_late.lib``
      - 902
-     - 0.4 ps (output setup, ``iss_ready[0]``)
-     - output hold, 46.1 ps (``stq_valid``)
+     - 0.9 ps (output setup, ``iss_ready[1]``)
+     - output hold, 45.6 ps (``cmp_valid``)
    * - ``dxu_shift_fast_early.lib``
      - 902
-     - 0.4 ps (output hold, ``iss_ready[0]``)
-     - output setup, 57.1 ps (``fil_ready``)
+     - 0.9 ps (output hold, ``iss_ready[1]``)
+     - output setup, 59.3 ps (``stq_valid``)
+
 
 Release 1.1
 -----------
@@ -512,5 +513,5 @@ Known limits
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
 - Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode. Setup has +53.9 ps at SS in func and mbist. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
-- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``). The 30 windows of the notch hold no layout. The markers in 16 rules that stock blocks also break are not judged.
+- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

@@ -326,3 +326,8 @@ Not checked
 - The stages load both corners. The measured views have FF alone, so the dropped FF arcs of the XOR2, XNOR2 and HA cells and the port reference register chosen for both corners are not in the table. The ECO's log read +5.8 ps at ``g_thread[0].u_issue_queue.decoded[36]/D`` from ``iss_slot2[5]``, where the FF session reads +16.0 ps.
 - The global-route view was not cross-checked on its stage database ``5_grt.odb``, and TT, SS and the mbist mode were not compared.
 - Eight scan links from ``scan_in`` ports are in no class, since ports are taken from func.
+
+In release 1.2
+--------------
+
+Release 1.2 built with a tree margin of 12 ps, as proposed, and a global-route margin of 9 ps, the 99th percentile of that view's loss in every class rather than its largest (Camaqua-DXU specification, Timing closure). Its stages inserted 1,203, 99 and 107 hold buffers, and its final database holds 1,409, 43 of them on scan links, against the estimate of 1,422 and 43 for 12, 12 and 10 ps. The ECO's loss, measured again at its count of 107, is in the run record Release 1.2.

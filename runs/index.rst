@@ -221,6 +221,15 @@ Runs
      -
      -
      -
+   * - `Release 1.2 <release_1_2.rst>`_
+     - 08617b1
+     - clean make signoff and ``signoff run --release``: SIGNOFF PASS at ``dxu``, pending list empty; 1,409 hold buffers (43 on scan links), 57 spare groups
+     - +53.9
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (all 168 windows with layout, ``make drc-seeds``)
+     - 6,070 (8,410 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

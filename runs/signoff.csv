@@ -5,19 +5,19 @@ dxu,bench_mul_busy_cycles,24
 dxu,bench_virus_cycles,20000
 dxu,bench_virus_end_ns,24067.4
 dxu,bench_virus_start_ns,547.428
-dxu,cell_area_um2,6370.13
+dxu,cell_area_um2,6069.89
 dxu,core_area_um2,17854.7
 dxu,die_area_um2,18453
 dxu,excepted_endpoints,198
 dxu,exceptions,15
-dxu,hold_slack_ns,0.01121
+dxu,hold_slack_ns,0.009995
 dxu,max_delays_ns,1.176
 dxu,period_ns,1.176
-dxu,power_mw,48.3944
-dxu,setup_slack_ns,0.030887
-dxu,synth_cells,40505
-dxu,timed_endpoints,42746
-dxu,wire_length_um,358670
+dxu,power_mw,47.957
+dxu,setup_slack_ns,0.053916
+dxu,synth_cells,40520
+dxu,timed_endpoints,42974
+dxu,wire_length_um,343254
 dxu_eco1,bench_add_interval_cycles,1
 dxu_eco1,bench_add_latency_cycles,8
 dxu_eco1,bench_mul_busy_cycles,24

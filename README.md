@@ -91,7 +91,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 `signoff/pending` is empty. What sign-off does not judge, or judges only in part:
 
-- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2). The 30 windows of the notch hold no layout. The markers in 16 rules that stock blocks also break are not judged.
+- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
