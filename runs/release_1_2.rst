@@ -150,6 +150,10 @@ Release 1.1's counts are release 1.0's stage logs (fourth clean make signoff), w
     PASS hold buffers in all: 1409, bound 2500
     PASS hold buffers on scan links: 43, bound 1000
 
+``make hold-buffers-fault`` planted a buffer on 1,001 scan links of a copy of the release's final database, and the count failed::
+
+    FAIL hold buffers on scan links: 1044, bound 1000
+
 The restitch along the tree leaves 389 of the 5,694 links across leaves (383 of 5,637 in release 1.1). They cost 43 hold buffers, 13 of them on the 14 links whose flops share a driver only five or more levels up, where the clock term of the hold check is about 25 ps.
 
 The ECO now inserts 107 hold buffers where it inserted one. We measured its loss again at that count, on this release's routed database with its extraction against the final database, on the endpoints whose path the ECO left unchanged (``make hold-loss``, then ``scripts/hold_loss.py --unchanged``)::
@@ -207,6 +211,12 @@ Release 1.1's figures are those of its clean make signoff (``runs/release_1_1.rs
    * - setup at SS, func and mbist, shift
      - +29.0 ps, +966.0 ps
      - +53.9 ps, +1001.1 ps
+   * - setup at FF, func and mbist, shift
+     - +228.7 ps, +1073.0 ps
+     - +254.4 ps, +1087.5 ps
+   * - hold at SS, every mode
+     - +27.8 ps
+     - +27.7 ps
    * - hold at FF, every mode
      - +11.2 ps
      - +10.0 ps
@@ -258,7 +268,7 @@ The boundary
 
 ``make pin-check`` in the clean run wrote the pin table from the final database and found it equal to ``doc/integration_pins.rst``, release 1.1's table, which gives every signal pin's edge, layer, place and size and the supply pins. ``make bumps-check`` in the flow found the bump list that the grid script writes equal to the sources of ``signoff/dxu.common.toml``, which is unchanged since release 1.1. The die and core figures of sign-off (18,453 and 17,855 um2) are release 1.1's, and sign-off's ``placement`` and ``grid`` checks passed.
 
-The check was seen to fail on a copy of release 1.0's placed database with a test pin moved to the north edge (``tests/cases/bad_floorplan.tcl``): the pin table script stops on it.
+The pin check was seen to fail on a copy of release 1.0's placed database with a test pin moved to the north edge (``tests/cases/bad_floorplan.tcl``): the pin table script stops on it.
 
 Timing views
 ------------
