@@ -6,7 +6,7 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is the routed database of release 1.2 (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to, and the 57 groups of spare cells show as magenta boxes. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Signed off. Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
+**Status.** Signed off. Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
 Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one rule of the register port (run record Release 1.1, `runs/eco1.rst`), and release 1.0 is commit 8331e38 (run record Release 1.0). Release 1.2's RTL, model and bench are release 1.1's, and the lock holds them. Commit 46610ea keeps release 1.0's RTL beside release 1.1's patch, so its lock check fails beside the present lock. To rebuild release 1.1, run `make signoff` in a clone of 46610ea that has no lock beside it, where the lock is not compared, or beside a copy of that release's lock. That run gave the figures of `runs/release_1_1.rst`.
 
