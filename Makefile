@@ -156,6 +156,14 @@ ifneq ($(ECO),)
 # and routed with every release cell in place
 ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
+ifneq ($(wildcard flow/$(ECO).tcl),)
+# A metal-only change written by hand on the release's spare cells
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl $(SRAM_LIB),$(ECO)))
+$(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
+	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
+else
 $(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/cones
@@ -167,6 +175,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
 	  2>&1 | tee $(BUILD)/logs/6_eco_cones.log
 	ECO_NAME=$(ECO) ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco_plan.tcl \
 	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/6_eco_patch.log
+endif
 else
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
 	mkdir -p $(BUILD)/eco $(BUILD)/logs $(BUILD)/reports
@@ -198,7 +207,7 @@ $(ECO_SRC)/patched: $(BUILD)/eco_src.hash
 # The ECO's database and views, after the release's: make eco-build ECO=NAME
 eco-build: eco-src
 	$(MAKE) --no-print-directory ECO= final
-	$(MAKE) --no-print-directory ECO=$(ECO) final views
+	$(MAKE) --no-print-directory ECO=$(ECO) synth final views
 
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at each

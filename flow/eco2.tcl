@@ -1,0 +1,272 @@
+source [file join $::env(DXU_ROOT) flow corners.tcl]
+source [file join $root flow spares.tcl]
+
+load_stage $::env(ECO_START_DB)
+set ::clock_tree_built 1
+read_sdc_checked [file join $root flow dxu_flow.sdc]
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-$max_routing_layer -clock $clock_routing_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  format %.1f [expr {$value / double($::dbu)}]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# REGISTERS
+# Found by the RTL register name that synthesis keeps ahead of the '$' of
+# its cell type. Every register's QN carries the register's value, since the
+# flops store the inverse of D.
+proc register {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[string first "$name\$" $plain] == 0 && [[$inst getMaster] isSequential]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] registers named $name"
+  }
+  lindex $found 0
+}
+
+proc value {name} {
+  set net [[[register $name] findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    error "register $name drives no net"
+  }
+  return $net
+}
+
+set start [value u_regs.mbist_start]
+set states [lmap bit {0 1 2} {value "u_mbist.state\[$bit\]"}]
+set accessing [value u_regs.accessing]
+set write [value u_regs.write]
+set address [lmap bit {0 1 2 3 4 5} {value "u_regs.address\[$bit\]"}]
+set read_bit [register "u_regs.access_rdata\[3\]"]
+set read_next [[$read_bit findITerm D] getNet]
+
+# CORE RESET
+# core_rst_n is the synchronizer's last stage bypassed by test_mode: an OA21
+# on that stage, test_mode and rst_n, with an OAI21 beside it for the
+# inverted reset. The flag takes the OA21's net or a buffer of it.
+set stage_net [value "u_reset_core.stages\[1\]"]
+set bypass {}
+foreach iterm [$stage_net getITerms] {
+  set inst [$iterm getInst]
+  set inputs [lmap pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+    [$pin getNet] getName
+  }]
+  if {[lsearch -exact $inputs test_mode] >= 0 && [string match OA21x* [[$inst getMaster] getName]]} {
+    lappend bypass $inst
+  }
+}
+if {[llength $bypass] != 1} {
+  error "[llength $bypass] non-inverting reset bypass cells on the synchronizer's output"
+}
+set reset_nets [list [[[lindex $bypass 0] findITerm Y] getNet]]
+for {set i 0} {$i < [llength $reset_nets]} {incr i} {
+  foreach iterm [[lindex $reset_nets $i] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend reset_nets [[$inst findITerm Y] getNet]
+    }
+  }
+}
+
+# SPARE GROUPS
+set groups {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g(\d+)_(\w+)$} [$inst getName] -> group cell]} {
+    dict set groups $group $cell $inst
+  }
+}
+
+proc driver_center {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [center [$iterm getInst]]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc nearest_group {nets taken} {
+  set sum_x 0
+  set sum_y 0
+  foreach net $nets {
+    lassign [driver_center $net] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set mean [list [expr {$sum_x / [llength $nets]}] [expr {$sum_y / [llength $nets]}]]
+  set best {}
+  foreach group [dict keys $::groups] {
+    if {$group in $taken} continue
+    set d [distance $mean [center [dict get $::groups $group flop0]]]
+    if {$best eq "" || $d < [lindex $best 1]} {
+      set best [list $group $d]
+    }
+  }
+  return [lindex $best 0]
+}
+
+# The flag's group lies nearest the registers of its next state, the read
+# group nearest the register port's access registers. The decode needs one
+# OR-like gate more than the read group holds, which the next nearest group
+# gives.
+set flag_group [nearest_group [list $start {*}$states $stage_net] {}]
+set read_group [nearest_group [list $accessing $write {*}$address $read_next] [list $flag_group]]
+set extra_group [nearest_group [list $write {*}[lrange $address 4 5]] [list $flag_group $read_group]]
+set flag_center [center [dict get $groups $flag_group flop0]]
+set reset {}
+foreach net $reset_nets {
+  set d [distance [driver_center $net] $flag_center]
+  if {$reset eq "" || $d < [lindex $reset 1]} {
+    set reset [list $net $d]
+  }
+}
+set reset [lindex $reset 0]
+puts "ECO: flag in spare group $flag_group, read term in groups $read_group and $extra_group, core reset from [$reset getName]"
+
+global_route -start_incremental
+
+# CONNECTIONS
+# Each used spare leaves dont_touch and its tie net, and every net whose pins
+# change is routed again.
+set touched {}
+set used {}
+
+proc spare {group cell} {
+  dict get $::groups $group $cell
+}
+
+proc touch {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc wire {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc gate {group cell function inputs output} {
+  set inst [spare $group $cell]
+  foreach {pin net} $inputs {
+    wire $inst $pin $net
+  }
+  if {[catch {$output getName}]} {
+    set output [odb::dbNet_create $::block eco2_$output]
+  }
+  wire $inst Y $output
+  lappend ::used [list [$inst getName] $function]
+  return $output
+}
+
+foreach group [list $flag_group $read_group $extra_group] {
+  [$block findNet spare_g${group}_tie_net] setDoNotTouch 0
+}
+
+# FLAG
+# The flop stores the inverse of D, so D is the inverted next state and QN
+# the flag: D = start & idle | !(core_rst_n & (start | flag)).
+set flop [spare $flag_group flop0]
+set flag [[$flop findITerm QN] getNet]
+touch $flag
+lassign $states state0 state1 state2
+set state01 [gate $flag_group ao210 "state\[0\] | state\[1\]" [list A1 $state0 A2 $state0 B $state1] state01]
+set idle [gate $flag_group nor20 "idle, !(state != IDLE)" [list A $state01 B $state2] idle]
+set start_or_flag [gate $flag_group or20 "start | flag" [list A $start B $flag] start_or_flag]
+set keep [gate $flag_group nand20 "!(core_rst_n & (start | flag))" [list A $reset B $start_or_flag] keep]
+set flag_next [gate $flag_group ao211 "inverted next state of the flag" [list A1 $start A2 $idle B $keep] flag_next_n]
+wire $flop D $flag_next
+lappend used [list [$flop getName] "u_regs.mbist_ignored, the flag on QN"]
+set flag_far [gate $flag_group buf0 "flag to the read term" [list A $flag] flag_far]
+
+# READ TERM
+# access_rdata[3] loads accessing & !write & (address == 0x08) & flag on top
+# of its old next state, which is 0 at that address.
+lassign $address a0 a1 a2 a3 a4 a5
+set low [gate $read_group or20 "address\[1\] | address\[0\]" [list A $a1 B $a0] address_low]
+set low [gate $read_group ao210 "address\[2\] | address\[1\] | address\[0\]" [list A1 $a2 A2 $a2 B $low] address_low3]
+set high [gate $read_group ao220 "write | address\[5\]" [list A1 $write A2 $write B1 $a5 B2 $a5] write_high]
+set high [gate $extra_group ao210 "write | address\[5\] | address\[4\]" [list A1 $a4 A2 $a4 B $high] write_high3]
+set quiet [gate $read_group nor20 "!write & address\[5:4\] == 0 & address\[2:0\] == 0" [list A $low B $high] quiet]
+set selected [gate $read_group and30 "accessing & address\[3\] & flag" [list A $accessing B $a3 C $flag_far] selected]
+set read_d [odb::dbNet_create $block eco2_read_next]
+wire $read_bit D $read_d
+gate $read_group ao211 "next access_rdata\[3\]" [list A1 $selected A2 $quiet B $read_next] $read_d
+
+# TIE NETS
+foreach group [list $flag_group $read_group $extra_group] {
+  [$block findNet spare_g${group}_tie_net] setDoNotTouch 1
+}
+
+# ROUTING
+# The touched nets lose their wires and are routed again in full, existing
+# nets that gained a load too. Their layers before and after go to the record.
+proc layers {net} {
+  set found {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      dict set found [$layer getName] 1
+    }
+  }
+  lsort [dict keys $found]
+}
+
+file mkdir $build/reports
+set record [open $build/eco_changes.tsv w]
+foreach {name net} $touched {
+  puts $record "rerouted\t$name\tbefore\t[join [layers $net] ,]"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
+foreach {name net} $touched {
+  puts $record "routed\t$name\tafter\t[join [layers $net] ,]"
+}
+check_antennas -report_file $build/reports/eco_antennas.rpt
+
+# USED SPARES
+# The floorplan check judges these as used and leaves them out of the reach
+set list [open $build/spares_used.txt w]
+foreach entry $used {
+  puts $list [join $entry "\t"]
+  puts $record "used\t[join $entry \t]"
+}
+close $list
+close $record
+
+global_connect
+check_supplies
+report_design_area
+write_db $build/6_eco.odb
