@@ -238,12 +238,16 @@ $(VIEWS)/dxu_%.sdc: $(BUILD)/final_timing.hash flow/views.tcl
 check_floorplan: $(BUILD)/4_1_global_place.odb
 	mkdir -p $(BUILD)/logs && CHECK_DB=$< $(RUN_ENV) $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
-# The same check on the final database, where the utilization is reported only
+# The same check on the final database, where the utilization is reported only.
+# SPARES_USED names an ECO's list of the spares that it used, which are judged
+# as used, and left empty it is unset for the check.
 FLOORPLAN_DB ?= $(BUILD)/6_final.odb
-.PHONY: floorplan-final floorplan-final-fault
+SPARES_USED ?=
+SPARES_ENV = $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED),env -u SPARES_USED)
+.PHONY: floorplan-final floorplan-final-fault floorplan-final-used-fault
 floorplan-final:
 	mkdir -p $(CHECK_OUT)/floorplan
-	CHECK_DB=$(FLOORPLAN_DB) CHECK_ROUTED=1 $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	CHECK_DB=$(FLOORPLAN_DB) CHECK_ROUTED=1 $(SPARES_ENV) $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/check_floorplan.tcl \
 	  > $(CHECK_OUT)/floorplan/check.log 2>&1 || { grep '^FAIL' $(CHECK_OUT)/floorplan/check.log; tail -n 2 $(CHECK_OUT)/floorplan/check.log; exit 1; }
 	grep -E '^(Utilization|Scan chains|Spare cells|FLOORPLAN)' $(CHECK_OUT)/floorplan/check.log
 
@@ -256,6 +260,22 @@ floorplan-final-fault:
 	  scripts/check_floorplan.tcl > $(CHECK_OUT)/floorplan/bad.log 2>&1; then \
 	  echo "the floorplan check passed a final database with cmp_valid on M8"; exit 1; fi
 	grep '^FAIL net cmp_valid' $(CHECK_OUT)/floorplan/bad.log
+
+# ... and on a copy with one spare group used, which passes with the full list
+# and fails with the gate left off it
+USED_OUT = $(CHECK_OUT)/floorplan/used
+floorplan-final-used-fault:
+	mkdir -p $(USED_OUT)
+	CHECK_DB=$(FLOORPLAN_DB) USED_DB=$(USED_OUT)/used.odb USED_LIST=$(USED_OUT)/spares_used.txt SHORT_LIST=$(USED_OUT)/spares_short.txt \
+	  $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit tests/cases/used_spare.tcl > $(USED_OUT)/plant.log 2>&1
+	grep '^Spare group' $(USED_OUT)/plant.log
+	CHECK_DB=$(USED_OUT)/used.odb CHECK_ROUTED=1 SPARES_USED=$(USED_OUT)/spares_used.txt $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(USED_OUT)/listed.log 2>&1 || { grep '^FAIL' $(USED_OUT)/listed.log; echo "the floorplan check failed a used spare group on the full list"; exit 1; }
+	grep -E '^(Spare cells|FLOORPLAN)' $(USED_OUT)/listed.log
+	if CHECK_DB=$(USED_OUT)/used.odb CHECK_ROUTED=1 SPARES_USED=$(USED_OUT)/spares_short.txt $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(USED_OUT)/short.log 2>&1; then \
+	  echo "the floorplan check passed a used spare NAND2 left off the list"; exit 1; fi
+	grep -E '^FAIL spare spare_g[0-9]+_nand20 is not dont_touch' $(USED_OUT)/short.log
 
 # The sign-off configuration carries the bump list that the grid was built for
 bumps-check: $(BUILD)/3_pdn.odb
@@ -469,11 +489,14 @@ pin-check:
 	@echo "pin table of $(PIN_DB) equals doc/integration_pins.rst"
 
 # SPARE TABLE
-# doc/integration_spares.rst is made by this target from the final database
+# doc/integration_spares.rst is made by this target from the final database.
+# With SPARES_USED it marks the spares that the ECO used and measures the reach
+# of the spares left.
 SPARE_DB ?= $(BUILD)/6_final.odb
+SPARE_TABLE ?= doc/integration_spares.rst
 .PHONY: spare-table
 spare-table:
-	SPARE_DB=$(SPARE_DB) SPARE_DB_NAME=$(SPARE_DB) SPARE_CHAINS=$(SCAN_CHAINS) SPARE_TABLE=doc/integration_spares.rst \
+	SPARE_DB=$(SPARE_DB) SPARE_DB_NAME=$(SPARE_DB) SPARE_CHAINS=$(SCAN_CHAINS) SPARE_TABLE=$(SPARE_TABLE) $(SPARES_ENV) DXU_ROOT=$(CURDIR) \
 	  $(OPENROAD) -threads 1 -no_init -no_splash -exit scripts/spare_table.tcl
 
 # IR MAPS

@@ -324,12 +324,82 @@ foreach inst [$block getInsts] {
 # chains 0 to 6, with its clock on clk and SE on scan_en. Every register lies
 # within the reach of a spare of each kind, Manhattan between centres.
 source [file join $root flow spares.tcl]
+source [file join $root scripts used_spares.tcl]
 set wanted {}
 set kinds {}
 foreach {kind master count} $spare_mix {
   dict set wanted $kind [list $master $count]
   lappend kinds $kind
 }
+
+# A spare on the ECO's list is judged as used: no input tied, a load on its
+# output, and a flop still clocked, scan enabled and on its chain. The reach
+# is then measured over the spares left and reported only, since spending
+# spares may leave a register beyond it.
+if {[catch {read_used_spares $kinds} listed]} {
+  fail $listed
+  puts "FLOORPLAN CHECK FAILED: [llength $failures] faults"
+  exit 1
+}
+lassign $listed used list_faults
+foreach fault $list_faults {
+  fail $fault
+}
+
+proc feeds_chain {net} {
+  set waiting [list $net]
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        return 1
+      }
+    }
+    foreach load [scan_loads $net] {
+      lassign $load kind inst
+      if {$kind eq "flop"} {
+        return 1
+      }
+      lappend waiting [[$inst findITerm Y] getNet]
+    }
+  }
+  return 0
+}
+
+proc judge_used {inst name kind} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL"} {
+      fail "used spare $name has $pin unconnected"
+    } elseif {[spare_tied $iterm]} {
+      fail "used spare $name has $pin still tied"
+    }
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal]} {
+      set loads [functional_loads [$iterm getNet]]
+    }
+  }
+  if {![llength $loads]} {
+    fail "used spare $name drives nothing"
+  }
+  if {$kind ne "flop"} return
+  if {[clock_root [$inst findITerm CLK]] ne "clk"} {
+    fail "used spare flop $name is not clocked from clk"
+  }
+  if {[clock_root [$inst findITerm SE]] ne "scan_en"} {
+    fail "used spare flop $name has SE off scan_en"
+  }
+  if {![dict exists $::on_chain $name] || [dict get $::on_chain $name] > 6} {
+    fail "used spare flop $name is on none of chains 0 to 6"
+  }
+  if {![feeds_chain [[$inst findITerm QN] getNet]]} {
+    fail "used spare flop $name has QN off its chain"
+  }
+}
+
 set groups {}
 set group_cells {}
 set spare_centers [dict create]
@@ -352,6 +422,10 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master ne [lindex [dict get $wanted $kind] 0]} {
     fail "spare $name is $master, not [lindex [dict get $wanted $kind] 0]"
+  }
+  if {[dict exists $used $name]} {
+    judge_used $inst $name $kind
+    continue
   }
   dict lappend spare_centers $kind [spare_center $inst]
   if {$kind eq "flop"} {
@@ -425,13 +499,20 @@ foreach kind $kinds {
       incr beyond
     }
   }
-  lappend figures [format "%s %.1f" $kind [microns $worst]]
-  if {$beyond} {
+  set figure [format "%s %.1f" $kind [microns $worst]]
+  if {$beyond && [dict size $used]} {
+    append figure [format " (%d beyond %.0f um)" $beyond $spare_reach]
+  } elseif {$beyond} {
     fail [format "%d registers lie beyond %.0f um of a spare %s, the farthest %.1f um" $beyond $spare_reach $kind [microns $worst]]
   }
+  lappend figures $figure
 }
 set spare_count [tcl::mathop::+ {*}[lmap kind $kinds {llength [dict get $spare_centers $kind]}]]
-puts "Spare cells: [dict size $groups] groups, $spare_count spares and their tie cells, farthest register from each kind (um): [join $figures {, }]"
+if {![dict size $used]} {
+  puts "Spare cells: [dict size $groups] groups, $spare_count spares and their tie cells, farthest register from each kind (um): [join $figures {, }]"
+} else {
+  puts "Spare cells: [dict size $groups] groups, [expr {$spare_count + [dict size $used]}] spares and their tie cells, [dict size $used] used, farthest register from each kind left (um): [join $figures {, }]"
+}
 
 # LAYERS
 # Signals use M1 to M7, and M8 and M9 carry power only

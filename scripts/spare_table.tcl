@@ -17,6 +17,21 @@ foreach line [split [read $report] \n] {
 }
 close $report
 
+# USED SPARES
+# With SPARES_USED set the table marks the spares that an ECO used, says what
+# each group still holds and measures the reach of the spares left
+source [file join $::env(DXU_ROOT) flow spares.tcl]
+source [file join $::env(DXU_ROOT) scripts used_spares.tcl]
+set kinds {}
+foreach {kind master count} $spare_mix {
+  lappend kinds $kind
+}
+lassign [read_used_spares $kinds] used faults
+if {[llength $faults]} {
+  error "the list of used spares is wrong: [join $faults {, }]"
+}
+set marking [info exists ::env(SPARES_USED)]
+
 # GROUPS
 # A group is every instance named spare_gN_*, its box the union of theirs
 set groups {}
@@ -50,7 +65,30 @@ foreach group [lsort -integer [dict keys $groups]] {
     error "group $group has no scan flop in the chain report"
   }
   lassign [dict get $positions $flop] chain position
-  lappend rows [list $group [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]] $cells $chain $position]
+  set row [list $group [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]] $cells $chain $position]
+  if {$marking} {
+    set taken {}
+    set left {}
+    foreach {kind master count} $spare_mix {
+      set spare 0
+      for {set index 0} {$index < $count} {incr index} {
+        if {[dict exists $used spare_g${group}_$kind$index]} {
+          lappend taken $kind
+        } else {
+          incr spare
+        }
+      }
+      if {$spare} {
+        lappend left [expr {$spare > 1 ? "$kind x$spare" : $kind}]
+      }
+    }
+    if {![llength $taken]} {
+      lappend row - all
+    } else {
+      lappend row [join $taken ", "] [expr {[llength $left] ? [join $left ", "] : "none"}]
+    }
+  }
+  lappend rows $row
 }
 
 proc simple_table {channel header rows} {
@@ -75,6 +113,67 @@ puts $table ""
 puts $table "The final database holds [dict size $groups] groups of spare cells.\
   Centres are those of each group's box, from the outline's southwest corner, and the flop's place is its chain and its position from scan_in."
 puts $table ""
-simple_table $table {group "x (um)" "y (um)" cells chain position} $rows
+if {!$marking} {
+  simple_table $table {group "x (um)" "y (um)" cells chain position} $rows
+  close $table
+  puts "Spare table: [dict size $groups] groups written to $::env(SPARE_TABLE)"
+  exit
+}
+
+set used_groups [lsort -unique [lmap {name entry} $used {lindex $entry 0}]]
+puts $table "The ECO uses [dict size $used] spares in [llength $used_groups] [expr {[llength $used_groups] == 1 ? "group" : "groups"}].\
+  The column used names the kinds that it took from each group, and the column left what the group still holds."
+puts $table ""
+simple_table $table {group "x (um)" "y (um)" cells chain position used left} $rows
+puts $table ""
+puts $table "Each used spare carries the function below."
+puts $table ""
+set used_rows {}
+foreach name [lsort -dictionary [dict keys $used]] {
+  lassign [dict get $used $name] group kind note
+  lappend used_rows [list "``$name``" $group [[[$block findInst $name] getMaster] getName] $note]
+}
+simple_table $table {instance group cell function} $used_rows
+
+# REACH OF THE SPARES LEFT
+# Every register to the nearest spare of each kind that is left, Manhattan
+# between centres, against the reach that the spares were placed for
+set registers {}
+set centers [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[spare_is_register $inst]} {
+    lappend registers $inst [spare_center $inst]
+  } elseif {[regexp {^spare_g\d+_(\w+)\d$} $name -> kind] && $kind in $kinds && ![dict exists $used $name]} {
+    dict lappend centers $kind [spare_center $inst]
+  }
+}
+set reach [expr {round($spare_reach * $dbu)}]
+set reach_rows {}
+foreach kind $kinds {
+  if {![dict exists $centers $kind]} {
+    lappend reach_rows [list $kind 0 - - [expr {[llength $registers] / 2}]]
+    continue
+  }
+  set worst -1
+  set farthest ""
+  set beyond 0
+  foreach {inst center} $registers {
+    set distance [spare_nearest $center [dict get $centers $kind]]
+    if {$distance > $worst} {
+      set worst $distance
+      set farthest "``[string map {\\ {}} [$inst getName]]``"
+    }
+    if {$distance > $reach} {
+      incr beyond
+    }
+  }
+  lappend reach_rows [list $kind [llength [dict get $centers $kind]] [um $worst] $farthest $beyond]
+}
+puts $table ""
+puts $table [format "The reach of the spares left is measured again from every register to the nearest spare of each kind,\
+  Manhattan between centres. The spares were placed for a reach of %.0f um." $spare_reach]
+puts $table ""
+simple_table $table [list kind left "farthest (um)" "farthest register" [format "beyond %.0f um" $spare_reach]] $reach_rows
 close $table
-puts "Spare table: [dict size $groups] groups written to $::env(SPARE_TABLE)"
+puts "Spare table: [dict size $groups] groups, [dict size $used] used spares and the reach of the spares left written to $::env(SPARE_TABLE)"

@@ -63,9 +63,9 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so; no ECO of release 1.2 exists yet |
 | `make hold-loss LOSS_DB=... LOSS_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
 | `make hold-buffers` | hold buffers in all and on scan links at FF on the final database, against the bounds of 2,500 and 1,000; `make hold-buffers-fault` shows it failing on 1,001 planted buffers |
-| `make floorplan-final` | the floorplan and scan check on the final database: outline, pins, keep-outs, chains, signal layers, and every register within 20 um of a spare of each kind; `make floorplan-final-fault` shows it failing on a signal wire on M8 |
+| `make floorplan-final` | the floorplan and scan check on the final database: outline, pins, keep-outs, chains, signal layers, and every register within 20 um of a spare of each kind; with `SPARES_USED=FILE`, an ECO's list of the spares that it used, those are judged as used and left out of the reach; `make floorplan-final-fault` shows it failing on a signal wire on M8, and `make floorplan-final-used-fault` on a used spare left off the list |
 | `make pin-check` | the pin table of the final database against `doc/integration_pins.rst`, which must not change |
-| `make spare-table` | the table of spare groups in the integration notes, `doc/integration_spares.rst`, from the final database |
+| `make spare-table` | the table of spare groups in the integration notes, `doc/integration_spares.rst`, from the final database; with `SPARES_USED=FILE` it also marks the used spares, says what each group still holds and measures the reach of the spares left |
 | `make drc-seeds` | the drc check for the default draw and fourteen further seeds, the windows each judged (`scripts/drc_windows.py`), and a failure unless every window with layout was judged |
 | `make signoff` | the flow to GDS and views, the whole `signoff run` of `signoff/dxu.toml`, then the scan shift simulation, the four-state check, the SLVT count, the clock check, the IR maps, the hold-buffer count, the pin table and the floorplan check on the final database |
 
