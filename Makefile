@@ -251,7 +251,11 @@ check_floorplan: $(BUILD)/4_1_global_place.odb
 # SPARES_USED names an ECO's list of the spares that it used, which are judged
 # as used, and left empty it is unset for the check.
 FLOORPLAN_DB ?= $(BUILD)/6_final.odb
+ifneq ($(wildcard flow/$(ECO).tcl),)
+SPARES_USED ?= $(BUILD)/spares_used.txt
+else
 SPARES_USED ?=
+endif
 SPARES_ENV = $(if $(SPARES_USED),SPARES_USED=$(SPARES_USED),env -u SPARES_USED)
 .PHONY: floorplan-final floorplan-final-fault floorplan-final-used-fault
 floorplan-final:
@@ -623,10 +627,25 @@ PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check
 SIGNOFF_FLAGS ?=
 # The four view sessions run side by side, since each times one mode and
 # corner on one thread for most of its time.
+# After the release, each ECO of RELEASE_ECOS is built on its final database
+# and signed off by its own configuration with the same project checks.
+RELEASE_ECOS := eco2
 signoff: final bumps-check
 	$(MAKE) --no-print-directory -j 4 NUM_CORES=2 views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
 	$(MAKE) --no-print-directory -k $(PROJECT_CHECKS) || status=1; \
+	for eco in $(RELEASE_ECOS); do \
+	  $(MAKE) --no-print-directory ECO=$$eco signoff-eco || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: signoff-eco
+signoff-eco:
+	$(MAKE) --no-print-directory ECO=$(ECO) eco-src
+	$(MAKE) --no-print-directory ECO=$(ECO) synth final
+	$(MAKE) --no-print-directory -j 4 NUM_CORES=2 ECO=$(ECO) views
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu_$(ECO) $(SIGNOFF_FLAGS) || status=$$?; \
+	$(MAKE) --no-print-directory ECO=$(ECO) -k $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 clean-flow:
@@ -651,3 +670,16 @@ hold-loss: $(SRAM_LIB)
 	$(RUN_ENV) DXU_CORNER=fast HOLD_DB=$(abspath $(LOSS_DB)) HOLD_VIEW=$(LOSS_VIEW) HOLD_SPEF=$(abspath $(LOSS_SPEF)) \
 	  HOLD_MODE=$(LOSS_MODE) HOLD_RENAME=$(LOSS_RENAME) HOLD_UNBUFFERED=$(LOSS_UNBUFFERED) HOLD_OUT=$(abspath $(LOSS_OUT)) \
 	  $(OPENROAD_RUN) scripts/hold_loss.tcl 2>&1 | tee $(LOSS_OUT)/hold_loss.log
+
+# ECO PATHS
+# Worst setup and hold through each net that a metal-only ECO made, in each
+# mode at both corners: make eco-timing ECO=NAME
+.PHONY: eco-timing
+eco-timing:
+	mkdir -p $(CHECK_OUT)/eco_timing
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	  DXU_MODE=$$mode DXU_CORNER=$$corner ECO_NETS='$(ECO)_*' ECO_TIMING=$(CHECK_OUT)/eco_timing/$${mode}_$$corner.tsv \
+	    $(RUN_ENV) $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/eco_timing.tcl > $(CHECK_OUT)/eco_timing/$${mode}_$$corner.log 2>&1 || \
+	    { tail -n 3 $(CHECK_OUT)/eco_timing/$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(CHECK_OUT)/eco_timing/*.tsv

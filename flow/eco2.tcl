@@ -24,8 +24,8 @@ proc distance {a b} {
 
 # REGISTERS
 # Found by the RTL register name that synthesis keeps ahead of the '$' of
-# its cell type. Every register's QN carries the register's value, since the
-# flops store the inverse of D.
+# its cell type. Synthesis maps each register so that QN carries its inverse,
+# so every net below is named after the value that it inverts.
 proc register {name} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -48,18 +48,19 @@ proc value {name} {
   return $net
 }
 
-set start [value u_regs.mbist_start]
-set states [lmap bit {0 1 2} {value "u_mbist.state\[$bit\]"}]
-set accessing [value u_regs.accessing]
-set write [value u_regs.write]
-set address [lmap bit {0 1 2 3 4 5} {value "u_regs.address\[$bit\]"}]
+set start_n [value u_regs.mbist_start]
+set states_n [lmap bit {0 1 2} {value "u_mbist.state\[$bit\]"}]
+set accessing_n [value u_regs.accessing]
+set write_n [value u_regs.write]
+set address_n [lmap bit {0 1 2 3 4 5} {value "u_regs.address\[$bit\]"}]
 set read_bit [register "u_regs.access_rdata\[3\]"]
 set read_next [[$read_bit findITerm D] getNet]
 
 # CORE RESET
-# core_rst_n is the synchronizer's last stage bypassed by test_mode: an OA21
-# on that stage, test_mode and rst_n, with an OAI21 beside it for the
-# inverted reset. The flag takes the OA21's net or a buffer of it.
+# The synchronizer's last stage and test_mode meet in an OA21 with
+# NAND2(test_mode, rst_n), which gives the reset as asserted high, and in an
+# OAI21 beside it for core_rst_n. The flag takes the OA21's net or a buffer of
+# it, so that its reset is exactly the core's.
 set stage_net [value "u_reset_core.stages\[1\]"]
 set bypass {}
 foreach iterm [$stage_net getITerms] {
@@ -123,12 +124,11 @@ proc nearest_group {nets taken} {
 }
 
 # The flag's group lies nearest the registers of its next state, the read
-# group nearest the register port's access registers. The decode needs one
-# OR-like gate more than the read group holds, which the next nearest group
-# gives.
-set flag_group [nearest_group [list $start {*}$states $stage_net] {}]
-set read_group [nearest_group [list $accessing $write {*}$address $read_next] [list $flag_group]]
-set extra_group [nearest_group [list $write {*}[lrange $address 4 5]] [list $flag_group $read_group]]
+# group nearest the register port's access registers. The decode needs a
+# second AND3, which the next nearest group to address[2:0] gives.
+set flag_group [nearest_group [list $start_n {*}$states_n $stage_net] {}]
+set read_group [nearest_group [list $accessing_n $write_n {*}$address_n $read_next] [list $flag_group]]
+set extra_group [nearest_group [lrange $address_n 0 2] [list $flag_group $read_group]]
 set flag_center [center [dict get $groups $flag_group flop0]]
 set reset {}
 foreach net $reset_nets {
@@ -185,34 +185,33 @@ foreach group [list $flag_group $read_group $extra_group] {
 }
 
 # FLAG
-# The flop stores the inverse of D, so D is the inverted next state and QN
-# the flag: D = start & idle | !(core_rst_n & (start | flag)).
+# The spare flop is mapped as synthesis maps the register: D takes the next
+# state and QN gives the inverted flag.
+# flag_next = !(reset | (start ? idle : !flag))
 set flop [spare $flag_group flop0]
-set flag [[$flop findITerm QN] getNet]
-touch $flag
-lassign $states state0 state1 state2
-set state01 [gate $flag_group ao210 "state\[0\] | state\[1\]" [list A1 $state0 A2 $state0 B $state1] state01]
-set idle [gate $flag_group nor20 "idle, !(state != IDLE)" [list A $state01 B $state2] idle]
-set start_or_flag [gate $flag_group or20 "start | flag" [list A $start B $flag] start_or_flag]
-set keep [gate $flag_group nand20 "!(core_rst_n & (start | flag))" [list A $reset B $start_or_flag] keep]
-set flag_next [gate $flag_group ao211 "inverted next state of the flag" [list A1 $start A2 $idle B $keep] flag_next_n]
+set flag_n [[$flop findITerm QN] getNet]
+touch $flag_n
+lassign $states_n state0_n state1_n state2_n
+set idle [gate $flag_group and30 "idle, state == IDLE" [list A $state0_n B $state1_n C $state2_n] idle]
+set start [gate $flag_group inv0 "start" [list A $start_n] start]
+set hold [gate $flag_group ao220 "start ? idle : !flag" [list A1 $start A2 $idle B1 $start_n B2 $flag_n] hold]
+set flag_next [gate $flag_group nor20 "next state of the flag" [list A $reset B $hold] flag_next]
 wire $flop D $flag_next
-lappend used [list [$flop getName] "u_regs.mbist_ignored, the flag on QN"]
-set flag_far [gate $flag_group buf0 "flag to the read term" [list A $flag] flag_far]
+lappend used [list [$flop getName] "u_regs.mbist_ignored, the inverted flag on QN"]
+set flag_far [gate $flag_group buf0 "inverted flag to the read term" [list A $flag_n] flag_n_far]
 
 # READ TERM
 # access_rdata[3] loads accessing & !write & (address == 0x08) & flag on top
 # of its old next state, which is 0 at that address.
-lassign $address a0 a1 a2 a3 a4 a5
-set low [gate $read_group or20 "address\[1\] | address\[0\]" [list A $a1 B $a0] address_low]
-set low [gate $read_group ao210 "address\[2\] | address\[1\] | address\[0\]" [list A1 $a2 A2 $a2 B $low] address_low3]
-set high [gate $read_group ao220 "write | address\[5\]" [list A1 $write A2 $write B1 $a5 B2 $a5] write_high]
-set high [gate $extra_group ao210 "write | address\[5\] | address\[4\]" [list A1 $a4 A2 $a4 B $high] write_high3]
-set quiet [gate $read_group nor20 "!write & address\[5:4\] == 0 & address\[2:0\] == 0" [list A $low B $high] quiet]
-set selected [gate $read_group and30 "accessing & address\[3\] & flag" [list A $accessing B $a3 C $flag_far] selected]
+lassign $address_n a0_n a1_n a2_n a3_n a4_n a5_n
+set upper [gate $read_group and30 "!write & address\[5:4\] == 0" [list A $write_n B $a5_n C $a4_n] upper]
+set lower [gate $extra_group and30 "address\[2:0\] == 0" [list A $a2_n B $a1_n C $a0_n] lower]
+set either [gate $read_group or20 "!accessing | !address\[3\]" [list A $accessing_n B $a3_n] not_selected]
+set selected [gate $read_group nor20 "accessing & address\[3\] & flag" [list A $either B $flag_far] selected]
+set low_selected [gate $read_group ao220 "address\[2:0\] == 0 & selected" [list A1 $lower A2 $selected B1 $lower B2 $selected] low_selected]
 set read_d [odb::dbNet_create $block eco2_read_next]
 wire $read_bit D $read_d
-gate $read_group ao211 "next access_rdata\[3\]" [list A1 $selected A2 $quiet B $read_next] $read_d
+gate $read_group ao210 "next access_rdata\[3\]" [list A1 $upper A2 $low_selected B $read_next] $read_d
 
 # TIE NETS
 foreach group [list $flag_group $read_group $extra_group] {
