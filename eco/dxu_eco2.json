@@ -69,7 +69,7 @@
       "+test=long_tie",
       "+test=store",
       "+test=resets,mbist_resets",
-      "+test=registers,clear_meets_event",
+      "+test=registers,clear_meets_event,counter_resets",
       "+test=mbist,mbist_ignored,mbist_edges",
       "+test=mbist_fault +sram_fault=bank"
     ]

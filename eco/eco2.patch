@@ -130,7 +130,7 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
    endfunction
  
    task automatic init_bench();
-@@ -3712,6 +3714,403 @@
+@@ -3712,6 +3714,410 @@
      expect_register(REG_MBIST_CTRL, 32'h7, 32'h4, "MBIST_CTRL after the faulty run");
    endtask
  
@@ -449,7 +449,6 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +  task automatic test_mbist_resets();
 +    string what;
 +    logic [31:0] data;
-+    int count_before;
 +    wait_idle();
 +
 +    // rst_n alone in mid-run
@@ -466,23 +465,6 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +      fail($sformatf("%s: MBIST_CTRL reads %h in the first access after the reset, expected %h", what, data,
 +                     {28'h0, expect_ignored, 3'b000}));
 +    wait_idle();
-+
-+    // counter cleared in the first cycle after rst_n
-+    what = "clearing write of ERR_SPEC in the first cycle after a core reset";
-+    for (int i = 0; i < 3; i++)
-+      issue(1, make_request(OP_RESERVED, 1, 0, 0, 1'b0, 1, 0, 0, 1'b0));
-+    wait_idle();
-+    check_counters({what, ", before the reset"});
-+    @(posedge clk);
-+    assert_core_reset(what);
-+    access_across_core_reset(1'b1, REG_ERR_SPEC, 32'hFFFFFFFF, what, data);
-+    if (data !== 32'h0)
-+      fail($sformatf("%s: the write returns %h, expected 0", what, data));
-+    check_counters(what);
-+    for (int i = 0; i < 2; i++)
-+      issue(1, make_request(OP_RESERVED, 1, 0, 0, 1'b0, 1, 0, 0, 1'b0));
-+    wait_idle();
-+    check_counters({what, ", counting after it"});
 +
 +    // cfg_rst_n alone in mid-run
 +    what = "register-port reset with the flag set";
@@ -502,6 +484,32 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +    mbist_run_to_end(what, 400);
 +    expect_mbist_ctrl(3'b111, 3'b100, {what, ", after the run"});
 +    wait_idle();
++  endtask
++
++  // COUNTERS AT THE RESET EDGES
++  // Release 1.1's counter rule at the first access after each reset
++  task automatic test_counter_resets();
++    string what;
++    logic [31:0] data;
++    int count_before;
++    wait_idle();
++
++    // counter cleared in the first cycle after rst_n
++    what = "clearing write of ERR_SPEC in the first cycle after a core reset";
++    for (int i = 0; i < 3; i++)
++      issue(1, make_request(OP_RESERVED, 1, 0, 0, 1'b0, 1, 0, 0, 1'b0));
++    wait_idle();
++    check_counters({what, ", before the reset"});
++    @(posedge clk);
++    assert_core_reset(what);
++    access_across_core_reset(1'b1, REG_ERR_SPEC, 32'hFFFFFFFF, what, data);
++    if (data !== 32'h0)
++      fail($sformatf("%s: the write returns %h, expected 0", what, data));
++    check_counters(what);
++    for (int i = 0; i < 2; i++)
++      issue(1, make_request(OP_RESERVED, 1, 0, 0, 1'b0, 1, 0, 0, 1'b0));
++    wait_idle();
++    check_counters({what, ", counting after it"});
 +
 +    // clearing write caught by cfg_rst_n, at several points of its handshake
 +    for (int k = 1; k <= 5; k++) begin
@@ -527,29 +535,29 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +      count_spec = int'(data);
 +      check_counters(what);
 +    end
-+    expect_mbist_ctrl(3'b111, 3'b100, "flag after the register-port resets");
 +    expect_register(REG_EXC_MASK, 32'hF, {28'h0, exc_mask}, "EXC_MASK after the register-port resets");
 +  endtask
 +
    // ISSUE EDGES
    // Directed cases placed on exact edges through the not_before times of the
    // instructions and fills they book. E is the issue edge of the instruction
-@@ -4199,7 +4598,8 @@
+@@ -4199,7 +4605,8 @@
    string  known_tests [$] = '{"add_stream", "add_latency", "mul_div", "virus", "exceptions", "slots",
                                "long_tie", "store", "resets", "registers", "mbist", "mbist_fault",
                                "issue_edges", "fill_edges", "release_edges", "dual_issue", "full_lane",
 -                              "reset_issue", "clear_meets_event"};
 +                              "reset_issue", "clear_meets_event", "mbist_ignored", "mbist_edges",
-+                              "mbist_resets"};
++                              "mbist_resets", "counter_resets"};
  
    initial begin
      int start;
-@@ -4276,5 +4676,8 @@
+@@ -4276,5 +4683,9 @@
    initial begin wait (run_test == 17);            test_full_lane();   test_over = 1'b1; end
    initial begin wait (run_test == 18);            reset_issue_case(); test_over = 1'b1; end
    initial begin wait (run_test == 19);            test_clear_meets_event(); test_over = 1'b1; end
 +  initial begin wait (run_test == 20);            test_mbist_ignored(); test_over = 1'b1; end
 +  initial begin wait (run_test == 21);            test_mbist_edges(); test_over = 1'b1; end
 +  initial begin wait (run_test == 22);            test_mbist_resets(); test_over = 1'b1; end
++  initial begin wait (run_test == 23);            test_counter_resets(); test_over = 1'b1; end
  
  endmodule
