@@ -418,7 +418,7 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester raises
      - ``MBIST_CTRL``
      - read, write
      - 0
-     - write [0] = 1 starts a run; read [0] pending, [1] running, [2] done
+     - write [0] = 1 starts a run; read [0] pending, [1] running, [2] done, [3] ignored (read only, 0 in release 1.2)
    * - 0x09
      - ``MBIST_FAIL``
      - read
@@ -427,12 +427,21 @@ The register port is a four-phase handshake on ``cfg_clk``. The requester raises
 
 The error counters saturate at 0xFFFF. A write of any value to a counter clears it. An event in the same core cycle as the clearing write is counted after the clear, so the counter then holds 1, also when it was saturated. Release 1.0 loses such an event and leaves the counter at 0. A write to one counter leaves the other counters and their events alone, and ``rst_n`` clears them all.
 
-A read and a write are made in one core cycle, the same number of ``clk`` edges after the synchronized request. A read returns the count before that cycle's event, and a clearing write keeps that cycle's event. Seen at the ports, a clearing write keeps exactly the events that a read made in its place would not have counted. ``done`` and the fail bits hold until the next start, which clears them. A start while a run is pending or running is ignored.
+A read and a write are made in one core cycle, the same number of ``clk`` edges after the synchronized request. A read returns the count before that cycle's event, and a clearing write keeps that cycle's event. Seen at the ports, a clearing write keeps exactly the events that a read made in its place would not have counted. ``done`` and the fail bits hold until the next start, which clears them.
+
+A start is a write of ``MBIST_CTRL`` with bit 0 set. It reaches the MBIST engine one core cycle after the write is made, and is taken when the engine is idle in that cycle. When a run is then pending or running the start is ignored and sets ``ignored`` (``MBIST_CTRL[3]``). ``ignored`` stays set until a start is taken, which clears it, or until ``rst_n``. A write of ``MBIST_CTRL`` with bit 0 clear, an access to any other register and ``cfg_rst_n`` leave it alone. A read returns it as it stands before the core cycle of the read, like every other bit. A read made after the start's handshake has ended therefore tells which way the start went, because ``ignored`` then reads 1 for an ignored start and 0 for a taken one, unless ``rst_n`` came between. Release 1.2 ignores the same starts but records nothing, and its bit 3 always reads 0.
+
+The engine leaves idle when it takes a start and returns to it at the edge at which ``done`` is set, or at ``rst_n``. Two boundaries follow from that:
+
+- A start that reaches the engine in the last cycle of a run, at whose end ``done`` is set, is ignored. The run ends normally, and ``MBIST_CTRL`` then reads ``done`` and ``ignored`` both set. A start that reaches the engine one cycle later is taken.
+- A start that reaches the engine in the last cycle of the drain, at whose end the run begins, is ignored, and the run goes on to its end.
+
+The requester cannot place a start in a given core cycle, so a start made near the end of a run may go either way, and ``ignored`` shows which.
 
 Memory BIST
 -----------
 
-A write of 1 to ``MBIST_CTRL[0]`` makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, the last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
+A start (a write of 1 to ``MBIST_CTRL[0]``) taken while the engine is idle makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, the last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
 
 The run applies March C- to the ten macros in parallel, with all-zero and all-one words. Each macro has a read and a write port, so the read and the write of one element at one address take one cycle together. A macro whose read data ever differ from the expected word sets its fail bit. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set, and ``iss_ready`` and ``fil_ready`` rise again. March C- is ten operations per word, 640 per macro in 384 cycles. On an idle block ``fil_ready`` falls four cycles after ``iss_ready``, stays low for 392 cycles, and rises at the same edge as ``iss_ready``.
 
@@ -479,6 +488,10 @@ Requests that meet
      - round robin: the thread that lost the last such contest goes first
    * - an MBIST start under traffic
      - accepted instructions finish and drain; then the run starts (see Memory BIST)
+   * - an MBIST start while a run is pending or running
+     - the start is ignored and ``MBIST_CTRL[3]`` reads 1 until a start is taken or ``rst_n`` (release 1.2: ignored, nothing recorded, bit 3 reads 0)
+   * - an MBIST start that reaches the engine in the last cycle of a run or of the drain
+     - ignored and recorded in ``MBIST_CTRL[3]``, like any start while a run is pending or running; a start one cycle after the last cycle of a run is taken (see Register port)
    * - a register access during either reset
      - see Resets
    * - a counter event and a write clearing that counter in one core cycle

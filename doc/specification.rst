@@ -572,7 +572,11 @@ The run applies the six March C- elements (write 0, then read 0 and write 1 upwa
 
 The read and the write of an element's (r, w) pair go to the macro's two ports in the same cycle, and a read of the address being written returns the old word, so each element takes one cycle per address. The run is 6 x 64 = 384 cycles, with each read compared one cycle later, and it ends within 400 cycles after the drain, its tail and the clearing cycle included. The 392 cycles for which ``fil_ready`` is low on an idle block are three settling cycles and one idle check of the fill drain, the 384 March cycles, three tail cycles and the clearing cycle. A miscompare sets the macro's bit in ``MBIST_FAIL``. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set and both ready outputs rise again. The drain needs ``stq_ready``, so a store queue that never accepts keeps the start pending.
 
+The register block turns a write of ``MBIST_CTRL`` with bit 0 set into a one-cycle start pulse, registered from the write strobe, so it reaches the engine in the core cycle after the access. The engine takes it only when idle. In any other phase of the table the pulse is dropped, and release 1.3 records that in the flag read as ``MBIST_CTRL[3]``. In a cycle with a pulse the flag takes the engine's own test, 1 when the engine is out of idle, and in any other cycle it keeps its value. The synchronized ``rst_n`` clears it. A pulse in the end cycle, at whose edge ``done`` is set and the engine returns to idle, is therefore ignored and sets the flag, and a pulse in the cycle after it is taken and clears the flag. A pulse in the last cycle of the drain, at whose edge the bank select switches, is ignored as well and the run goes on. The flag lives in the core domain, so ``cfg_rst_n`` leaves it alone. Release 1.2 drops the same pulses and records nothing, so its bit 3 reads 0.
+
 The mbist run starts a run under traffic, with a queued instruction still waiting for its fill, and again while both threads offer adds at every edge, and checks every result accepted before the run, the one transfer a lane can take at the edge after the start is taken included. The mbist_fault run plants a fault in the macro model of each macro in turn and checks its fail bit. Both runs are repeated on the final netlist.
+
+Release 1.3's bench adds runs for the flag, each checked against the model. A start while a run is pending and while it runs reads the flag as 1, and a taken start after it reads 0. A write of bit 0 clear leaves the flag as it was. A start is placed in the end cycle of a run and in the last cycle of the drain. ``rst_n`` alone in mid-run with the flag set clears it, ``cfg_rst_n`` alone keeps it and the first request after the release is served normally, and ``MBIST_CTRL`` is read in the first cycle after each reset ends. Every write in these runs is checked to return 0 as its data. Release 1.2's RTL fails the runs in which the flag reads 1, and a planted fault in the patched RTL fails each of the others.
 
 Floorplan
 ---------
@@ -803,6 +807,19 @@ That run, commit 186e7cf, went from release 1.0's synthesis through detailed rou
      - no violation, no antenna violation
 
 The group sites and the layers that a metal-only change touches are given in the integration notes, section Release 1.2 spare cells.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2 with the ignored-start flag of ``MBIST_CTRL[3]`` (Memory BIST), made in the metal layers alone on the spare cells. No cell is added, removed, moved or resized, and every base layer is release 1.2's. The logic is mapped by hand on the spares from existing registers, with ``mbist_ignored`` as the flag:
+
+- The flag's next state is ``core_rst_n & (mbist_start ? mbist_busy : mbist_ignored)``, where ``mbist_busy`` is the engine's state out of idle, the same test by which the engine drops a start. The spare flop has only a QN output, so it stores the inverse of that next state and its QN gives the flag.
+- The read term ``accessing & !write & (address == 0x08) & mbist_ignored`` is ORed into the next state of ``access_rdata[3]``. The decode of 0x08 takes the six address registers.
+- The flag's reset is ``core_rst_n``, the core reset synchronizer's output after the ``test_mode`` bypass, never the port ``rst_n``. The port's raw asynchronous assert on a D input would be an unsynchronized reset crossing, and it would not match the RTL register's synchronous reset in the equivalence check.
+
+The read data register ``access_rdata`` is loaded only in the cycle of an access, loads 0 for a write, and holds its value until the next access while the ``cfg_clk`` side samples it. For a read of ``MBIST_CTRL`` release 1.2's next state of bit 3 is 0, so the read term puts the flag there and leaves every other access and every held cycle as it was. A term of ``(address == 0x08) & mbist_ignored`` alone would set bit 3 two cycles after a write of ``MBIST_CTRL`` that set the flag. The write's acknowledge would then carry a 1 where the write's data must read 0, and the held data would change while the ``cfg_clk`` side samples it.
+
+The flop keeps its clock on ``clk``, its SE on ``scan_en`` and its SI in its chain. Its D is rewired, and its QN, which drives the next flop's SI, gains the new loads, so that scan link is routed and timed again.
 
 Power grid
 ----------
