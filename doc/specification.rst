@@ -813,8 +813,8 @@ Release 1.3
 
 Release 1.3 is release 1.2 with the ignored-start flag of ``MBIST_CTRL[3]`` (Memory BIST), made in the metal layers alone on the spare cells. No cell is added, removed, moved or resized, and every base layer is release 1.2's. The logic is mapped by hand on the spares from existing registers, with ``mbist_ignored`` as the flag:
 
-- The flag's next state is ``core_rst_n & (mbist_start ? mbist_busy : mbist_ignored)``, where ``mbist_busy`` is the engine's state out of idle, the same test by which the engine drops a start. The spare flop has only a QN output, so it stores the inverse of that next state and its QN gives the flag.
-- The read term ``accessing & !write & (address == 0x08) & mbist_ignored`` is ORed into the next state of ``access_rdata[3]``. The decode of 0x08 takes the six address registers.
+- The flag's next state is ``core_rst_n & (mbist_start ? mbist_busy : mbist_ignored)``, where ``mbist_busy`` is the engine's state out of idle, the same test by which the engine drops a start. The spare flop has only a QN output. As synthesis maps every register of the block, D takes the next state and QN gives the inverse of the flag, and every existing register's QN likewise carries the inverse of its value. The mapping therefore reads the idle test as an AND3 of the three state QNs, and the reset from the bypass OA21, which gives the core reset asserted high.
+- The read term ``accessing & !write & (address == 0x08) & mbist_ignored`` is ORed into the next state of ``access_rdata[3]``. The decode of 0x08 takes the six address registers, from their QNs, which give the inverted address bits directly.
 - The flag's reset is ``core_rst_n``, the core reset synchronizer's output after the ``test_mode`` bypass, never the port ``rst_n``. The port's raw asynchronous assert on a D input would be an unsynchronized reset crossing, and it would not match the RTL register's synchronous reset in the equivalence check.
 
 The read data register ``access_rdata`` is loaded only in the cycle of an access, loads 0 for a write, and holds its value until the next access while the ``cfg_clk`` side samples it. For a read of ``MBIST_CTRL`` release 1.2's next state of bit 3 is 0, so the read term puts the flag there and leaves every other access and every held cycle as it was. A term of ``(address == 0x08) & mbist_ignored`` alone would set bit 3 two cycles after a write of ``MBIST_CTRL`` that set the flag. The write's acknowledge would then carry a 1 where the write's data must read 0, and the held data would change while the ``cfg_clk`` side samples it.

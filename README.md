@@ -6,7 +6,9 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is the routed database of release 1.2 (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to, and the 57 groups of spare cells show as magenta boxes. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Signed off. Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
+**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off yet: its database passes sign-off's equiv, rtl and frozen checks, timing and the floorplan check, but no whole `signoff run signoff/dxu_eco2.toml` and no clean `make signoff` of it has passed so far.
+
+Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
 Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one rule of the register port (run record Release 1.1, `runs/eco1.rst`), and release 1.0 is commit 8331e38 (run record Release 1.0). Release 1.2's RTL, model and bench are release 1.1's, and the lock holds them. Commit 46610ea keeps release 1.0's RTL beside release 1.1's patch, so its lock check fails beside the present lock. To rebuild release 1.1, run `make signoff` in a clone of 46610ea that has no lock beside it, where the lock is not compared, or beside a copy of that release's lock. That run gave the figures of `runs/release_1_1.rst`.
 
@@ -60,7 +62,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
-| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so; no ECO of release 1.2 exists yet |
+| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so. Where `flow/NAME.tcl` exists, the ECO is instead that metal-only script on the release's spare cells, as ECO 2 is; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release |
 | `make hold-loss LOSS_DB=... LOSS_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
 | `make hold-buffers` | hold buffers in all and on scan links at FF on the final database, against the bounds of 2,500 and 1,000; `make hold-buffers-fault` shows it failing on 1,001 planted buffers |
 | `make floorplan-final` | the floorplan and scan check on the final database: outline, pins, keep-outs, chains, signal layers, and every register within 20 um of a spare of each kind; with `SPARES_USED=FILE`, an ECO's list of the spares that it used, those are judged as used and left out of the reach; `make floorplan-final-fault` shows it failing on a signal wire on M8, and `make floorplan-final-used-fault` on a used spare left off the list |
@@ -96,3 +98,4 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
 - The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n` (design review, release 1.1's counter rule).
+- Release 1.3 is open. Still to do: a whole `signoff run signoff/dxu_eco2.toml` (its bench runs, faults and gate simulation on the patched sources among them), the project checks on the ECO's database, the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, DRC seeds, hand-off and view checks on 1.3's GDS, `make pin-check`, the independent review of the change in the design review, CI on the patched bench, the bound on rerouted nets read from the present mapping, and M7 and V6 added to the frozen layers once the moved neighbours' layers are read (`runs/eco2.rst`).
