@@ -200,6 +200,11 @@ eco-build: eco-src
 	$(MAKE) --no-print-directory ECO= final
 	$(MAKE) --no-print-directory ECO=$(ECO) final views
 
+# The ECO's bench on its patched copy, as make bench runs the release's: make eco-bench ECO=NAME
+.PHONY: eco-bench
+eco-bench: eco-src
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CI_OUT)/$(ECO)_function
+
 # FINAL VIEWS
 # Database, DEF, netlist, parasitics and GDS, then each mode timed at each
 # corner in a session of its own
