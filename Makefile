@@ -346,7 +346,8 @@ early: $(BUILD)/4_1_global_place.odb
 
 # The README's test command: each step stops the run when it fails
 ci: model-check unit xcheck bench ci-flow early
-	@echo "6 passed, 0 failed"
+	$(MAKE) --no-print-directory ECO=eco2 eco-bench
+	@echo "7 passed, 0 failed"
 
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. They read the final

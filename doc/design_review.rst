@@ -299,3 +299,64 @@ These cases were worked through and held.
 - A spare gate's open output cannot be observed, so equivalence holds, and the tie cell and its net are dont_touch. The gates draw leakage only (61 nW for all of them in the release 1.2 run), and the 57 spare flops draw 60.9 uW of clock power.
 - A spare flop loads 0 in capture, shifts through SE and SI, is clocked by the tree builder since it is not dont_touch, and sits on its own leaf's link.
 - A top that reads the early view for hold at a receiver of ``cmp_valid`` gets the early, derated arc. Derating the views again is pessimistic and the notes say how to undo it. A top that reads only the late view is optimistic on hold, as the notes say.
+
+Review of ECO 2
+---------------
+
+The reviewer was given the ECO 2 patch to the RTL, model and testbench, the changed sections of the interface (Register port, Memory BIST, Requests that meet) and of the specification (Memory BIST, Spare cells, Release 1.3), the plan of ECO 2 and release 1.3, and the gate mapping script of the ECO. It read the register block and the MBIST engine for context, and the sign-off help on equiv and frozen. Each case below was worked cycle by cycle through the RTL and gate by gate through the sections FLAG and READ TERM of the script, with every register QN taken as the inverse of its value. The last six rows are the faults found earlier in the plan and fixed there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - finding
+     - severity
+     - covered by
+   * - A start in the cycle in which a run ends. No fault found. In that cycle the engine is in CLEAR, whose branch does not look at the start, so the start is dropped and the flag takes ``state != IDLE``, which is 1. In the gates the AND3 of the three state QNs gives idle at 0, the AO22 gives 0 with the start high, and the NOR2 gives 1. The interface and the specification say the same (ignored, ``done`` and ``ignored`` both read 1), and a start one cycle later finds IDLE and is taken.
+     - none
+     - bench runs mbist_edges ("start in the cycle in which the run ends" and "start in the cycle after the run ends"), whose planned edges are confirmed by the edge at which ``iss_ready`` rises, and equiv
+   * - A start in the cycle in which the drain ends and the run starts. No fault found. The engine is in DRAIN_FILL with its idle check true, so it moves to RUN at that edge and drops the start, and the flag takes 1 by the same test. The run goes on to its end as the interface says.
+     - none
+     - bench run mbist_edges ("start in the cycle in which the drain ends"), equiv
+   * - ``rst_n`` while the flag is set and a start is in flight in the register port. No fault found. The NOR2 takes the core reset from the bypass OA21 (asserted high), so the reset wins over a start exactly as in the RTL's if and else. A start pulse caught at the reset edge is cleared together with the flag, which the interface allows ("unless ``rst_n`` came between"). A start still held in the port is made after the release with the engine in IDLE, so it is taken and the flag reads 0.
+     - none
+     - equiv for the reset priority, bench run mbist_resets for ``rst_n`` with the flag set, and open for a start that meets ``rst_n``
+   * - ``cfg_rst_n`` alone mid-handshake. No fault found. The flag's next state has no term from the ``cfg_clk`` side (its inputs are the start, the engine state, the flag and the core reset), so ``cfg_rst_n`` can only decide whether a start is made. Either outcome follows the rule, and a later read tells which.
+     - none
+     - bench runs counter_resets (a write caught at five points of the handshake) and mbist_resets (flag kept, port idle at the reset), and open for a start caught mid-handshake
+   * - The flag's QN polarity in its chain and in the read path. No fault found. QN carries the inverted flag, which the AO22 needs on B2 for ``!start & !flag``. The buffer keeps it inverted, and the NOR2 with ``!accessing | !address[3]`` gives ``accessing & address[3] & flag``. The spare flop was on its chain with QN to the next SI before the ECO, and the ECO changes neither, so the inversions along the chain are as before.
+     - none
+     - ``make scan-sim`` on the ECO's netlist, equiv, bench run mbist_ignored on the final netlist
+   * - Hold on each new path at FF. No fault found. The worst slacks are +26 ps at the flag's D (most likely its own loop through the AO22 and NOR2 in one group) and +45 ps at the D of ``access_rdata[3]``. The state registers launch from the gated clock, later by the clock gate's delay, which adds hold margin. The figures leave out the next flop's SI on the flag's QN net, which gained loads and was rerouted. Its added load slows that link, and we cannot show a violation there.
+     - none
+     - sign-off timing of ``dxu_eco2`` (hold in every mode at both corners, scan shift included)
+   * - ``equiv`` with the spare flop's name (``spare_g9_flop0``) against ``u_regs.mbist_ignored``. No fault found. Sign-off's equiv matches renamed registers, and the frozen keep list leaves out ``logic``, the only item that requires registers to keep their names. Both equiv and rtl passed on the ECO's database.
+     - none
+     - sign-off equiv and rtl of ``dxu_eco2``
+   * - ``[frozen]`` with a used spare's tie net. No fault found. Each cut input touches the group's tie net, so the script destroys its wire and routes it again, and it counts in ``nets_rerouted``. The keep list has no netlist or logic item, so the changed pins of a tie net are judged only by ``layers``. Its dont_touch is set back before routing. If the router skipped it, the tie net would be left unrouted and the layout checks would fail, so it cannot pass unseen.
+     - none
+     - sign-off frozen (``layers``, ``nets_rerouted``) and the layout checks of ``dxu_eco2``
+   * - A write of ``MBIST_CTRL`` that sets the flag, and the data of its acknowledge. No fault found. In the write's access cycle ``write`` is 1, so the read term is 0 and ``access_rdata`` loads 0. The start pulse follows one cycle later and the flag sets at the end of that cycle, when ``accessing`` is 0, so the read term stays 0 and ``access_rdata`` holds 0 while the acknowledge is high.
+     - none
+     - bench runs mbist_ignored (every write of ``MBIST_CTRL`` checked to return 0) and mbist_edges (each start's acknowledge checked), equiv
+   * - The mapping takes eleven gates from three spare groups, not nine or ten from two as the plan counts. The idle test and the two halves of the 0x08 decode each need an AND3, and each group has one, so a third group is required. The script does take a third group, so the logic is right, but the nets_rerouted bound has to count three tie nets, and the spare table and reach have to treat three groups as used.
+     - minor
+     - frozen goal ``nets_rerouted`` of ``dxu_eco2``, ``make floorplan-final`` reading the list of used spares
+   * - Plan review item 1. The rerouted-net bound could not pass as counted, since the detailed router moves neighbours.
+     - serious
+     - sign-off ``frozen`` and goals of ``dxu_eco2``
+   * - Plan review item 2. The floorplan check failed on the ECO's database and overstated the reach.
+     - serious
+     - ``make floorplan-final`` on the ECO's database
+   * - Plan review item 3. The read term was too small and would have put the flag in a write's acknowledge data.
+     - serious
+     - bench run of a start while running with the returned write data checked, and equiv
+   * - Plan review item 4. The new runs could not be shown failing, and the write under ``cfg_rst_n`` could not be made.
+     - serious
+     - faults of ``dxu_eco2``
+   * - Plan review item 5. An interface hunk in the patch would stop the build.
+     - serious
+     - ``make eco-build ECO=eco2`` in CI
+   * - Plan review item 6. Smaller points (the flop's QN net and scan link routed and timed again, dont_touch cleared before reconnecting, reset from ``core_rst_n``).
+     - minor
+     - ``make scan-sim``, sign-off ``crossings`` and ``equiv`` on the ECO's netlist

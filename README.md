@@ -46,7 +46,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: reference-model check, unit benches, the four-state reset check, `signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants`, the flow through global placement with its floorplan, bump and planted-fault checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: reference-model check, unit benches, the four-state reset check, `signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants`, the same on ECO 2's patched sources (`make eco-bench ECO=eco2`), the flow through global placement with its floorplan, bump and planted-fault checks, and `signoff run --early` on the placed database |
 | `make synth` | ORFS synthesis at WC, netlist in `build/flow/1_synth.v` |
 | `make place timing` | floorplan, power grid, scan stitching, placement, and timing reports of the three modes |
 | `make picture` | the layout picture above, from the final database |
@@ -98,4 +98,4 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
 - The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n` (design review, release 1.1's counter rule).
-- Release 1.3 is open. Still to do: a whole `signoff run signoff/dxu_eco2.toml` (its bench runs, faults and gate simulation on the patched sources among them), the project checks on the ECO's database, the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, DRC seeds, hand-off and view checks on 1.3's GDS, `make pin-check`, the independent review of the change in the design review, CI on the patched bench, the bound on rerouted nets read from the present mapping, and M7 and V6 added to the frozen layers once the moved neighbours' layers are read (`runs/eco2.rst`).
+- Release 1.3 is open. Still to do: a whole `signoff run signoff/dxu_eco2.toml` (its bench runs, faults and gate simulation on the patched sources among them), the project checks on the ECO's database, the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, DRC seeds, hand-off and view checks on 1.3's GDS, `make pin-check`, two cases that the review of ECO 2 left open with no run (a start that meets `rst_n`, and a start caught by `cfg_rst_n` mid-handshake; design review, Review of ECO 2), the bound on rerouted nets read from the present mapping, and M7 and V6 added to the frozen layers once the moved neighbours' layers are read (`runs/eco2.rst`).
