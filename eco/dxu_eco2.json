@@ -68,7 +68,7 @@
       "+test=slots",
       "+test=long_tie",
       "+test=store",
-      "+test=resets,mbist_resets",
+      "+test=resets,mbist_resets,start_meets_reset,start_meets_port_reset",
       "+test=registers,clear_meets_event,counter_resets",
       "+test=mbist,mbist_ignored,mbist_edges",
       "+test=mbist_fault +sram_fault=bank"

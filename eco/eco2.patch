@@ -130,7 +130,7 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
    endfunction
  
    task automatic init_bench();
-@@ -3712,6 +3714,410 @@
+@@ -3712,6 +3714,571 @@
      expect_register(REG_MBIST_CTRL, 32'h7, 32'h4, "MBIST_CTRL after the faulty run");
    endtask
  
@@ -230,6 +230,7 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +  bit     arrival_watch;
 +  int     arrival_edges;
 +  longint arrival_seen;
++  longint start_ack_cycle;
 +
 +  always @(posedge cfg_clk)
 +    if (arrival_watch && cfg_req && cfg_we && cfg_addr == REG_MBIST_CTRL && cfg_wdata[0]) begin
@@ -301,6 +302,7 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +      if (waited > 400)
 +        fail($sformatf("%s: no cfg_ack for the start", what));
 +    end while (cfg_ack !== 1'b1);
++    start_ack_cycle = cycle;
 +    if (cfg_rdata !== 32'h0)
 +      fail($sformatf("%s: the start's acknowledge carries %h, expected 0", what, cfg_rdata));
 +    @(negedge cfg_clk);
@@ -538,20 +540,180 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +    expect_register(REG_EXC_MASK, 32'hF, {28'h0, exc_mask}, "EXC_MASK after the register-port resets");
 +  endtask
 +
++  // START MEETING A CORE RESET
++  // A start reaches the engine in mid-run in the cycle before the edge at
++  // which the core reset is applied, at that edge, or in the cycle after it.
++  // The requester still holds cfg_req then, so the core may make the write
++  // again after the release, and that start finds the engine idle.
++  localparam string RESET_PLACES [3] = '{"in the cycle before", "at", "in the cycle after"};
++
++  // The core reset is applied at edge e, so rst_n asserts a quarter cycle after edge e - 1
++  task automatic core_reset_at(longint e, bit ignored_before, string what, output longint released);
++    while (cycle < e - 2)
++      @(negedge clk);
++    if (cycle != e - 2)
++      $fatal(1, "BENCH FAIL %s: the core reset was planned for edge %0d, too late", what, e);
++    @(posedge clk);
++    if (fil_ready !== 1'b0)
++      fail($sformatf("%s: the run was over before the core reset at edge %0d", what, e));
++    if (ignored_before)
++      note_start(1'b1);
++    assert_core_reset(what);
++    hold_core_reset();
++    release_core_reset();
++    released = cycle + 1;
++    expect_ready_return(what);
++  endtask
++
++  // place: 0 the cycle before the reset edge, 1 the reset edge, 2 the cycle after
++  task automatic start_meets_reset(int place, string what);
++    longint raise_ps;
++    longint arrival;
++    longint reset_edge;
++    longint release_cycle;
++    logic [31:0] data;
++    bit repeated;
++    string outcome;
++    wait_idle();
++    mbist_start({what, ", run in progress"});
++    note_start(1'b0);
++    while (fil_ready !== 1'b0)
++      @(negedge clk);
++    wait_cycles(8);
++
++    raise_ps = cfg_fall_after(now_ps() + 12 * clk_period_ps);
++    arrival = start_arrival(raise_ps);
++    reset_edge = arrival + 1 - place;
++    fork
++      start_at(raise_ps, what);
++      core_reset_at(reset_edge, arrival < reset_edge, what, release_cycle);
++    join
++    if (arrival_seen != arrival)
++      $fatal(1, "BENCH FAIL %s: start planned for edge %0d reached the core at edge %0d", what, arrival, arrival_seen);
++
++    // first access after the handshake: the write lost, or made again and taken
++    cfg_read(REG_MBIST_CTRL, data);
++    repeated = data[1:0] != 2'b00;
++    if (repeated)
++      note_start(1'b0);
++    if (data[31:2] !== {28'h0, expect_ignored, 1'b0} || data[1:0] === 2'b11)
++      fail($sformatf("%s: MBIST_CTRL reads %h after the release, expected flag %b and idle, pending or running",
++                     what, data, expect_ignored));
++    if (repeated)
++      outcome = "write made again after the release, start taken";
++    else
++      outcome = "start lost with the reset";
++    $display("%s: start at edge %0d, reset applied at edge %0d, acknowledged at edge %0d, %0d edges after the release, MBIST_CTRL %h (%s)",
++             what, arrival, reset_edge, start_ack_cycle, start_ack_cycle - release_cycle, data, outcome);
++    if (repeated) begin
++      mbist_run_to_end(what, 400);
++      expect_mbist_ctrl(3'b111, 3'b100, {what, ", after the run of the repeated start"});
++    end
++
++    // following start
++    mbist_start({what, ", following start"});
++    note_start(1'b0);
++    expect_mbist_ctrl(3'b111, 3'b010, {what, ", following start"});
++    mbist_run_to_end({what, ", following start"}, 400);
++    expect_mbist_ctrl(3'b111, 3'b100, {what, ", after the following run"});
++    expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, {what, ", MBIST_FAIL"});
++  endtask
++
++  task automatic test_start_meets_reset();
++    for (int place = 0; place < 3; place++)
++      start_meets_reset(place, $sformatf("start %s the core reset edge", RESET_PLACES[place]));
++    wait_idle();
++  endtask
++
++  // START CAUGHT BY A REGISTER-PORT RESET
++  // The engine is idle with done and the flag set. A start made is taken,
++  // which clears both, and a start lost leaves both set, so the first read
++  // after the release tells the outcomes apart. A start that the requester
++  // saw acknowledged before the reset must have been made.
++  task automatic test_start_meets_port_reset();
++    string what;
++    logic [31:0] data;
++    bit running;
++    bit acknowledged;
++    bit made;
++    string outcome;
++    wait_idle();
++    running = 1'b0;
++    for (int k = 1; k <= 5; k++) begin
++      what = $sformatf("start caught by a register-port reset at cfg_clk edge %0d", k);
++
++      // flag and done set on an idle engine
++      if (!expect_ignored || running) begin
++        if (!running) begin
++          mbist_start({what, ", run before it"});
++          note_start(1'b0);
++        end
++        write_mbist_ctrl(32'h1, {what, ", ignored start before it"});
++        note_start(1'b1);
++        mbist_run_to_end({what, ", run before it"}, 400);
++        running = 1'b0;
++      end
++      expect_mbist_ctrl(3'b111, 3'b100, {what, ", before it"});
++
++      // caught start
++      while (cfg_busy)
++        @(negedge cfg_clk);
++      cfg_busy = 1'b1;
++      @(negedge cfg_clk);
++      cfg_we = 1'b1;
++      cfg_addr = REG_MBIST_CTRL;
++      cfg_wdata = 32'h1;
++      cfg_req = 1'b1;
++      repeat (k) @(posedge cfg_clk);
++      #0.001;
++      acknowledged = cfg_ack === 1'b1;
++      if (acknowledged && cfg_rdata !== 32'h0)
++        fail($sformatf("%s: the start's acknowledge carries %h, expected 0", what, cfg_rdata));
++      assert_port_reset(what);
++      access_after_port_reset(1'b0, REG_MBIST_CTRL, 32'h0, what, data);
++
++      // made and taken, or lost
++      made = data[1:0] != 2'b00;
++      if (made)
++        note_start(1'b0);
++      if (made ? data[31:2] !== {28'h0, expect_ignored, 1'b0} || data[1:0] === 2'b11
++               : data !== {28'h0, expect_ignored, 3'b100})
++        fail($sformatf("%s: MBIST_CTRL reads %h in the first access after the release, which fits neither a start made nor a start lost",
++                       what, data));
++      if (acknowledged && !made)
++        fail($sformatf("%s: the start was acknowledged before the reset but MBIST_CTRL reads %h", what, data));
++      if (!made)
++        outcome = "start lost";
++      else if (acknowledged)
++        outcome = "acknowledged before the reset, start made and taken";
++      else
++        outcome = "start made and taken";
++      $display("%s: %s, MBIST_CTRL %h in the first access after the release", what, outcome, data);
++      running = made;
++    end
++    if (running)
++      mbist_run_to_end(what, 400);
++    expect_mbist_ctrl(3'b111, 3'b100, "after the starts caught by register-port resets");
++    expect_register(REG_MBIST_FAIL, 32'h3FF, 32'h0, "MBIST_FAIL after the starts caught by register-port resets");
++    expect_register(REG_EXC_MASK, 32'hF, {28'h0, exc_mask}, "EXC_MASK after the starts caught by register-port resets");
++    wait_idle();
++  endtask
++
    // ISSUE EDGES
    // Directed cases placed on exact edges through the not_before times of the
    // instructions and fills they book. E is the issue edge of the instruction
-@@ -4199,7 +4605,8 @@
+@@ -4199,7 +4766,9 @@
    string  known_tests [$] = '{"add_stream", "add_latency", "mul_div", "virus", "exceptions", "slots",
                                "long_tie", "store", "resets", "registers", "mbist", "mbist_fault",
                                "issue_edges", "fill_edges", "release_edges", "dual_issue", "full_lane",
 -                              "reset_issue", "clear_meets_event"};
 +                              "reset_issue", "clear_meets_event", "mbist_ignored", "mbist_edges",
-+                              "mbist_resets", "counter_resets"};
++                              "mbist_resets", "counter_resets", "start_meets_reset",
++                              "start_meets_port_reset"};
  
    initial begin
      int start;
-@@ -4276,5 +4683,9 @@
+@@ -4276,5 +4845,11 @@
    initial begin wait (run_test == 17);            test_full_lane();   test_over = 1'b1; end
    initial begin wait (run_test == 18);            reset_issue_case(); test_over = 1'b1; end
    initial begin wait (run_test == 19);            test_clear_meets_event(); test_over = 1'b1; end
@@ -559,5 +721,7 @@ diff -ruN a/tb/dxu_tb.sv b/tb/dxu_tb.sv
 +  initial begin wait (run_test == 21);            test_mbist_edges(); test_over = 1'b1; end
 +  initial begin wait (run_test == 22);            test_mbist_resets(); test_over = 1'b1; end
 +  initial begin wait (run_test == 23);            test_counter_resets(); test_over = 1'b1; end
++  initial begin wait (run_test == 24);            test_start_meets_reset(); test_over = 1'b1; end
++  initial begin wait (run_test == 25);            test_start_meets_port_reset(); test_over = 1'b1; end
  
  endmodule
