@@ -318,12 +318,12 @@ The reviewer was given the ECO 2 patch to the RTL, model and testbench, the chan
    * - A start in the cycle in which the drain ends and the run starts. No fault found. The engine is in DRAIN_FILL with its idle check true, so it moves to RUN at that edge and drops the start, and the flag takes 1 by the same test. The run goes on to its end as the interface says.
      - none
      - bench run mbist_edges ("start in the cycle in which the drain ends"), equiv
-   * - ``rst_n`` while the flag is set and a start is in flight in the register port. No fault found. The NOR2 takes the core reset from the bypass OA21 (asserted high), so the reset wins over a start exactly as in the RTL's if and else. A start pulse caught at the reset edge is cleared together with the flag, which the interface allows ("unless ``rst_n`` came between"). A start still held in the port is made after the release with the engine in IDLE, so it is taken and the flag reads 0.
+   * - ``rst_n`` while the flag is set and a start is in flight in the register port. No fault found. The NOR2 takes the core reset from the bypass OA21 (asserted high), so the reset wins over a start exactly as in the RTL's if and else. A start pulse caught at the reset edge is cleared together with the flag, which the interface allows ("unless ``rst_n`` came between"). A start still held in the port is made after the release with the engine in IDLE, so it is taken and the flag reads 0. A start that took priority over ``rst_n`` in the flag alone cannot be seen at the ports. The core reset is applied at two edges at least, and the start register is cleared at the first, so a flag set there by the start is cleared at the second. No bench run failed with that change.
      - none
-     - equiv for the reset priority, bench run mbist_resets for ``rst_n`` with the flag set, and open for a start that meets ``rst_n``
+     - equiv for the reset priority, bench run mbist_resets for ``rst_n`` with the flag set, and bench run start_meets_reset ("start in the cycle before the core reset edge", "start at the core reset edge", "start in the cycle after the core reset edge") for a start that reaches the engine in mid-run at those edges. The requester still held ``cfg_req`` in all three, so the write was made again and acknowledged 30 to 33 edges after the release, the start was taken and ``MBIST_CTRL`` read 0x2 (running, flag 0). That run and a following start ended with the flag at 0 and ``MBIST_FAIL`` at 0. A planted fault of ``dxu_eco2`` that holds the start register through the reset reads 0xA at the reset edge and fails it.
    * - ``cfg_rst_n`` alone mid-handshake. No fault found. The flag's next state has no term from the ``cfg_clk`` side (its inputs are the start, the engine state, the flag and the core reset), so ``cfg_rst_n`` can only decide whether a start is made. Either outcome follows the rule, and a later read tells which.
      - none
-     - bench runs counter_resets (a write caught at five points of the handshake) and mbist_resets (flag kept, port idle at the reset), and open for a start caught mid-handshake
+     - bench runs counter_resets (a write caught at five points of the handshake) and mbist_resets (flag kept, port idle at the reset), and bench run start_meets_port_reset for a start caught at ``cfg_clk`` edges 1 to 5 of its handshake, with the engine idle, done and the flag set. At edge 1 the start was lost and ``MBIST_CTRL`` read 0xC (flag and done kept). At edges 2 to 5 it was made and taken and read 0x2 (running, flag cleared), at edge 5 after its acknowledge. A planted fault of ``dxu_eco2`` that holds the flag while ``cfg_rst_n`` is asserted reads 0xA at edge 2 and fails it. Both tests are in the bench run ``resets,mbist_resets,start_meets_reset,start_meets_port_reset``.
    * - The flag's QN polarity in its chain and in the read path. No fault found. QN carries the inverted flag, which the AO22 needs on B2 for ``!start & !flag``. The buffer keeps it inverted, and the NOR2 with ``!accessing | !address[3]`` gives ``accessing & address[3] & flag``. The spare flop was on its chain with QN to the next SI before the ECO, and the ECO changes neither, so the inversions along the chain are as before.
      - none
      - ``make scan-sim`` on the ECO's netlist, equiv, bench run mbist_ignored on the final netlist

@@ -576,7 +576,7 @@ The register block turns a write of ``MBIST_CTRL`` with bit 0 set into a one-cyc
 
 The mbist run starts a run under traffic, with a queued instruction still waiting for its fill, and again while both threads offer adds at every edge, and checks every result accepted before the run, the one transfer a lane can take at the edge after the start is taken included. The mbist_fault run plants a fault in the macro model of each macro in turn and checks its fail bit. Both runs are repeated on the final netlist.
 
-Release 1.3's bench adds runs for the flag, each checked against the model. A start while a run is pending and while it runs reads the flag as 1, and a taken start after it reads 0. A write of bit 0 clear leaves the flag as it was. A start is placed in the end cycle of a run and in the last cycle of the drain. ``rst_n`` alone in mid-run with the flag set clears it, ``cfg_rst_n`` alone keeps it and the first request after the release is served normally, and ``MBIST_CTRL`` is read in the first cycle after each reset ends. Every write in these runs is checked to return 0 as its data. Release 1.2's RTL fails the runs in which the flag reads 1, and a planted fault in the patched RTL fails each of the others.
+Release 1.3's bench adds runs for the flag, each checked against the model. A start while a run is pending and while it runs reads the flag as 1, and a taken start after it reads 0. A write of bit 0 clear leaves the flag as it was. A start is placed in the end cycle of a run and in the last cycle of the drain. ``rst_n`` alone in mid-run with the flag set clears it, ``cfg_rst_n`` alone keeps it and the first request after the release is served normally, and ``MBIST_CTRL`` is read in the first cycle after each reset ends. A start is placed in mid-run in the cycle before the edge at which the core reset is applied, at that edge and in the cycle after it, and a start on an idle engine is caught by ``cfg_rst_n`` at each of the first five ``cfg_clk`` edges of its handshake. Each outcome that the interface allows is accepted, and the flag and status are checked against it. Every write in these runs is checked to return 0 as its data. Release 1.2's RTL fails the runs in which the flag reads 1, and a planted fault in the patched RTL fails each of the others.
 
 Floorplan
 ---------
