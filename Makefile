@@ -317,10 +317,11 @@ ci-flow: global_place check_floorplan bumps-check flow-faults
 
 # LAYOUT PICTURE
 # runs/routed.png is made by this target from the final database. OpenROAD
-# looks up the unit of every cell, and KLayout draws them.
+# looks up the unit of every cell, and KLayout draws them. With ECO=NAME it
+# draws the ECO's database, with the spares of SPARES_USED in their own colour.
 picture: $(BUILD)/6_final.odb
 	mkdir -p $(BUILD)/logs $(BUILD)/picture
-	$(OPENROAD) -threads 1 -no_init -no_splash -exit -python scripts/layout_units.py $< $(BUILD)/picture/units.tsv > $(BUILD)/logs/picture_units.log 2>&1
+	$(SPARES_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit -python scripts/layout_units.py $< $(BUILD)/picture/units.tsv > $(BUILD)/logs/picture_units.log 2>&1
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(BUILD)/picture/units.tsv runs/routed.png > $(BUILD)/logs/picture.log 2>&1
 
 # VERIFICATION
@@ -678,14 +679,25 @@ hold-loss: $(SRAM_LIB)
 	  $(OPENROAD_RUN) scripts/hold_loss.tcl 2>&1 | tee $(LOSS_OUT)/hold_loss.log
 
 # ECO PATHS
-# Worst setup and hold through each net that a metal-only ECO made, in each
-# mode at both corners: make eco-timing ECO=NAME
-.PHONY: eco-timing
+# Worst setup and hold through each net that a metal-only ECO made or
+# connected again (its list of routed nets, tie nets left out), in each mode
+# at both corners: make eco-timing ECO=NAME
+.PHONY: eco-timing eco-layers
 eco-timing:
 	mkdir -p $(CHECK_OUT)/eco_timing
+	awk -F'\t' '$$1 == "routed" && $$2 !~ /_tie_net$$/ { print $$2 }' $(BUILD)/eco_changes.tsv > $(CHECK_OUT)/eco_timing/nets.txt
+	test -s $(CHECK_OUT)/eco_timing/nets.txt || { echo "no routed net in $(BUILD)/eco_changes.tsv"; exit 1; }
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	  DXU_MODE=$$mode DXU_CORNER=$$corner ECO_NETS='$(ECO)_*' ECO_TIMING=$(CHECK_OUT)/eco_timing/$${mode}_$$corner.tsv \
+	  DXU_MODE=$$mode DXU_CORNER=$$corner ECO_NETS=$(CHECK_OUT)/eco_timing/nets.txt ECO_TIMING=$(CHECK_OUT)/eco_timing/$${mode}_$$corner.tsv \
 	    $(RUN_ENV) $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/eco_timing.tcl > $(CHECK_OUT)/eco_timing/$${mode}_$$corner.log 2>&1 || \
 	    { tail -n 3 $(CHECK_OUT)/eco_timing/$${mode}_$$corner.log; exit 1; }; \
 	done; done
 	cat $(CHECK_OUT)/eco_timing/*.tsv
+
+# Layers of every net whose wires differ between the release's final database
+# and the ECO's, and of every layer whose wires differ: make eco-layers ECO=NAME
+eco-layers:
+	mkdir -p $(CHECK_OUT)/eco_layers
+	$(OPENROAD) -threads 1 -no_init -no_splash -exit -python scripts/eco_net_layers.py $(RELEASE_BUILD)/6_final.odb $(BUILD)/6_final.odb \
+	  $(CHECK_OUT)/eco_layers/nets.tsv 2>&1 | tee $(CHECK_OUT)/eco_layers/eco_layers.log
+	grep -q '^Nets whose wires differ' $(CHECK_OUT)/eco_layers/eco_layers.log

@@ -339,10 +339,10 @@ MBIST runs March C- on all ten macros in parallel at the core clock. It is start
 
 1. Write 1 to ``MBIST_CTRL[0]`` (address 0x08). The run is pending, and ``iss_ready`` falls.
 2. The block takes fills until both issue queues are empty, then drops ``fil_ready`` and waits for the pipeline, the multiplier, the divider and the store drain to empty. The drain needs ``stq_ready``, so the top must keep the store queue accepting.
-3. The run takes fewer than 400 cycles after the drain. Poll ``MBIST_CTRL``: bit 0 is pending, bit 1 running, bit 2 done.
+3. The run takes fewer than 400 cycles after the drain. Poll ``MBIST_CTRL``: bit 0 is pending, bit 1 running, bit 2 done, and from release 1.3 bit 3 is ignored.
 4. Read ``MBIST_FAIL`` (address 0x09). Bits 9 to 0 are the fail bits of A0 to A3, B0 to B3, R0 and R1.
 
-At the end every operand valid bit is cleared and the buffers' contents are lost, so the issue unit must refill operands before it issues again. A start while a run is pending or running is ignored.
+At the end every operand valid bit is cleared and the buffers' contents are lost, so the issue unit must refill operands before it issues again. A start while a run is pending or running is ignored. In release 1.3 it also sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted, so a read after the start's handshake tells whether the start was taken (Camaqua-DXU interface, section Register port). Release 1.2 records nothing and reads 0 in bit 3.
 
 Hand-off
 --------

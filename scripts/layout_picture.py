@@ -9,6 +9,7 @@ PALETTE = (0xd62728, 0xff7f0e, 0xe6b800, 0x1f77b4, 0x17becf, 0x2ca02c,
            0x9467bd, 0xe377c2, 0x8c564b)
 CLOCK_TREE = "clock tree"
 SPARES = "spare cells"
+USED_SPARES = "spare cells used by an ECO"
 OTHER = "buffers of wide nets, tie cells"
 PIN_TICK_UM = 2.5
 DBU = 0.001
@@ -80,7 +81,8 @@ def main():
         view.insert_layer(view.end_layers(), properties)
         return top.shapes(layout.layer(number, 0))
 
-    groups = [name for name in table["group"] if name not in (CLOCK_TREE, SPARES)]
+    groups = [name for name in table["group"] if name not in (CLOCK_TREE, SPARES, USED_SPARES)]
+    specials = [CLOCK_TREE, SPARES] + ([USED_SPARES] if USED_SPARES in table["group"] else []) + [OTHER]
     if len(groups) > len(PALETTE):
         fail(f"{len(groups)} units and only {len(PALETTE)} colours")
     macro_fill = layer(0xeeeeee, 0xeeeeee)
@@ -91,6 +93,8 @@ def main():
     # Spare groups are white boxes in magenta, so that their lattice shows over
     # the units
     units[SPARES] = layer(0xffffff, 0xff00ff, width=2)
+    # Used spares are filled green on the same frame, over the spares left
+    units[USED_SPARES] = layer(0x00c000, 0xff00ff, width=2)
     pins = layer(0x404040, 0x404040)
     frames = layer(0x000000, 0x000000, hollow=True, width=2)
     text = layer(0x000000, 0x000000)
@@ -135,7 +139,7 @@ def main():
     # LEGEND
     left = box.right + 8
     row = box.top - 4
-    for name in groups + [CLOCK_TREE, SPARES, OTHER]:
+    for name in groups + specials:
         units[name].insert(db.DBox(left, row - 1.6, left + 4, row + 1.6))
         label(name, left + 6, row - 1.4, 3.0)
         row -= 6
@@ -155,7 +159,7 @@ def main():
     view.zoom_box(frame)
     width = 1000
     view.save_image(png_path, width, round(width * frame.height() / frame.width()))
-    print(f"{len(table['cell'])} cells of {len(groups) + 2} units and {len(table['macro'])} macros in {png_path}")
+    print(f"{len(table['cell'])} cells of {len(groups) + len(specials) - 1} units and {len(table['macro'])} macros in {png_path}")
 
 
 main()

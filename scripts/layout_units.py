@@ -20,6 +20,7 @@ GROUPS = (
 )
 CLOCK_TREE = "clock tree"
 SPARES = "spare cells"
+USED_SPARES = "spare cells used by an ECO"
 UNASSIGNED = "buffers of wide nets, tie cells"
 # Nets wider than this (scan enable, resets, select lines) would pull every
 # cell on them into one unit
@@ -51,6 +52,26 @@ odb.read_db(db, database_path)
 if db.getChip() is None:
     fail(f"{database_path}: no design")
 block = db.getChip().getBlock()
+
+# USED SPARES
+# SPARES_USED names an ECO's list of the spares that it used, one instance at
+# the start of a line, as the floorplan check reads it
+used = set()
+used_path = os.environ.get("SPARES_USED", "")
+if used_path:
+    if not os.path.isfile(used_path):
+        fail(f"SPARES_USED names {used_path}, which cannot be read")
+    with open(used_path) as handle:
+        for line in handle:
+            line = line.strip()
+            if line and not line.startswith("#"):
+                name = line.split()[0]
+                if block.findInst(name) is None or not name.startswith("spare_g"):
+                    fail(f"{used_path} names {name}, which is no spare of {database_path}")
+                used.add(name)
+    if not used:
+        fail(f"{used_path} lists no spare")
+
 scale = float(block.getDbUnitsPerMicron())
 
 
@@ -80,7 +101,9 @@ unit = {}
 for name, inst in cells.items():
     inputs = [term.getNet() for term in inst.getITerms()
               if term.getNet() is not None and term.isInputSignal()]
-    if name.startswith("spare_g"):
+    if name in used:
+        unit[name] = USED_SPARES
+    elif name.startswith("spare_g"):
         unit[name] = SPARES
     elif inputs and all(net.getSigType() == "CLOCK" for net in inputs):
         unit[name] = CLOCK_TREE
@@ -115,7 +138,7 @@ for _ in range(200):
         votes = collections.Counter()
         for other, weight in neighbours[name]:
             label = unit.get(other)
-            if label and label not in (CLOCK_TREE, SPARES):
+            if label and label not in (CLOCK_TREE, SPARES, USED_SPARES):
                 votes[label] += weight
         if votes:
             found[name] = votes.most_common(1)[0][0]
@@ -143,6 +166,8 @@ with open(out_path, "w") as out:
         out.write(f"group\t{label}\n")
     out.write(f"group\t{CLOCK_TREE}\n")
     out.write(f"group\t{SPARES}\n")
+    if used:
+        out.write(f"group\t{USED_SPARES}\n")
     for label, (x0, y0, x1, y1) in sorted(macros):
         out.write(f"macro\t{label}\t{x0:.3f}\t{y0:.3f}\t{x1:.3f}\t{y1:.3f}\n")
     for name, inst in cells.items():
