@@ -12,6 +12,7 @@ SPARES = "spare cells"
 USED_SPARES = "spare cells used by an ECO"
 OTHER = "buffers of wide nets, tie cells"
 PIN_TICK_UM = 2.5
+USED_MARK_UM = 4.0
 DBU = 0.001
 
 
@@ -93,8 +94,8 @@ def main():
     # Spare groups are white boxes in magenta, so that their lattice shows over
     # the units
     units[SPARES] = layer(0xffffff, 0xff00ff, width=2)
-    # Used spares are filled green on the same frame, over the spares left
-    units[USED_SPARES] = layer(0x00c000, 0xff00ff, width=2)
+    # Used spares are green markers in black, over the spares left
+    units[USED_SPARES] = layer(0x00e000, 0x000000, width=2)
     pins = layer(0x404040, 0x404040)
     frames = layer(0x000000, 0x000000, hollow=True, width=2)
     text = layer(0x000000, 0x000000)
@@ -112,6 +113,12 @@ def main():
     for group, x0, y0, x1, y1 in table["cell"]:
         if group not in units:
             fail(f"{table_path}: cell of unknown unit {group!r}")
+        if group == USED_SPARES:
+            # A single cell is below a pixel, so a used spare is drawn as a
+            # marker at least USED_MARK_UM wide
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            half = max(USED_MARK_UM, x1 - x0, y1 - y0) / 2
+            x0, y0, x1, y1 = x - half, y - half, x + half, y + half
         units[group].insert(db.DBox(x0, y0, x1, y1))
 
     # MACROS

@@ -15,7 +15,10 @@ gds = "$layout.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["M8", "M9", "V7", "V8"]
+# The change takes nothing above M6 and V5, and no neighbour that the router
+# moved has other shapes on M7 or V6 (make eco-layers ECO=eco2), so every mask
+# from V6 up is reused
+layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # ECO SIZE
 # Every gate and the flop are spare cells already in place. The routed nets
@@ -39,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 97
 
 # Release 1.2's goals, and its drop as measured
 [[goal]]
