@@ -466,7 +466,7 @@ Release 1.2 lays down 57 groups of spare cells, so that a later change of a few 
 
 - The spare flops are scan flops on chains 0 to 6. Each is clocked by ``clk`` below no clock gate, has SE on ``scan_en`` and its D tied low, so in capture it loads 0. A pattern generator must take them as part of the chains. In release 1.2 chains 0 to 6 hold 807 or 808 flops, against 799 or 800 in release 1.1, and chain 7 keeps its 48. The hand-off's chain report lists every position.
 - A multiplexer made of the AO22 takes the group's inverter for its select. A change that also needs an inverter of its own takes the group's NAND2 or NOR2 with both inputs joined, or a spare of the next group, which lies within 32 um.
-- The groups, their centres and the chain position of each spare flop are in the table below, written by ``make spare-table`` from the final database.
+- The groups, their centres and the chain position of each spare flop are in the table below, written by ``make ECO=eco2 spare-table`` from release 1.3's final database. It marks the spares that ECO 2 used, says what each group still holds and gives the reach of the spares left.
 
 .. include:: integration_spares.rst
 
@@ -505,6 +505,20 @@ A metal-only change rewires spare inputs from their tie net to functional nets, 
      - 4
 
 A metal-only change with the spares therefore changes the masks from M1 and V1 up to the highest layer that its new wires take. Cutting a spare input from its tie changes the group's tie net, which lies on M1 to M3 with V1 and V2, and on M4 with V3 in 8 of the 52 groups of the spare-cell run. A short connection takes M1 to M4 with V1 to V3, as nearly every tie net of release 1.1 does, and a connection across the die can go up to M7 with V6, as 4 of ECO 1's 157 nets did. The layers below M1 stay as they are, and so do M8 and M9, which carry power only.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 with one change of function, made in metal only on release 1.2's spare cells (ECO 2, ``runs/eco2.rst``). A start of the memory BIST that the engine ignores, because a run is pending or running, now sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted (see Memory BIST). Release 1.2 ignores the same starts and reads 0 in bit 3. Nothing else that the ports show has changed.
+
+For the chip team:
+
+- The boundary is release 1.2's. The die, the core, the pins, the bumps, the grid and every cell keep their places, and ``make pin-check`` found the pin table of release 1.3's final database equal to the one above.
+- The change uses 12 spares in groups 9, 11 and 0: the scan flop of group 9 holds the flag, and ten gates and a buffer make its next state and the read term (table below). The flag's flop keeps its chain position, so the chains, their lengths and the chain report are release 1.2's. In capture the flop now loads the flag's next state instead of 0.
+- The masks that changed are M1 to M6 and V1 to V5. The base layers and every mask from V6 up, M7, M8 and M9 included, are release 1.2's, as sign-off's frozen check on release 1.3 confirms.
+- 46 nets besides the 29 of the change were rerouted by the detailed router, 29 of them clock nets, and the clock tree's cells and sinks did not move. Hold at FF is +9.2 ps where release 1.2 had +10.0, on a scan link of the multiplier whose clock net was rerouted, and setup at SS is +53.9 ps as before.
+- After the change, the reach of the spares left from any register is up to 31.0 um for the AND3, NOR2, inverter, AO22, buffer and flop, around groups 9 and 11, and 22.7 um for the OR2, against the 20 um for which the spares were placed. A later change near the MBIST engine or the register port takes its spares from the groups next to those.
+- The hand-off of release 1.3 comes from ``make handoff ECO=eco2`` into ``build/eco2/handoff``, with the same files as release 1.2. The database, the GDS, the netlist, the SPEF and the Liberty views are new. ``make check-views ECO=eco2`` holds the views to release 1.3's database.
 
 Known limits
 ------------

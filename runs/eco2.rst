@@ -1,7 +1,7 @@
 ECO 2
 =====
 
-ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder at commit 307814b on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The figures below come from that database and the ECO stage of commit 341f416, then ``make ECO=eco2 final`` and ``signoff run signoff/dxu_eco2.toml --only equiv,rtl,frozen``. A whole sign-off run of ``dxu_eco2`` and a clean ``make signoff`` of the ECO were not complete when this record was written.
+ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The script is that of commit 341f416 and did not change after it. The figures below come from a build in a work tree, made while the branch moved from 3f77eb4 to 38e1fc3 with no change to the flow, the RTL or the script (release 1.2's ``make final``, then ``make ECO=eco2 synth final``, 8 threads). Its ECO database has MD5 cdef022c586725505199fc844ceff248. The checks below are ``make ECO=eco2 eco-layers``, ``eco-timing``, ``floorplan-final``, ``pin-check`` and ``signoff run signoff/dxu_eco2.toml --only frozen`` on that database. The clean ``make signoff`` of release 1.3 is in the run record Release 1.3.
 
 Logic as mapped
 ---------------
@@ -56,15 +56,38 @@ Ten gates, one buffer and one flop from groups 9, 11 and 0. Group 9 lies nearest
 Masks and routing
 -----------------
 
-The script destroys the wires of the 29 nets whose pins changed (14 new nets, 12 existing nets that gained a load or lost the flop's D, and the three groups' tie nets) and routes them again with incremental global routing and the detailed router in place. The router cleared its markers with none left, and moved neighbours too. Sign-off counted 77 rerouted nets on the first trial's database, 31 of them the script's. The bound of 100 in ``signoff/dxu_eco2.toml`` is the script's nets and one and a half times the 46 neighbours of that trial; the count of the present mapping is not yet read from a whole sign-off run.
+The script destroys the wires of the 29 nets whose pins changed and routes them again with incremental global routing and the detailed router in place: 11 new nets, 15 existing nets that gained a load or lost the flop's D, and the three groups' tie nets. The router cleared its markers with none left and no antenna violation. It also moved neighbours, and ``make eco-layers`` lists every net whose wires differ between release 1.2's final database and the ECO's, layer by layer, with vias counted on their cut and on both metals.
 
-Layers above M4 taken by the change:
+.. list-table::
+   :header-rows: 1
 
-- M5 by ``_00139_`` (QN of ``address[2]``, which now also reaches group 0, 15 um south) and by ``eco2_lower`` from group 0 back to group 11. ``_00658_`` (QN of ``mbist_start``) left its M5 segment.
-- M5 and M6 by ``eco2_flag_n_far``, the buffered flag over the 64 um from group 9 to group 11.
-- M5 and M6 by ``net8651``, the reset leaf that gained the NOR2, which used both before as well.
+   * - nets
+     - count
+     - highest layer changed
+   * - the script's new nets
+     - 11
+     - M6 (1), M5 (1), M4 (5), M3 (3), M2 (1)
+   * - the script's existing nets
+     - 15
+     - M6 (1, ``net8651``), M5 (2), M4 (10), M3 (2)
+   * - the three tie nets
+     - 3
+     - M4 (1), M3 (2)
+   * - neighbouring signal nets
+     - 17
+     - M6 (5), M5 (2), M4 (8), M3 (2)
+   * - neighbouring clock nets
+     - 17
+     - M6 (3), M5 (2), M4 (4), M3 (7), M2 (1)
+   * - clock nets rewritten with the same shapes
+     - 12
+     - none
 
-No signal net took M7. ``[frozen]`` layers holds M8, M9, V7 and V8 and passed, so those masks are reused. M7 and V6 are not in the list yet, since the layers of the moved neighbours have not been read.
+That is 75 nets, 29 of them the script's. Sign-off's frozen check counts 74 rerouted nets; the one net by which the two counts differ was not traced. The router rewrote the wires of clock nets that lie far from the change, the tree's trunk nets ``clk_trunk8745``, ``clk_east8748`` and ``clk_west8747`` among them. Twelve of them kept every shape, and 17 changed shapes on M1 to M6. Four of those 17 carry M7 segments, which stayed as they were. ``[frozen] clock_tree`` compares the tree's cells, places and sinks and passed.
+
+No net changed a shape on M7 or V6, or above. The changed masks are M1 to M6 and V1 to V5, and every mask from V6 up is release 1.2's. ``[frozen] layers`` in ``signoff/dxu_eco2.toml`` therefore names M7, M8, M9, V6, V7 and V8, and the frozen check passed 12 of 12 on this database. The scratch-DEF method that holds other nets while the changed ones are routed was not needed for the masks and was not tried.
+
+The bound on rerouted nets keeps the rule of the first trial: the script's nets and one and a half times the neighbours. From sign-off's 74, that is 29 + 1.5 x 45, rounded up to 97, and ``signoff/dxu_eco2.toml`` holds ``nets_rerouted`` to 97. The first trial, with its wrong mapping, rerouted 77 nets, 31 of them the script's, and gave the earlier bound of 100.
 
 Timing
 ------
@@ -96,13 +119,16 @@ From ``make ECO=eco2 final`` (routed, extracted), against release 1.2:
      - 0
      - 0
 
-``make ECO=eco2 eco-timing`` times every new net in each mode at both corners. On the first trial's database the worst hold through a new net at FF was +26.0 ps (the flag's D) and +45.6 ps at ``access_rdata[3]``, and setup at SS kept over 800 ps in func, so no new path needed a delay buffer.
+The hold figure at FF moved to the scan link from ``u_execute.u_multiplier.low[32]`` to ``low[36]``, from +10.3 to +9.2 ps, far from the change. Both flops hang from ``clkbuf_0_u_execute.u_multiplier.low_clk``, whose output net is one of the clock nets that the router moved. At FF the launch clock arrives 2.1 ps later and the capture clock 2.9 ps later than in release 1.2, so the link loses about 1 ps. Release 1.2's worst endpoint, ``acc_sum[1][7]``, reads +10.0 ps in both.
+
+``make ECO=eco2 eco-timing`` times the worst setup and hold path through each of the 26 signal nets that the script routed, in each mode at both corners, and each scan input that such a net drives on its own. The least hold through a changed net is +18.5 ps at FF, on the flag's own scan link, from ``spare_g9_flop0`` QN to the SI of ``u_result_buffer.skid_data[0][128]``, which gained the AO22 and the buffer as loads. The same link has +45.8 ps at SS, and its setup in shift is +9,912.1 ps at FF and +9,865.3 ps at SS. The flag's D has +99.3 ps of hold at SS, and ``access_rdata[3]`` +120.0 ps. The least setup through a changed net, +61.9 ps at SS in func and mbist, runs through the reset leaf ``net8651`` to ``stq_valid`` and is not a new path. Among the new nets, setup at SS in func keeps over 800 ps, so no path needed a delay buffer.
 
 Checks
 ------
 
-- ``signoff run signoff/dxu_eco2.toml --only equiv,rtl,frozen``: equiv 6 of 6, rtl 6 of 6, frozen 10 of 10 passed.
-- ``make ECO=eco2 floorplan-final`` (on the first trial's database): passed with 14 used spares judged as used and left out of the reach.
+- ``signoff run signoff/dxu_eco2.toml --only frozen`` with the present ``[frozen]``: 12 of 12 passed, ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 74.
+- ``make ECO=eco2 floorplan-final``: passed with 12 used spares judged as used and left out of the reach. The reach of the spares left is up to 31.0 um, against the 20 um that the spares were placed for (Camaqua-DXU integration notes, section Release 1.3).
+- ``make ECO=eco2 pin-check``: the pin table of the ECO's database equals release 1.2's.
 
 Trials that failed
 ------------------
