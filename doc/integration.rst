@@ -511,6 +511,8 @@ Release 1.3
 
 Release 1.3 is release 1.2 with one change of function, made in metal only on release 1.2's spare cells (ECO 2, ``runs/eco2.rst``). A start of the memory BIST that the engine ignores, because a run is pending or running, now sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted (see Memory BIST). Release 1.2 ignores the same starts and reads 0 in bit 3. Nothing else that the ports show has changed.
 
+Release 1.3 is not signed off yet, and these notes describe its present ECO database (``runs/eco2.rst``). On it the clock check finds the clock pin of bank B1 25.0 ps before the registers' mean latency at SS, just over the 25 ps bound, where release 1.2 had 24.6 ps. The detailed router of the ECO rewrote clock nets that the change does not touch, and the change will be routed again with those nets held.
+
 For the chip team:
 
 - The boundary is release 1.2's. The die, the core, the pins, the bumps, the grid and every cell keep their places, and ``make pin-check`` found the pin table of release 1.3's final database equal to the one above.

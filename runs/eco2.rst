@@ -126,9 +126,36 @@ The hold figure at FF moved to the scan link from ``u_execute.u_multiplier.low[3
 Checks
 ------
 
-- ``signoff run signoff/dxu_eco2.toml --only frozen`` with the present ``[frozen]``: 12 of 12 passed, ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` 0, ``nets_rerouted`` 74.
+``signoff run signoff/dxu_eco2.toml -j 6`` (no ``--record``) on this database ran for 44 minutes. Every check passed except ``record``, which needs the row that a ``--record`` run writes to ``runs/signoff.csv``::
+
+    PASS  frozen       12 of 12 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 1090 s
+    PASS  bench        16 of 16 items passed, 1159 s
+    PASS  rtl          6 of 6 items passed, 1283 s
+    PASS  drc          3 of 3 items passed, 1297 s
+    PASS  ir           2 of 2 items passed, 1304 s
+    PASS  gatesim      24 of 24 items passed, 1330 s
+    PASS  goals        13 of 13 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 1226 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for dxu_eco2: run once with --record, and commit it
+    figures: ... synth_cells=40539 ... cell_area_um2=6069.9 wire_length_um=3.4344e+05 power_mw=47.959 period_ns=1.176 setup_slack_ns=0.053947 hold_slack_ns=0.009182 ...
+    SIGNOFF FAIL dxu_eco2 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+
+The eight faults include the two of the bench cases added with this record, a start register held through ``rst_n`` and the flag held while ``cfg_rst_n`` is asserted, and gatesim ran the new tests on the final netlist.
+
+The project checks on the same database:
+
+- ``make ECO=eco2 scan-sim``: all eight chains shift, the flag's flop among them. ``xcheck`` on the patched RTL, ``slvt`` (15.2%), ``pin-check`` (the pin table equals release 1.2's) and ``hold-buffers`` (1,409 in all, 43 on scan links, as in release 1.2) passed.
+- ``make ECO=eco2 ir-maps``: VDD 15.38 mV (2.20%) and VSS 15.20 mV (2.17%), as in release 1.2.
 - ``make ECO=eco2 floorplan-final``: passed with 12 used spares judged as used and left out of the reach. The reach of the spares left is up to 31.0 um, against the 20 um that the spares were placed for (Camaqua-DXU integration notes, section Release 1.3).
-- ``make ECO=eco2 pin-check``: the pin table of the ECO's database equals release 1.2's.
+- ``make ECO=eco2 clock-skew`` failed. The rclk pin of bank B1 lies 25.0 ps before the registers' mean latency at SS, just over the check's 25 ps. In release 1.2 it lay 24.6 ps before, and the same check passed on release 1.2's database in the same work tree. The pin's arrival moved from 233.3 to 232.8 ps and the mean from 257.9 to 257.8 ps, because the detailed router rewrote 17 clock nets while it cleared its markers. Every other SRAM clock pin passed.
+- ``make ECO=eco2 handoff`` collected 24 files, and ``make ECO=eco2 virus`` printed ``VIRUS TOGGLES PASS``.
+
+Open
+----
+
+The clock check fails by less than 0.1 ps, and the cause is the router's freedom over nets that the change does not touch, not the change itself. We will not widen the check's bound. The next attempt holds every net other than the script's 29 while they are routed, with the scratch-DEF method: a scratch session from the patched DEF in which the held nets are special wires, the changed nets routed there, and their wiring spliced back into the database. The clock nets then keep their wires, so the SRAM pins and the multiplier's scan link should read as in release 1.2, and ``nets_rerouted`` falls to the script's own nets, after which its bound is derived again. Until that has been run, no clean ``make signoff`` of release 1.3 was made, since it runs the same project checks on the ECO's database and would fail on this one.
 
 Trials that failed
 ------------------

@@ -231,13 +231,13 @@ Runs
      - 0 router markers; 0 DRC violations (all 168 windows with layout, ``make drc-seeds``)
      - 6,070 (8,410 with macros)
    * - `ECO 2 <eco2.rst>`_
-     - 341f416
-     - metal-only ECO on release 1.2's database: 10 spare gates, a spare buffer and flop; equiv, rtl and frozen pass; whole sign-off not yet run
+     - 9d2910e (script of 341f416)
+     - metal-only ECO on release 1.2's database: 10 spare gates, a spare buffer and flop; whole sign-off passes all but ``record`` (no ``--record`` run yet); ``make clock-skew`` fails, bank B1's clock pin 25.0 ps early against 25 ps
      - +53.9
      - 0
      - +9.2 (FF)
      - 0
-     - 0 router markers; DRC not run
+     - 0 router markers; sign-off drc passes (default draw)
      - 6,070 (8,410 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.

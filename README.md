@@ -4,9 +4,9 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of release 1.2 (`make picture`), with the power grid left out. Cells are coloured by the unit they belong to, and the 57 groups of spare cells show as magenta boxes. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is the routed database of ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off yet: its database passes sign-off's equiv, rtl and frozen checks, timing and the floorplan check, but no whole `signoff run signoff/dxu_eco2.toml` and no clean `make signoff` of it has passed so far.
+**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off. A whole `signoff run signoff/dxu_eco2.toml` on its database passed every check but `record`, which needs a `--record` run, and every project check but one: the clock check finds the clock pin of bank B1 25.0 ps early against its 25 ps bound, where release 1.2 had 24.6 ps, because the ECO's detailed router rewrote clock nets that the change does not touch. No clean `make signoff` of release 1.3 has been made.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -99,5 +99,5 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 - SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
-- The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n` (design review, release 1.1's counter rule).
-- Release 1.3 is open. Still to do: a whole `signoff run signoff/dxu_eco2.toml` (its bench runs, faults and gate simulation on the patched sources among them), the project checks on the ECO's database, the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, DRC seeds, hand-off and view checks on 1.3's GDS, `make pin-check`, two cases that the review of ECO 2 left open with no run (a start that meets `rst_n`, and a start caught by `cfg_rst_n` mid-handshake; design review, Review of ECO 2), the bound on rerouted nets read from the present mapping, and M7 and V6 added to the frozen layers once the moved neighbours' layers are read (`runs/eco2.rst`).
+- The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run of release 1.2's bench places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n`. Release 1.3's bench adds one (counter_resets), which runs on the patched sources only (design review, release 1.1's counter rule).
+- Release 1.3 is open. The clock check fails on the ECO's database (bank B1's clock pin 25.0 ps early, bound 25 ps), since the ECO's detailed router moved 17 clock nets and 17 signal nets beside the change. The fix planned is to route the change's 29 nets with every other net held (`runs/eco2.rst`, Open), and then the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, the record of release 1.3 and its rows in the run table. On the present ECO database, `make drc-seeds`, `make check-views` and the hand-off are described in `runs/eco2.rst` as far as they ran.
