@@ -152,7 +152,7 @@ The project checks on the same database:
 - ``make ECO=eco2 clock-skew`` failed. The rclk pin of bank B1 lies 25.0 ps before the registers' mean latency at SS, just over the check's 25 ps. In release 1.2 it lay 24.6 ps before, and the same check passed on release 1.2's database in the same work tree. The pin's arrival moved from 233.3 to 232.8 ps and the mean from 257.9 to 257.8 ps, because the detailed router rewrote 17 clock nets while it cleared its markers. Three of them lie on the pin's path from ``clk``: ``clk_trunk8745``, ``clk_east8748`` and ``clknet_0_clk_east8748``, whose shapes changed on M1 to M6. Every other SRAM clock pin passed.
 - ``make ECO=eco2 handoff`` collected 24 files, and ``make ECO=eco2 virus`` printed ``VIRUS TOGGLES PASS``.
 - ``make ECO=eco2 views`` then ``make ECO=eco2 check-views``: the abstract matches the database (171.720 by 107.460 um, 501 of 501 pins), and each of the eight Liberty views passed against flat timing with derates within 5 ps (896 port checks in func, 902 in shift).
-- ``make ECO=eco2 drc-seeds``: sign-off's drc passed for the default draw and seeds 98345 and 127941 on the ECO's GDS. The other twelve seeds were still running when this record was written, so the cover of every window with layout was not reached on this database.
+- ``make ECO=eco2 drc-seeds``: sign-off's drc passed for the default draw and each of the fourteen seeds on the ECO's GDS, and the cover step printed ``windows with layout judged: 168 of 168, 30 windows lie in the notch``. Release 1.2's seeds served unchanged.
 
 Open
 ----

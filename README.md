@@ -100,4 +100,4 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
 - The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run of release 1.2's bench places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n`. Release 1.3's bench adds one (counter_resets), which runs on the patched sources only (design review, release 1.1's counter rule).
-- Release 1.3 is open. The clock check fails on the ECO's database (bank B1's clock pin 25.0 ps early, bound 25 ps), since the ECO's detailed router moved 17 clock nets and 17 signal nets beside the change. The fix planned is to route the change's 29 nets with every other net held (`runs/eco2.rst`, Open), and then the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, the record of release 1.3 and its rows in the run table. On the present ECO database, `make drc-seeds`, `make check-views` and the hand-off are described in `runs/eco2.rst` as far as they ran.
+- Release 1.3 is open. The clock check fails on the ECO's database (bank B1's clock pin 25.0 ps early, bound 25 ps), since the ECO's detailed router moved 17 clock nets and 17 signal nets beside the change. The fix planned is to route the change's 29 nets with every other net held (`runs/eco2.rst`, Open), and then the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, the record of release 1.3 and its rows in the run table. On the present ECO database, `make drc-seeds` judged all 168 windows with layout with no violation, `make check-views` and the hand-off passed (`runs/eco2.rst`).
