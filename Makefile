@@ -154,15 +154,29 @@ ifneq ($(ECO),)
 # The patch's change on the release's final database: the fan-in cones of the
 # registers whose next state changed, from the patched RTL's synthesis, placed
 # and routed with every release cell in place
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
 ifneq ($(wildcard flow/$(ECO).tcl),)
 # A metal-only change written by hand on the release's spare cells
-$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl $(SRAM_LIB),$(ECO)))
+# The edit, then the touched nets routed in a scratch session in which every
+# other net holds its wires, then their wiring spliced into the database and
+# compared with the scratch session's. The touched nets keep to M2 to M6, so
+# that the masks from M7 up are reused: held, the flag's long net to the read
+# term took M7 in the first trial.
+ECO_SIGNAL_LAYERS := M2-M6
+ECO_CLOCK_LAYERS := M5-M6
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
-	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
+	$(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) \
+	  --signal-layers $(ECO_SIGNAL_LAYERS) --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(BUILD)/eco/routed_nets.txt \
+	  --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) 2>&1 | tee $(BUILD)/logs/6_eco_held_route.log
+	$(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/routed_nets.txt $(BUILD)/eco/routed_nets.def
+	$(RUN_ENV) $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee $(BUILD)/logs/6_eco_splice.log
+	$(PYTHON) scripts/eco_splice_nets.py compare $(BUILD)/eco/routed_nets.def $(BUILD)/eco/6_eco_spliced.def $(BUILD)/eco/routed_nets.txt
 else
 $(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
@@ -677,6 +691,22 @@ hold-loss: $(SRAM_LIB)
 	$(RUN_ENV) DXU_CORNER=fast HOLD_DB=$(abspath $(LOSS_DB)) HOLD_VIEW=$(LOSS_VIEW) HOLD_SPEF=$(abspath $(LOSS_SPEF)) \
 	  HOLD_MODE=$(LOSS_MODE) HOLD_RENAME=$(LOSS_RENAME) HOLD_UNBUFFERED=$(LOSS_UNBUFFERED) HOLD_OUT=$(abspath $(LOSS_OUT)) \
 	  $(OPENROAD_RUN) scripts/hold_loss.tcl 2>&1 | tee $(LOSS_OUT)/hold_loss.log
+
+# HELD ROUTING FAULTS
+# The ECO's held routing stops a splice that moved a wire, and a list of nets
+# to route that names a net which still has its wires: make ECO=NAME eco-held-faults
+.PHONY: eco-held-faults
+eco-held-faults:
+	mkdir -p $(CHECK_OUT)/eco_held_faults
+	$(PYTHON) tests/cases/eco_splice_moved_point.py $(BUILD)/eco/routed_nets.def $(CHECK_OUT)/eco_held_faults/moved.def
+	if $(PYTHON) scripts/eco_splice_nets.py compare $(CHECK_OUT)/eco_held_faults/moved.def $(BUILD)/eco/6_eco_spliced.def \
+	  $(BUILD)/eco/routed_nets.txt; then echo "the splice comparison passed a moved wire"; exit 1; fi
+	{ cat $(BUILD)/eco/routed_nets.txt; echo clk; } > $(CHECK_OUT)/eco_held_faults/nets.txt
+	if $(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) --signal-layers $(ECO_SIGNAL_LAYERS) \
+	  --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(CHECK_OUT)/eco_held_faults/nets.txt \
+	  --out $(CHECK_OUT)/eco_held_faults/routed.def --drc $(CHECK_OUT)/eco_held_faults/drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
+	  > $(CHECK_OUT)/eco_held_faults/held.log 2>&1; then echo "the held route took a routed net"; exit 1; fi
+	grep 'still has wires' $(CHECK_OUT)/eco_held_faults/held.log
 
 # ECO PATHS
 # Worst setup and hold through each net that a metal-only ECO made or

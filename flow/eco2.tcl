@@ -140,8 +140,6 @@ foreach net $reset_nets {
 set reset [lindex $reset 0]
 puts "ECO: flag in spare group $flag_group, read term in groups $read_group and $extra_group, core reset from [$reset getName]"
 
-global_route -start_incremental
-
 # CONNECTIONS
 # Each used spare leaves dont_touch and its tie net, and every net whose pins
 # change is routed again.
@@ -219,41 +217,25 @@ foreach group [list $flag_group $read_group $extra_group] {
 }
 
 # ROUTING
-# The touched nets lose their wires and are routed again in full, existing
-# nets that gained a load too. Their layers before and after go to the record.
-proc layers {net} {
-  set found {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return {}
-  }
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    set layer [$decoder getLayer]
-    if {$layer ne "NULL"} {
-      dict set found [$layer getName] 1
-    }
-  }
-  lsort [dict keys $found]
-}
-
-file mkdir $build/reports
+# The touched nets lose their wires, existing nets that gained a load too.
+# They are routed again in a scratch session in which every other net holds
+# its wires (scripts/eco_held_route.py), and flow/eco_splice.tcl takes their
+# new wiring into this database. Routed here, in place, the detailed router
+# rewrote 46 nets that the change does not touch, 29 of them clock nets.
+source [file join $root flow eco_wires.tcl]
+file mkdir $build/reports $build/eco
 set record [open $build/eco_changes.tsv w]
+set names [open $build/eco/routed_nets.txt w]
 foreach {name net} $touched {
-  puts $record "rerouted\t$name\tbefore\t[join [layers $net] ,]"
+  puts $record "rerouted\t$name\tbefore\t[join [wire_layers $net] ,]"
+  puts $names $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
+close $names
 puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
-detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1
-foreach {name net} $touched {
-  puts $record "routed\t$name\tafter\t[join [layers $net] ,]"
-}
-check_antennas -report_file $build/reports/eco_antennas.rpt
 
 # USED SPARES
 # The floorplan check judges these as used and leaves them out of the reach
@@ -268,4 +250,5 @@ close $record
 global_connect
 check_supplies
 report_design_area
-write_db $build/6_eco.odb
+write_db $build/eco/6_eco_edit.odb
+write_def $build/eco/6_eco_edit.def

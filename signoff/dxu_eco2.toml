@@ -15,15 +15,16 @@ gds = "$layout.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-# The change takes nothing above M6 and V5, and no neighbour that the router
-# moved has other shapes on M7 or V6 (make eco-layers ECO=eco2), so every mask
-# from V6 up is reused
+# The change's nets are routed on M2 to M6 with every other net held, so no
+# shape changes on M7 or V6 and above (make eco-layers ECO=eco2), and every
+# mask from V6 up is reused
 layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 
 # ECO SIZE
 # Every gate and the flop are spare cells already in place. The routed nets
-# are counted in runs/eco2.rst: the script's own nets and an allowance for
-# the neighbours that the detailed router moves while it clears markers.
+# are counted in runs/eco2.rst: the script's own nets and one and a half times
+# the neighbours that the router moves. With every other net held while the
+# script's 29 are routed, no neighbour moves, so the bound is the 29.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +43,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 97
+max = 29
 
 # Release 1.2's goals, and its drop as measured
 [[goal]]
