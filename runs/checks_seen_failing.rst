@@ -33,7 +33,13 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``scripts/virus_toggles.py``
      - ``tests/cases/virus_stuck_bit.py``: a four-cycle virus dump in which ``sum0[37]`` of the add stage's adder stays at 0
      - ``FAIL dxu_tb.dut.u_execute.u_adder.sum0[37] never toggles`` and ``VIRUS TOGGLES FAIL``, exit 1
+   * - ``scripts/eco_splice_nets.py compare``
+     - ``tests/cases/eco_splice_moved_point.py``: ECO 2's routed nets with the first point of ``scan_spare_g9_flop0``'s wiring moved by one database unit, against the spliced database's DEF
+     - ``eco_splice_nets: 1 nets differ after the splice: scan_spare_g9_flop0``, exit 1
+   * - ``scripts/eco_held_route.py``
+     - ECO 2's list of nets to route with ``clk``, which keeps its wires, added
+     - ``eco_held_route: net clk to route still has wires``, exit 1. Its stop on a router marker or on a net left without wires has not been seen on a bad input
 
-``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
+``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the two cases of the held routing on the ECO's build, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
 
 The bench is held to its own standard by the sign-off command's mutants: at commit 59147aa it caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor is ``u_mbist.wait_count[1]`` stuck at 0 in ``rtl/dxu_mbist.sv``, which shortens the MBIST engine's settle and tail waits. No top-level run sees it, because every planted fault is found long before the final reads. The engine's unit bench run ``mbist_last`` plants a miscompare on the final read and catches it. An earlier survivor, the ``test_mode`` branch of the reset synchronizer, is now caught by the ``resets`` run, which releases the core reset with ``test_mode`` high.
