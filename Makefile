@@ -166,17 +166,25 @@ ifneq ($(wildcard flow/$(ECO).tcl),)
 # term took M7 in the first trial.
 ECO_SIGNAL_LAYERS := M2-M6
 ECO_CLOCK_LAYERS := M5-M6
-$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS)))
+# Held neighbours that the router may move too. The router keeps new wires
+# clear of held shapes by spacing but not by corner-to-corner spacing: with
+# every neighbour held, sign-off's drc found M3 corners of eco2_flag_n_far
+# 18 nm from a via of _24689_ and of net8651 from a via of _24291_
+# (runs/eco2.rst). Those two are routed with the change.
+ECO_RELEASED_NETS := _24689_ _24291_
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
 	$(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) \
 	  --signal-layers $(ECO_SIGNAL_LAYERS) --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(BUILD)/eco/routed_nets.txt \
-	  --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) 2>&1 | tee $(BUILD)/logs/6_eco_held_route.log
-	$(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/routed_nets.txt $(BUILD)/eco/routed_nets.def
+	  --release $(ECO_RELEASED_NETS) --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
+	  2>&1 | tee $(BUILD)/logs/6_eco_held_route.log
+	{ cat $(BUILD)/eco/routed_nets.txt; $(foreach net,$(ECO_RELEASED_NETS),echo '$(net)';) } > $(BUILD)/eco/spliced_nets.txt
+	$(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/spliced_nets.txt $(BUILD)/eco/routed_nets.def
 	$(RUN_ENV) $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee $(BUILD)/logs/6_eco_splice.log
-	$(PYTHON) scripts/eco_splice_nets.py compare $(BUILD)/eco/routed_nets.def $(BUILD)/eco/6_eco_spliced.def $(BUILD)/eco/routed_nets.txt
+	$(PYTHON) scripts/eco_splice_nets.py compare $(BUILD)/eco/routed_nets.def $(BUILD)/eco/6_eco_spliced.def $(BUILD)/eco/spliced_nets.txt
 else
 $(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
@@ -700,7 +708,7 @@ eco-held-faults:
 	mkdir -p $(CHECK_OUT)/eco_held_faults
 	$(PYTHON) tests/cases/eco_splice_moved_point.py $(BUILD)/eco/routed_nets.def $(CHECK_OUT)/eco_held_faults/moved.def
 	if $(PYTHON) scripts/eco_splice_nets.py compare $(CHECK_OUT)/eco_held_faults/moved.def $(BUILD)/eco/6_eco_spliced.def \
-	  $(BUILD)/eco/routed_nets.txt; then echo "the splice comparison passed a moved wire"; exit 1; fi
+	  $(BUILD)/eco/spliced_nets.txt; then echo "the splice comparison passed a moved wire"; exit 1; fi
 	{ cat $(BUILD)/eco/routed_nets.txt; echo clk; } > $(CHECK_OUT)/eco_held_faults/nets.txt
 	if $(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) --signal-layers $(ECO_SIGNAL_LAYERS) \
 	  --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(CHECK_OUT)/eco_held_faults/nets.txt \

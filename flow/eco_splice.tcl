@@ -5,13 +5,16 @@ source [file join $root flow eco_wires.tcl]
 # The ECO's edited database takes the wiring of the nets that the scratch
 # session routed with every other net held (scripts/eco_held_route.py). In
 # read_def's floorplan mode each listed net keeps its connections and gets
-# the DEF's wires in place of none; no other net is read.
+# the DEF's wires in place of its own; no other net is read.
 load_stage $build/eco/6_eco_edit.odb
 set block [ord::get_db_block]
 read_def -floorplan_initialize $build/eco/routed_nets.def
 
 set record [open $build/eco_changes.tsv a]
 set names [open $build/eco/routed_nets.txt]
+set routed [split [string trim [read $names]] \n]
+close $names
+set names [open $build/eco/spliced_nets.txt]
 set unrouted {}
 foreach name [split [string trim [read $names]] \n] {
   set net [$block findNet $name]
@@ -22,7 +25,9 @@ foreach name [split [string trim [read $names]] \n] {
   if {$layers eq ""} {
     lappend unrouted $name
   }
-  puts $record "routed\t$name\tafter\t[join $layers ,]"
+  # A held neighbour that was routed with the change is recorded as released
+  set kind [expr {$name in $routed ? "routed" : "released"}]
+  puts $record "$kind\t$name\tafter\t[join $layers ,]"
 }
 close $names
 close $record
