@@ -23,8 +23,9 @@ layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
 # ECO SIZE
 # Every gate and the flop are spare cells already in place. The routed nets
 # are counted in runs/eco2.rst: the script's own nets and one and a half times
-# the neighbours that the router moves. With every other net held while the
-# script's 29 are routed, no neighbour moves, so the bound is the 29.
+# the neighbours that the router moves. Every other net is held while the
+# script's 29 are routed, but for the two neighbours released for corner
+# spacing (ECO_RELEASED_NETS in the Makefile), so the bound is 29 + 1.5 x 2.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -43,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 29
+max = 32
 
 # Release 1.2's goals, and its drop as measured
 [[goal]]
