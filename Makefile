@@ -166,12 +166,14 @@ ifneq ($(wildcard flow/$(ECO).tcl),)
 # term took M7 in the first trial.
 ECO_SIGNAL_LAYERS := M2-M6
 ECO_CLOCK_LAYERS := M5-M6
-# Held neighbours that the router may move too. The router keeps new wires
-# clear of held shapes by spacing but not by corner-to-corner spacing: with
-# every neighbour held, sign-off's drc found M3 corners of eco2_flag_n_far
-# 18 nm from a via of _24689_ and of net8651 from a via of _24291_
-# (runs/eco2.rst). Those two are routed with the change.
-ECO_RELEASED_NETS := _24689_ _24291_
+# Held neighbours that the router may move too. In the scratch session the
+# router keeps new wires clear of held special wiring by spacing but not by
+# corner-to-corner spacing, which sign-off's routing check, the router's own
+# check on the whole database, then finds. Each net named here was one end of
+# such a violation in an earlier held routing (runs/eco2.rst): _24689_ and
+# _24291_ with every neighbour held, the next seven once those two were
+# released, and _24558_ after those.
+ECO_RELEASED_NETS := _24689_ _24291_ _29855_ _29087_ _29290_ _37090_ _37213_ _23627_ _23694_ _24558_
 $(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
