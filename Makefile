@@ -172,8 +172,9 @@ ECO_CLOCK_LAYERS := M5-M6
 # check on the whole database, then finds. Each net named here was one end of
 # such a violation in an earlier held routing (runs/eco2.rst): _24689_ and
 # _24291_ with every neighbour held, the next seven once those two were
-# released, and _24558_ after those.
-ECO_RELEASED_NETS := _24689_ _24291_ _29855_ _29087_ _29290_ _37090_ _37213_ _23627_ _23694_ _24558_
+# released. Releasing _24558_, named after those, left four violations
+# instead of one, so it stays held.
+ECO_RELEASED_NETS := _24689_ _24291_ _29855_ _29087_ _29290_ _37090_ _37213_ _23627_ _23694_
 $(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
