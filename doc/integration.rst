@@ -511,14 +511,14 @@ Release 1.3
 
 Release 1.3 is release 1.2 with one change of function, made in metal only on release 1.2's spare cells (ECO 2, ``runs/eco2.rst``). A start of the memory BIST that the engine ignores, because a run is pending or running, now sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted (see Memory BIST). Release 1.2 ignores the same starts and reads 0 in bit 3. Nothing else that the ports show has changed.
 
-Release 1.3 is not signed off yet. These notes describe its ECO database, on which the change's 29 nets were routed with every other net held (``runs/eco2.rst``).
+Release 1.3 is not signed off yet (run record Release 1.3). These notes describe its ECO database, on which the change's nets were routed with every other net held but for a few released neighbours (``runs/eco2.rst``).
 
 For the chip team:
 
 - The boundary is release 1.2's. The die, the core, the pins, the bumps, the grid and every cell keep their places, and ``make pin-check`` found the pin table of release 1.3's final database equal to the one above.
 - The change uses 12 spares in groups 9, 11 and 0: the scan flop of group 9 holds the flag, and ten gates and a buffer make its next state and the read term (table below). The flag's flop keeps its chain position, so the chains, their lengths and the chain report are release 1.2's. In capture the flop now loads the flag's next state instead of 0.
 - The masks that changed are M1 to M6 and V1 to V5. The base layers and every mask from V6 up, M7, M8 and M9 included, are release 1.2's, as sign-off's frozen check on release 1.3 confirms.
-- Only the change's 29 nets were routed again. Every other net, the clock tree's included, keeps release 1.2's wires, and the tree's cells and sinks did not move. Hold at FF is +10.0 ps on release 1.2's endpoint, and setup at SS is +54.0 ps, on the reset path through the net that gained the flag's NOR2.
+- The change's 29 nets are routed again with every other net held, but for signal neighbours that lay too close to the change's new wires, which are released and routed with it (ten in the present flow, ``runs/eco2.rst``). Every clock net keeps release 1.2's wires, and the tree's cells and sinks did not move. On the last database signed off in full (two neighbours released), hold at FF is +10.0 ps on release 1.2's endpoint, and setup at SS is +54.1 ps, on the reset path through the net that gained the flag's NOR2.
 - After the change, the reach of the spares left from any register is up to 31.0 um for the AND3, NOR2, inverter, AO22, buffer and flop, around groups 9 and 11, and 22.7 um for the OR2, against the 20 um for which the spares were placed. A later change near the MBIST engine or the register port takes its spares from the groups next to those.
 - The hand-off of release 1.3 comes from ``make handoff ECO=eco2`` into ``build/eco2/handoff``, with the same files as release 1.2. The database, the GDS, the netlist, the SPEF and the Liberty views are new. ``make check-views ECO=eco2`` holds the views to release 1.3's database.
 

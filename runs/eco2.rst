@@ -1,7 +1,7 @@
 ECO 2
 =====
 
-ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The script's logic is that of commit 341f416. Commit 016a539 changed how the script's nets are routed: they are now routed in a scratch session in which every other net holds its wires, and the in-place routing of the earlier records is kept below as a failed trial with its figures. The figures of the held routing come from ``make ECO=eco2 synth final`` at 016a539 on 8 threads, whose ECO database has MD5 98853dee0262476d1361910cb9c8529a, and from ``make ECO=eco2 eco-layers``, ``eco-timing``, ``clock-skew`` and ``signoff run signoff/dxu_eco2.toml --only frozen`` on that database. The clean ``make signoff`` of release 1.3 is in the run record Release 1.3.
+ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The script's logic is that of commit 341f416. Commit 016a539 changed how the script's nets are routed: they are now routed in a scratch session in which every other net holds its wires, and the in-place routing of the earlier records is kept below as a failed trial with its figures. The figures of the held routing come from ``make ECO=eco2 synth final`` at 3c4c6e2, the third held routing, on 8 threads, whose ECO database has MD5 d9a04308c6d36483bdba2505bd43af40, and from ``make ECO=eco2 eco-layers``, ``eco-timing``, ``clock-skew`` and the whole sign-off on that database, unless a held routing is named. The first held routing, at 016a539, had ECO database MD5 98853dee0262476d1361910cb9c8529a. The runs towards release 1.3 are in the run record Release 1.3.
 
 Logic as mapped
 ---------------
@@ -56,11 +56,49 @@ Ten gates, one buffer and one flop from groups 9, 11 and 0. Group 9 lies nearest
 Masks and routing
 -----------------
 
-The script destroys the wires of the 29 nets whose pins changed: 11 new nets, 15 existing nets that gained a load or lost the flop's D, and the three groups' tie nets. It then writes the edited database and its DEF without routing them. ``scripts/eco_held_route.py`` reads that DEF in a scratch session, turns every other signal and clock net into a special net whose segments, patches and vias are special wires, and runs the global and the detailed router there, so that only the 29 nets can be routed. It fails if any of them is left without wires or if the router leaves a marker. ``flow/eco_splice.tcl`` reads the 29 nets' entries of the scratch session's DEF into the edited database with ``read_def -floorplan_initialize``, which replaces those nets' wires and reads no other net. ``scripts/eco_splice_nets.py compare`` then checks each of the 29 nets of the spliced database, connections and wiring, against the scratch session's DEF, and the antenna check runs on the spliced database. The held nets are never written back, so they keep release 1.2's wires exactly.
+The script destroys the wires of the 29 nets whose pins changed: 11 new nets, 15 existing nets that gained a load or lost the flop's D, and the three groups' tie nets. It then writes the edited database and its DEF without routing them. ``scripts/eco_held_route.py`` reads that DEF in a scratch session, turns every other signal and clock net into a special net whose segments, patches and vias are special wires, and runs the global and the detailed router there, so that only the 29 nets can be routed. It fails if any of them is left without wires or if the router leaves a marker. ``flow/eco_splice.tcl`` reads the routed nets' entries of the scratch session's DEF into the edited database with ``read_def -floorplan_initialize``, which replaces those nets' wires and reads no other net. ``scripts/eco_splice_nets.py compare`` then checks each spliced net of the database, connections and wiring, against the scratch session's DEF, and the antenna check runs on the spliced database. The held nets are never written back, so they keep release 1.2's wires exactly.
 
 The nets are routed on M2 to M6 only. In the first held run they could use M7, and the flag's long net from group 9 to the read term in group 11, ``eco2_flag_n_far``, took an M7 segment and a V6 via. Kept to M6, it routed clean, and the masks from V6 up are release 1.2's.
 
-The scratch session held 46,106 nets with 904,345 shapes, and routing took 3.4 minutes on 8 threads with no marker left. The splice comparison found all 29 nets equal, and the antenna check found no violation. ``make ECO=eco2 eco-layers`` lists every net whose wires differ between release 1.2's final database and the ECO's, layer by layer, with vias counted on their cut and on both metals:
+We made three held routings, each built with ``make ECO=eco2 synth final`` on 8 threads and judged by sign-off's drc for the default draw and seed 98345, the two draws that found markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - held routing
+     - commit
+     - nets that differ from release 1.2
+     - drc, default draw
+     - drc, seed 98345
+   * - every other net held, vias held as via objects
+     - 016a539
+     - 29
+     - M3.S.6 at (153.03, 19.61) and (114.44, 17.85)
+     - M3.S.6 at (114.44, 17.85)
+   * - the same with vias held as the plain rectangles of their metals and cut (not committed)
+     -
+     - 29
+     - M3.S.6 at (114.44, 17.85)
+     - M3.S.6 at (114.44, 17.85), M2.S.6 at (96.44, 17.14), (101.64, 17.65) and (94.98, 17.95)
+   * - vias as objects, with ``_24689_`` and ``_24291_`` released
+     - 54a6a84
+     - 31
+     - passed
+     - M3.S.6 at (100.07, 17.76)
+   * - and the seven neighbours that sign-off's routing check named on the third
+     - 3c41990
+     - not counted
+     - not run
+     - not run
+   * - and ``_24558_``, named on the fourth
+     - e9998ad
+     - 34
+     - not run
+     - not run
+
+Every marker is M3.S.6 or M2.S.6, the corner-to-corner spacing of 20 nm between two shapes, and the router's own report was empty in each run. In the first routing the M3 corner of ``eco2_flag_n_far``'s VIA34 lay 18 nm across and 14 nm up from the corner of a VIA23 of the held net ``_24689_``, and the via of ``net8651`` as close to a VIA34 of the held ``_24291_``. The detailed router keeps a new wire clear of a held shape by its spacing rules, as every run shows, but did not keep these corners clear, where on regular nets, as in release 1.2's routing and the in-place trial, the same rule left no marker in any window. Held as plain rectangles, the vias gave more markers, not fewer, so the cause lies in how the router judges corners against special wiring, not in the via objects. The third routing releases the two held nets named by the markers, as regular nets that the router may move, under ``ECO_RELEASED_NETS`` in the Makefile. It cleared both markers, and the router then moved ``eco2_flag_n_far`` beside a VIA23 of the held ``_37213_``, where seed 98345 finds the next M3 corner at 18 nm across and 20 nm up. The whole sign-off of the third routing (run record Release 1.3) passed every check but routing: sign-off's routing check, the router's own check on the whole database with every net regular, found seven corner-to-corner violations on M2, M3 and M5, each between a net of the change and a held neighbour, the one at ``_37213_`` among them. Released as well, those seven left one violation at the fourth routing's check (``_24558_`` against ``eco2_flag_n_far`` on M3), and with ``_24558_`` released too the fifth left four (``_24450_`` on M2, and end-of-line keep-out against ``_23238_`` on M4), all against ``eco2_flag_n_far``. The flow keeps the fourth routing's nine released nets. The figures below are those of the third routing's database (MD5 d9a04308c6d36483bdba2505bd43af40), the last one signed off in full, and the violations that remain are listed under Open.
+
+On that database the held routing took 3.4 minutes on 8 threads with no marker in the router's report, the splice comparison found all 31 nets equal and the antenna check found no violation. ``make ECO=eco2 eco-layers`` lists every net whose wires differ between release 1.2's final database and the ECO's, layer by layer, with vias counted on their cut and on both metals:
 
 .. list-table::
    :header-rows: 1
@@ -70,24 +108,27 @@ The scratch session held 46,106 nets with 904,345 shapes, and routing took 3.4 m
      - highest layer changed
    * - the script's new nets
      - 11
-     - M6 (1, ``eco2_flag_n_far``), M4 (7), M3 (2), M2 (1)
+     - M6 (1, ``eco2_flag_n_far``), M4 (8), M3 (1), M2 (1)
    * - the script's existing nets and tie nets
      - 18
-     - M6 (1, ``net8651``), M5 (3), M4 (13), M3 (1)
+     - M6 (2, ``net8651`` and ``_00135_``), M5 (3), M4 (11), M3 (2)
+   * - released neighbours
+     - 2
+     - M6 (``_24291_``), M3 (``_24689_``)
    * - any other net
      - 0
      -
 
-That is the script's 29 nets and no other. Shapes changed on M1 to M6 and V1 to V5 only. Every clock net keeps release 1.2's wires, and sign-off's frozen check counts 29 rerouted nets and passes 12 of 12. The changed masks are M1 to M6 and V1 to V5, as in the in-place trial, and ``[frozen] layers`` stays at M7, M8, M9, V6, V7 and V8.
+Shapes changed on M1 to M6 and V1 to V5 only. Every clock net keeps release 1.2's wires. The changed masks are M1 to M6 and V1 to V5, as in the in-place trial, and ``[frozen] layers`` stays at M7, M8, M9, V6, V7 and V8.
 
-The bound on rerouted nets keeps its rule: the script's nets and one and a half times the neighbours that the router moves. With no neighbour moved, that is 29, and ``signoff/dxu_eco2.toml`` holds ``nets_rerouted`` to 29. The in-place trial's bound of 97 and the first trial's of 100 came from the same rule.
+The bound on rerouted nets keeps its rule: the script's nets and one and a half times the neighbours that the router moves. With the two released neighbours of the third routing that was 29 + 1.5 x 2 = 32, and sign-off counted 31. With the nine of the present flow ``signoff/dxu_eco2.toml`` holds ``nets_rerouted`` to 29 + 1.5 x 9, rounded up to 43. The first held routing counted 29 at sign-off's frozen check, the in-place trial 74 with a bound of 97, and the first trial's mapping 77 with a bound of 100, all by the same rule.
 
 ``make ECO=eco2 eco-held-faults`` shows the two steps failing on planted faults. A copy of the routed nets' DEF with one point moved by one database unit fails the splice comparison on ``scan_spare_g9_flop0``, and a list of nets to route that adds ``clk``, which has its wires, stops the scratch session with ``net clk to route still has wires``.
 
 Timing
 ------
 
-From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in-place trial:
+From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in-place trial, the held column from the ECO's database, the third held routing:
 
 .. list-table::
    :header-rows: 1
@@ -99,11 +140,11 @@ From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in
    * - setup, func and mbist at SS (ps)
      - +53.9
      - +53.9
-     - +54.0
+     - +54.1
    * - setup, shift at SS (ps)
      - +1001.1
      - +1000.2
-     - +1000.4
+     - +1000.3
    * - hold at FF, every mode (ps)
      - +10.0
      - +9.2
@@ -123,22 +164,27 @@ From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in
    * - nets rerouted (sign-off's frozen check)
      -
      - 74
-     - 29
+     - 31
    * - router markers after the ECO
      - 0
      - 0
      - 0
 
-With the clock nets held, the hold figure at FF is release 1.2's endpoint again, ``acc_sum[1][7]`` at +10.0 ps, and the multiplier's scan link from ``low[32]`` to ``low[36]`` reads +10.3 ps as in release 1.2. The worst setup path at SS, from the core reset synchronizer to ``iss_ready[1]``, runs through ``net8651``, which gained the flag's NOR2 as a load and was routed again; it reads +54.0 against release 1.2's +53.9.
+With the clock nets held, the hold figure at FF is release 1.2's endpoint again, ``acc_sum[1][7]`` at +10.0 ps, and the multiplier's scan link from ``low[32]`` to ``low[36]`` reads +10.3 ps as in release 1.2. The worst setup path at SS, from the core reset synchronizer to ``iss_ready[1]``, runs through ``net8651``, which gained the flag's NOR2 as a load and was routed again. It reads +54.1 ps against release 1.2's +53.9.
 
-``make ECO=eco2 eco-timing`` times the worst setup and hold path through each of the 26 signal nets that the script routed, in each mode at both corners, and each scan input that such a net drives on its own. The least hold through a changed net is +18.8 ps at FF, on the flag's own scan link, from ``spare_g9_flop0`` QN to the SI of ``u_result_buffer.skid_data[0][128]``, which gained the AO22 and the buffer as loads. The same link has +46.4 ps at SS, and its setup in shift is +9,864.4 ps at SS. The flag's D has +99.9 ps of hold at SS, and ``access_rdata[3]`` +118.0 ps. The least setup through a changed net, +64.8 ps at SS in func and mbist, runs through ``net8651`` to ``stq_valid`` and is not a new path. Among the new nets, setup at SS in func keeps over 800 ps, so no path needed a delay buffer.
+``make ECO=eco2 eco-timing`` times the worst setup and hold path through each of the 26 signal nets that the script routed, in each mode at both corners, and each scan input that such a net drives on its own. The least hold through a changed net is +18.5 ps at FF, on the flag's own scan link, from ``spare_g9_flop0`` QN to the SI of ``u_result_buffer.skid_data[0][128]``, which gained the AO22 and the buffer as loads. The same link has +45.9 ps at SS, and its setup in shift is +9,865.2 ps at SS. The flag's D has +99.9 ps of hold at SS, and ``access_rdata[3]`` +118.6 ps. The least setup through a changed net, +64.7 ps at SS in func and mbist, runs through ``net8651`` to ``stq_valid`` and is not a new path. Among the new nets, setup at SS in func keeps over 580 ps, so no path needed a delay buffer.
 
-``make ECO=eco2 clock-skew`` passed on the held database: bank B1's ``rclk`` lies 24.6 ps before the registers' mean at SS, as in release 1.2, and every SRAM clock pin is within the check's 25 ps.
+``make ECO=eco2 clock-skew`` passed on the ECO's database: bank B1's ``rclk`` lies 24.6 ps before the registers' mean at SS, as in release 1.2, and every SRAM clock pin is within the check's 25 ps.
 
 Checks
 ------
 
-The whole sign-off and the project checks on release 1.3's database are those of the clean ``make signoff`` in the run record Release 1.3.
+The whole sign-off and the project checks of the third held routing's database, and the routing checks of the fourth and fifth, are in the run record Release 1.3.
+
+Open
+----
+
+The held routing of the present flow (3c41990, nine neighbours released) left one corner-to-corner violation at sign-off's routing check, on M3 between ``eco2_flag_n_far`` and the held ``_24558_`` at (135.351, 17.454), in the one check made of it; its database was being built again for a second check when this record was written, and its whole sign-off has not been run. The cause is the router's, in the scratch session, which does not keep new wires' corners clear of held special wiring. Releasing the named neighbours one round at a time moves the long net ``eco2_flag_n_far`` beside other held nets each time. The next attempt releases at once every held signal net within a few tracks of the change's first routes, so that the router judges every corner near the change against regular nets, and then runs sign-off's routing and drc checks on the whole database before the whole sign-off.
 
 Trials that failed
 ------------------
@@ -172,7 +218,7 @@ The in-place routing (the script of 341f416, ECO database MD5 cdef022c5867255051
 
 The rewritten clock nets lie far from the change, the tree's trunks ``clk_trunk8745``, ``clk_east8748`` and ``clk_west8747`` among them. Three lie on bank B1's clock path, ``clk_trunk8745``, ``clk_east8748`` and ``clknet_0_clk_east8748``, and the pin's arrival at SS moved from 233.3 to 232.8 ps while the registers' mean moved from 257.9 to 257.8 ps, so ``rclk`` lay 25.0 ps before the mean, over the check's 25 ps. The multiplier's scan link from ``low[32]`` to ``low[36]`` hangs from ``clknet_0_u_execute.u_multiplier.low_clk``, which the router also moved. Its launch clock arrived 2.1 ps and its capture clock 2.9 ps later at FF, and the link fell from +10.3 to +9.2 ps, the ECO's worst hold. The flag's scan link read +18.5 ps at FF. A metal-only change that rewrites the clock trunk is not one to hand off, and we kept the check's bound.
 
-The in-place trial's count differed by one net between ``make ECO=eco2 eco-layers`` (75) and sign-off's frozen check (74). A comparison of the two databases' DEFs, connections and wiring net by net, names the same 75 nets as ``eco-layers``. To find the one that sign-off leaves out, we restored release 1.2's wiring of six subsets of the 46 neighbours in copies of the in-place database, each subset the neighbours whose index, 1 to 46, has one given bit set, and ran ``signoff run --only frozen`` on each. The six counts (51, 51, 52, 51, 59 and 59 for subsets of 23, 23, 23, 23, 16 and 15 nets) place the net at index 20, ``clk_short8746``, one of the 12 clock nets rewritten with the same shapes. Its only change is the ``TAPER`` keyword that the router dropped from two pairs of vias, VIA12 and VIA23, on the tree's non-default rule, and the frozen check does not count that as a rerouted net. The held routing rewrites no such net, and both counts read 29.
+The in-place trial's count differed by one net between ``make ECO=eco2 eco-layers`` (75) and sign-off's frozen check (74). A comparison of the two databases' DEFs, connections and wiring net by net, names the same 75 nets as ``eco-layers``. To find the one that sign-off leaves out, we restored release 1.2's wiring of six subsets of the 46 neighbours in copies of the in-place database, each subset the neighbours whose index, 1 to 46, has one given bit set, and ran ``signoff run --only frozen`` on each. The six counts (51, 51, 52, 51, 59 and 59 for subsets of 23, 23, 23, 23, 16 and 15 nets) place the net at index 20, ``clk_short8746``, one of the 12 clock nets rewritten with the same shapes. Its only change is the ``TAPER`` keyword that the router dropped from two pairs of vias, VIA12 and VIA23, on the tree's non-default rule, and the frozen check does not count that as a rerouted net. The first held routing rewrote no such net, and both counts read 29 on it.
 
 
 The first mapping took each register's QN as its value and the bypass OA21 as ``core_rst_n``. It routed clean with 31 nets and timed as above, but equiv failed 356 registers and rtl 13. Release 1.2's own database against the patched RTL failed with the same counts, and the corrected mapping passes both, so every one of those failures followed from the flag. The patched RTL's synthesis showed QN as the inverse of each register and the OA21 as the reset asserted high, so the mapping was written again on that polarity. Renaming the spare flop to the RTL register's name did not help and is not needed; equiv pairs them unaided once the logic agrees. A resynthesis with ``busy`` taken as ``pending | running`` in the register port instead of the engine's ``state != IDLE`` was tried. It decodes the unused state codes 6 and 7 apart, so its flag would need three more gates, and it was dropped.

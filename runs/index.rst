@@ -232,12 +232,30 @@ Runs
      - 6,070 (8,410 with macros)
    * - `ECO 2 <eco2.rst>`_
      - 9d2910e (script of 341f416)
-     - metal-only ECO on release 1.2's database: 10 spare gates, a spare buffer and flop; whole sign-off passes all but ``record`` (no ``--record`` run yet); ``make clock-skew`` fails, bank B1's clock pin 25.0 ps early against 25 ps
+     - metal-only ECO on release 1.2's database, routed in place: 10 spare gates, a spare buffer and flop; whole sign-off passes all but ``record``; ``make clock-skew`` fails, bank B1's clock pin 25.0 ps early against 25 ps, since the router moved 46 neighbours, 29 of them clock nets
      - +53.9
      - 0
      - +9.2 (FF)
      - 0
      - 0 router markers; sign-off drc passes (default draw)
+     - 6,070 (8,410 with macros)
+   * - `ECO 2 <eco2.rst>`_, held routing
+     - 016a539 to e9998ad
+     - the change's nets routed with every other net held: 29 nets, no clock net moved, clock check passes; sign-off's drc and routing find corner-to-corner spacing violations against held neighbours, which are released in turn (2, 9, 10)
+     - +54.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; 7 corner-spacing violations at sign-off's routing check with 2 released, 1 with 9
+     - 6,070 (8,410 with macros)
+   * - `Release 1.3 <release_1_3.rst>`_ (not signed off)
+     - 016a539 and 3c4c6e2
+     - clean make signoff of 016a539, release part: SIGNOFF PASS at ``dxu``, final database release 1.2's to the byte; ECO part at 3c4c6e2: SIGNOFF FAIL at ``dxu_eco2`` on routing alone, every project check passes
+     - +54.1
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 7 corner-spacing violations (routing); drc default draw passes, seed 98345 fails
      - 6,070 (8,410 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.

@@ -6,7 +6,7 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is the routed database of ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off. A whole `signoff run signoff/dxu_eco2.toml` on its database passed every check but `record`, which needs a `--record` run, and every project check but one: the clock check finds the clock pin of bank B1 25.0 ps early against its 25 ps bound, where release 1.2 had 24.6 ps, because the ECO's detailed router rewrote clock nets that the change does not touch. No clean `make signoff` of release 1.3 has been made.
+**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off (run record Release 1.3). Its change is now routed with every other net held, in a scratch session, so that no clock net moves: the clock check passes with bank B1 at 24.6 ps, and hold at FF is release 1.2's +10.0 ps. In the scratch session the router does not keep new wires' corners clear of held wiring, so sign-off's routing check, run on the whole database, found corner-to-corner spacing violations between the change and its neighbours, and each neighbour that it names is released and routed with the change. On the last full sign-off of the ECO, with two neighbours released, every check passed but routing (seven such violations), and every project check passed. Eight more neighbours are released in the present flow, whose full sign-off has not been run, so `signoff/pending` holds no row for it. A clean `make signoff` of 016a539 built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`; its ECO part was stopped, and ran later at 3c4c6e2 on the same release database.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -101,4 +101,5 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
 - The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run of release 1.2's bench places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n`. Release 1.3's bench adds one (counter_resets), which runs on the patched sources only (design review, release 1.1's counter rule).
-- Release 1.3 is open. The clock check fails on the ECO's database (bank B1's clock pin 25.0 ps early, bound 25 ps), since the ECO's detailed router moved 17 clock nets and 17 signal nets beside the change. The fix planned is to route the change's 29 nets with every other net held (`runs/eco2.rst`, Open), and then the clean `make signoff` that builds release 1.2 and then ECO 2, the `--release` runs, the record of release 1.3 and its rows in the run table. On the present ECO database, `make drc-seeds` judged all 168 windows with layout with no violation, `make check-views` and the hand-off passed (`runs/eco2.rst`).
+- Release 1.3 is open (run record Release 1.3, Open). Its routing check, the whole sign-off of its final held routing, the `--release` runs, `make ECO=eco2 drc-seeds` and the hand-off views are to be run on the present flow. On the last database judged in full, seed 98345 of sign-off's drc found one corner-to-corner violation on M3, and sign-off's routing check seven.
+- No test reaches the register port's branch in which `cfg_req` falls while an access waits for the core's acknowledge (`requester_left` in `rtl/dxu_cfg_port.sv`), so that the access completes in the core without `cfg_ack` rising. By the interface's rule the requester holds `cfg_req` until `cfg_ack` is high (interface, Register port), so the branch serves only a handshake caught by a core reset: `cfg_ack` fell after the requester had seen it high, and the requester lowers `cfg_req` before the repeated access is acknowledged (interface, Resets, Handshake caught by a core reset). The repeated access is then made but not shown, and the port returns to idle once the core's acknowledge falls.
