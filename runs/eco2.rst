@@ -87,7 +87,7 @@ We made three held routings, each built with ``make ECO=eco2 synth final`` on 8 
      - M3.S.6 at (100.07, 17.76)
    * - and the seven neighbours that sign-off's routing check named on the third
      - 3c41990
-     - not counted
+     - 34
      - not run
      - not run
    * - and ``_24558_``, named on the fourth
@@ -184,7 +184,7 @@ The whole sign-off and the project checks of the third held routing's database, 
 Open
 ----
 
-The held routing of the present flow (3c41990, nine neighbours released) left one corner-to-corner violation at sign-off's routing check, on M3 between ``eco2_flag_n_far`` and the held ``_24558_`` at (135.351, 17.454), in the one check made of it; its database was being built again for a second check when this record was written, and its whole sign-off has not been run. The cause is the router's, in the scratch session, which does not keep new wires' corners clear of held special wiring. Releasing the named neighbours one round at a time moves the long net ``eco2_flag_n_far`` beside other held nets each time. The next attempt releases at once every held signal net within a few tracks of the change's first routes, so that the router judges every corner near the change against regular nets, and then runs sign-off's routing and drc checks on the whole database before the whole sign-off.
+The held routing of the present flow (3c41990, nine neighbours released) left one corner-to-corner violation at sign-off's routing check, on M3 between ``eco2_flag_n_far`` and the held ``_24558_`` at (135.351, 17.454), in both checks made of it, the second on its database built again (MD5 f2b558725faa7f314776c5aef8cb4d4c, 34 nets changed, the script's 29 and five of the nine released), and its whole sign-off has not been run. The cause is the router's, in the scratch session, which does not keep new wires' corners clear of held special wiring. Releasing the named neighbours one round at a time moves the long net ``eco2_flag_n_far`` beside other held nets each time. The next attempt releases at once every held signal net within a few tracks of the change's first routes, so that the router judges every corner near the change against regular nets, and then runs sign-off's routing and drc checks on the whole database before the whole sign-off.
 
 Trials that failed
 ------------------
