@@ -121,7 +121,7 @@ Sign-off's routing check, the router's own check on the whole database, names bo
      - e9998ad
      - 4, ``_24450_`` and ``eco2_flag_n_far`` on M2 (corner-to-corner) at (136.649, 17.109), and ``_23238_`` and ``eco2_flag_n_far`` three times on M4 (end-of-line keep-out) at (126.147, 17.328 to 17.352)
 
-Each round moved the long net ``eco2_flag_n_far`` beside other held nets, so releasing the nets that the check names one round at a time does not converge quickly. The flow keeps the nine of the second round, whose database left one violation (3c41990, ``ECO_RELEASED_NETS``). Releasing ``_24558_`` as well left four, so it stays held. With ten released the clock check still passed, bank B1's ``rclk`` 23.9 ps before the registers' mean at SS, and setup at SS read +52.0 ps, hold at FF +10.0 ps. 3c41990's database, built again on 8 threads (ECO database MD5 f2b558725faa7f314776c5aef8cb4d4c), gave the same single violation at the same place. On it ``make ECO=eco2 eco-layers`` lists 34 nets, the script's 29 and five of the nine released, with no shape on M7 or above, and setup at SS reads +52.3 ps, hold at FF +10.0 ps.
+Each round moved the long net ``eco2_flag_n_far`` beside other held nets, so releasing the nets that the check names one round at a time does not converge quickly. The flow keeps the nine of the second round, whose database left one violation (3c41990, ``ECO_RELEASED_NETS``). Releasing ``_24558_`` as well left four, so it stays held. With ten released the clock check still passed, bank B1's ``rclk`` 23.9 ps before the registers' mean at SS, and setup at SS read +52.0 ps, hold at FF +10.0 ps. 3c41990's database, built again on 8 threads (ECO database MD5 f2b558725faa7f314776c5aef8cb4d4c), gave the same single violation at the same place. On it ``make ECO=eco2 eco-layers`` lists 34 nets, the script's 29 and five of the nine released, with no shape on M7 or above, setup at SS reads +52.3 ps, hold at FF +10.0 ps, and ``make ECO=eco2 clock-skew`` passes with bank B1's ``rclk`` 23.9 ps before the registers' mean at SS.
 
 Open
 ----

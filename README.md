@@ -6,7 +6,7 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is the routed database of ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off (run record Release 1.3). Its change is now routed with every other net held, in a scratch session, so that no clock net moves: the clock check passes with bank B1 at 24.6 ps, and hold at FF is release 1.2's +10.0 ps. In the scratch session the router does not keep new wires' corners clear of held wiring, so sign-off's routing check, run on the whole database, found corner-to-corner spacing violations between the change and its neighbours, and each neighbour that it names is released and routed with the change. On the last full sign-off of the ECO, with two neighbours released, every check passed but routing (seven such violations), and every project check passed. Eight more neighbours are released in the present flow, whose full sign-off has not been run, so `signoff/pending` holds no row for it. A clean `make signoff` of 016a539 built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`; its ECO part was stopped, and ran later at 3c4c6e2 on the same release database.
+**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off (run record Release 1.3). Its change is now routed with every other net held, in a scratch session, so that no clock net moves: the clock check passes (bank B1 24.6 ps early on the last database signed off in full, 23.9 ps on the present flow's), and hold at FF is release 1.2's +10.0 ps. In the scratch session the router does not keep new wires' corners clear of held wiring, so sign-off's routing check, run on the whole database, found corner-to-corner spacing violations between the change and its neighbours, and each neighbour that it names is released and routed with the change. On the last full sign-off of the ECO, with two neighbours released, every check passed but routing (seven such violations), and every project check passed. Eight more neighbours are released in the present flow, whose full sign-off has not been run, so `signoff/pending` holds no row for it. A clean `make signoff` of 016a539 built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`; its ECO part was stopped, and ran later at 3c4c6e2 on the same release database.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
