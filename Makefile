@@ -370,10 +370,16 @@ unit:
 early: $(BUILD)/4_1_global_place.odb
 	signoff run signoff/dxu.toml --early $< -j $(SIGNOFF_CORES) --out $(CI_OUT)/early
 
-# The README's test command: each step stops the run when it fails
-ci: model-check unit xcheck bench ci-flow early
-	$(MAKE) --no-print-directory ECO=eco2 eco-bench
+# The README's test command: each step stops the run when it fails. The
+# function checks and the layout checks share no file, so they run side by
+# side, the layout first since it is the longer
+.PHONY: ci-function ci-layout
+ci:
+	$(MAKE) --no-print-directory -j 2 -Oline ci-layout ci-function
 	@echo "7 passed, 0 failed"
+ci-layout: ci-flow early
+ci-function: model-check unit xcheck bench
+	$(MAKE) --no-print-directory ECO=eco2 eco-bench
 
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. They read the final
