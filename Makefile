@@ -166,27 +166,45 @@ ifneq ($(wildcard flow/$(ECO).tcl),)
 # term took M7 in the first trial.
 ECO_SIGNAL_LAYERS := M2-M6
 ECO_CLOCK_LAYERS := M5-M6
-# Held neighbours that the router may move too. In the scratch session the
-# router keeps new wires clear of held special wiring by spacing but not by
-# corner-to-corner spacing, which sign-off's routing check, the router's own
-# check on the whole database, then finds. Each net named here was one end of
-# such a violation in an earlier held routing (runs/eco2.rst): _24689_ and
-# _24291_ with every neighbour held, the next seven once those two were
-# released. Releasing _24558_, named after those, left four violations
-# instead of one, so it stays held.
-ECO_RELEASED_NETS := _24689_ _24291_ _29855_ _29087_ _29290_ _37090_ _37213_ _23627_ _23694_
-$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS)))
+# Held neighbours that the router may move too, found round by round. In the
+# scratch session the router keeps new wires clear of held special wiring by
+# spacing but not by corner-to-corner spacing or end-of-line keep-out, which
+# sign-off's routing check, the router's own check on the whole database,
+# then finds. flow/eco_splice.tcl runs that check and names each held signal
+# net that a marker puts beside a spliced net, markers that the release's
+# database has too (flow/eco_release_drc.tcl) left alone; those are released
+# too, and the change is routed again from the edited database, until the
+# check is clean or ECO_ROUNDS rounds have run. ECO_RELEASED_NETS seeds the
+# first round and is empty: every released net is one that the check named.
+ECO_RELEASED_NETS :=
+ECO_ROUNDS := 8
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_release_drc.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS) $(ECO_ROUNDS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
-	$(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) \
-	  --signal-layers $(ECO_SIGNAL_LAYERS) --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(BUILD)/eco/routed_nets.txt \
-	  --release $(ECO_RELEASED_NETS) --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
-	  2>&1 | tee $(BUILD)/logs/6_eco_held_route.log
-	{ cat $(BUILD)/eco/routed_nets.txt; $(foreach net,$(ECO_RELEASED_NETS),echo '$(net)';) } > $(BUILD)/eco/spliced_nets.txt
-	$(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/spliced_nets.txt $(BUILD)/eco/routed_nets.def
-	$(RUN_ENV) $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee $(BUILD)/logs/6_eco_splice.log
+	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/eco_release_drc.tcl 2>&1 | tee $(BUILD)/logs/6_eco_release_drc.log
+	: > $(BUILD)/logs/6_eco_held_route.log
+	: > $(BUILD)/logs/6_eco_splice.log
+	: > $(BUILD)/reports/eco_rounds.txt
+	released="$(ECO_RELEASED_NETS)"; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  echo "round $$round released $$(echo $$released | wc -w): $$released" | tee -a $(BUILD)/reports/eco_rounds.txt; \
+	  $(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) \
+	    --signal-layers $(ECO_SIGNAL_LAYERS) --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(BUILD)/eco/routed_nets.txt \
+	    --release $$released --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
+	    2>&1 | tee -a $(BUILD)/logs/6_eco_held_route.log; \
+	  { cat $(BUILD)/eco/routed_nets.txt; for net in $$released; do echo $$net; done; } > $(BUILD)/eco/spliced_nets.txt; \
+	  $(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/spliced_nets.txt $(BUILD)/eco/routed_nets.def; \
+	  rm -f $(BUILD)/eco/neighbours.txt $(BUILD)/6_eco.odb; \
+	  status=0; $(RUN_ENV) $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee -a $(BUILD)/logs/6_eco_splice.log || status=$$?; \
+	  cp $(BUILD)/reports/eco_splice_drc.rpt $(BUILD)/reports/eco_splice_drc_$$round.rpt 2>/dev/null || true; \
+	  if [ $$status -eq 0 ]; then echo "round $$round clean" | tee -a $(BUILD)/reports/eco_rounds.txt; break; fi; \
+	  [ $$status -eq 3 ] && [ -s $(BUILD)/eco/neighbours.txt ] || exit 1; \
+	  echo "round $$round names: $$(cat $(BUILD)/eco/neighbours.txt | tr '\n' ' ')" | tee -a $(BUILD)/reports/eco_rounds.txt; \
+	  released="$$released $$(tr '\n' ' ' < $(BUILD)/eco/neighbours.txt)"; \
+	done; \
+	test -f $(BUILD)/6_eco.odb || { echo "the router's check still names held neighbours after $(ECO_ROUNDS) rounds"; exit 1; }
 	$(PYTHON) scripts/eco_splice_nets.py compare $(BUILD)/eco/routed_nets.def $(BUILD)/eco/6_eco_spliced.def $(BUILD)/eco/spliced_nets.txt
 else
 $(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
@@ -711,7 +729,9 @@ hold-loss: $(SRAM_LIB)
 
 # HELD ROUTING FAULTS
 # The ECO's held routing stops a splice that moved a wire, and a list of nets
-# to route that names a net which still has its wires: make ECO=NAME eco-held-faults
+# to route that names a net which still has its wires, and its reading of the
+# router's check handles seven planted reports (tests/cases/eco_neighbour_reports.tcl):
+# make ECO=NAME eco-held-faults
 .PHONY: eco-held-faults
 eco-held-faults:
 	mkdir -p $(CHECK_OUT)/eco_held_faults
@@ -724,6 +744,8 @@ eco-held-faults:
 	  --out $(CHECK_OUT)/eco_held_faults/routed.def --drc $(CHECK_OUT)/eco_held_faults/drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
 	  > $(CHECK_OUT)/eco_held_faults/held.log 2>&1; then echo "the held route took a routed net"; exit 1; fi
 	grep 'still has wires' $(CHECK_OUT)/eco_held_faults/held.log
+	CHECK_DIR=$(abspath $(CHECK_OUT))/eco_held_faults $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  tests/cases/eco_neighbour_reports.tcl 2>&1 | tee $(CHECK_OUT)/eco_held_faults/neighbours.log
 
 # ECO PATHS
 # Worst setup and hold through each net that a metal-only ECO made or

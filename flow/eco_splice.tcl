@@ -10,6 +10,44 @@ load_stage $build/eco/6_eco_edit.odb
 set block [ord::get_db_block]
 read_def -floorplan_initialize $build/eco/routed_nets.def
 
+# NEIGHBOUR CHECK
+# In the scratch session the router keeps the new wires clear of held special
+# wiring by spacing, but not by corner-to-corner spacing or end-of-line
+# keep-out. The router's own check, run here on the whole database, finds
+# those. It also finds markers on release 1.2's database, where sign-off's
+# routing check passed (637 there), and flow/eco_release_drc.tcl writes those
+# before the first round: a marker that the release has too is counted and
+# left alone. Each held signal net that a new marker names beside a spliced
+# net is written to eco/neighbours.txt, and the session ends with status 3,
+# so that the Makefile releases those nets too and routes again. A new
+# marker with no spliced net, between spliced nets only, or beside a clock
+# net, a special net, an instance or a port cannot be cured by releasing a
+# net, and fails the stage. Over a box round the change the check left out
+# markers that lay inside the box, so it judges the whole database. On
+# release 1.2's database it took 95 s on 8 threads and 45 GB of memory, so
+# nothing else should run beside this stage.
+set names [open $build/eco/spliced_nets.txt]
+set spliced [split [string trim [read $names]] \n]
+close $names
+set report $build/reports/eco_splice_drc.rpt
+file delete $report
+drt::check_drc -output_file $report
+if {![file exists $report]} {
+  error "the router's check wrote no report $report"
+}
+lassign [drc_neighbours $report $build/reports/release_drc.rpt $block $spliced] markers old neighbours problems
+puts "ECO: the router's check left $markers markers, $old of them on the release's database too, [llength $neighbours] held neighbours named"
+if {$problems ne ""} {
+  error "markers that no release can cure: [join $problems {; }]"
+}
+if {$neighbours ne ""} {
+  set list [open $build/eco/neighbours.txt w]
+  puts $list [join $neighbours \n]
+  close $list
+  puts "ECO: held neighbours to release: $neighbours"
+  exit 3
+}
+
 set record [open $build/eco_changes.tsv a]
 set names [open $build/eco/routed_nets.txt]
 set routed [split [string trim [read $names]] \n]
