@@ -39,7 +39,10 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``scripts/eco_held_route.py``
      - ECO 2's list of nets to route with ``clk``, which keeps its wires, added
      - ``eco_held_route: net clk to route still has wires``, exit 1. Its stop on a router marker or on a net left without wires has not been seen on a bad input
+   * - ``drc_neighbours`` in ``flow/eco_wires.tcl``, the reading of the router's check in ECO 2's splice session
+     - ``tests/cases/eco_neighbour_reports.tcl``: seven planted reports on ECO 2's database, a new marker beside a held signal net, the same marker in release 1.2's report, new markers beside a clock net, between spliced nets only and with no spliced net, an unparsed line, and a marker without its sources
+     - the held net named; the marker counted as release 1.2's; three markers returned as not curable (the splice session then stops); ``unparsed line`` and ``a marker without its sources`` errors. Seen at 9c9e96d. The stage's stop on a marker that no release cures was also seen on the real database, before release 1.2's markers were written apart: ``markers that no release can cure: Corner Spacing between spliced nets only, net:_23627_ net:_23694_``
 
-``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the two cases of the held routing on the ECO's build, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
+``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the three cases of the held routing on the ECO's build, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
 
 The bench is held to its own standard by the sign-off command's mutants: at commit 59147aa it caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor is ``u_mbist.wait_count[1]`` stuck at 0 in ``rtl/dxu_mbist.sv``, which shortens the MBIST engine's settle and tail waits. No top-level run sees it, because every planted fault is found long before the final reads. The engine's unit bench run ``mbist_last`` plants a miscompare on the final read and catches it. An earlier survivor, the ``test_mode`` branch of the reset synchronizer, is now caught by the ``resets`` run, which releases the core reset with ``test_mode`` high.

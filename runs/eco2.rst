@@ -1,7 +1,7 @@
 ECO 2
 =====
 
-ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The script's logic is that of commit 341f416. Commit 016a539 changed how the script's nets are routed: they are now routed in a scratch session in which every other net holds its wires, and the in-place routing of the earlier records is kept below as a failed trial with its figures. The figures of the held routing come from ``make ECO=eco2 synth final`` at 3c4c6e2, the third held routing, on 8 threads, whose ECO database has MD5 d9a04308c6d36483bdba2505bd43af40, and from ``make ECO=eco2 eco-layers``, ``eco-timing``, ``clock-skew`` and the whole sign-off on that database, unless a held routing is named. The first held routing, at 016a539, had ECO database MD5 98853dee0262476d1361910cb9c8529a. The runs towards release 1.3 are in the run record Release 1.3.
+ECO 2 adds ``MBIST_CTRL[3]``, the flag of a memory BIST start that was ignored, to release 1.2 in metal only. ``make ECO=eco2 eco`` runs ``flow/eco2.tcl`` on release 1.2's final database, which was rebuilt from an empty build folder on 8 threads and had MD5 9a37d54f3af9a898116fd2a045e397f3, the release's. The script's logic is that of commit 341f416. Commit 016a539 changed how the script's nets are routed: they are routed in a scratch session in which every other net holds its wires, and the in-place routing of the earlier records is kept below as a failed trial with its figures. Commit 9c9e96d made the held routing release, round by round, each held neighbour that the router's own check names beside the change. The figures of the held routing come from ``make ECO=eco2 synth final`` at 9c9e96d on 8 threads, whose ECO database has MD5 43f86eedb11d744c20181c9fd0f56605, and from ``make ECO=eco2 eco-layers``, ``eco-timing`` and ``clock-skew`` on that database, unless a held routing is named. The runs towards release 1.3 are in the run record Release 1.3.
 
 Logic as mapped
 ---------------
@@ -56,11 +56,62 @@ Ten gates, one buffer and one flop from groups 9, 11 and 0. Group 9 lies nearest
 Masks and routing
 -----------------
 
-The script destroys the wires of the 29 nets whose pins changed: 11 new nets, 15 existing nets that gained a load or lost the flop's D, and the three groups' tie nets. It then writes the edited database and its DEF without routing them. ``scripts/eco_held_route.py`` reads that DEF in a scratch session, turns every other signal and clock net into a special net whose segments, patches and vias are special wires, and runs the global and the detailed router there, so that only the 29 nets can be routed. It fails if any of them is left without wires or if the router leaves a marker. ``flow/eco_splice.tcl`` reads the routed nets' entries of the scratch session's DEF into the edited database with ``read_def -floorplan_initialize``, which replaces those nets' wires and reads no other net. ``scripts/eco_splice_nets.py compare`` then checks each spliced net of the database, connections and wiring, against the scratch session's DEF, and the antenna check runs on the spliced database. The held nets are never written back, so they keep release 1.2's wires exactly.
+The script destroys the wires of the 29 nets whose pins changed: 11 new nets, 15 existing nets that gained a load or lost the flop's D, and the three groups' tie nets. It then writes the edited database and its DEF without routing them. ``scripts/eco_held_route.py`` reads that DEF in a scratch session, turns every other signal and clock net into a special net whose segments, patches and vias are special wires, and runs the global and the detailed router there, so that only the 29 nets, and the neighbours released so far, can be routed. It fails if any of them is left without wires or if the router leaves a marker. ``flow/eco_splice.tcl`` reads the routed nets' entries of the scratch session's DEF into the edited database with ``read_def -floorplan_initialize``, which replaces those nets' wires and reads no other net. ``scripts/eco_splice_nets.py compare`` then checks each spliced net of the database, connections and wiring, against the scratch session's DEF, and the antenna check runs on the spliced database. The held nets are never written back, so they keep release 1.2's wires exactly.
 
 The nets are routed on M2 to M6 only. In the first held run they could use M7, and the flag's long net from group 9 to the read term in group 11, ``eco2_flag_n_far``, took an M7 segment and a V6 via. Kept to M6, it routed clean, and the masks from V6 up are release 1.2's.
 
-We made three held routings, each built with ``make ECO=eco2 synth final`` on 8 threads and judged by sign-off's drc for the default draw and seed 98345, the two draws that found markers:
+In the scratch session the detailed router keeps a new wire clear of a held special shape by its spacing rules, but not by corner-to-corner spacing or end-of-line keep-out, and its own report stays empty. Sign-off's routing check, the router's check on the whole database with every net regular, and sign-off's drc (M2.S.6 and M3.S.6) then found such violations between the change and held neighbours. So the splice session now runs the router's check, ``drt::check_drc``, on the whole spliced database. The check also reports 637 markers on release 1.2's own database, on which sign-off's routing check passed; ``flow/eco_release_drc.tcl`` writes those once, before the first round, and a marker that release 1.2's database has too, with the same type, sources and box, is left alone. Each held signal net that a new marker names beside a spliced net is released: the Makefile routes the change again from the edited DEF, with those nets regular and free to move, and checks again, for at most eight rounds. A new marker that no release can cure, with no spliced net, between spliced nets only, or beside a clock net, a special net, an instance or a port, stops the stage. Over a box round the change the check left out markers that lay inside the box, so it judges the whole database, in 95 s on 8 threads and 45 GB of memory; a first run beside another sign-off was stopped by the kernel for lack of memory, and the stage failed as it should. ``build/eco2/flow/reports/eco_rounds.txt`` records the rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - released before the round
+     - new markers, all corner spacing or end-of-line keep-out between a spliced net and a held one
+     - held neighbours named
+   * - 1
+     - none
+     - 11
+     - ``_02951_``, ``_02958_``, ``_18391_``, ``_23627_``, ``_23694_``, ``_24291_``, ``_24689_``, ``_29087_``, ``_29290_``, ``_29855_``, ``_37090_``
+   * - 2
+     - 11
+     - 2
+     - ``_24558_`` (against ``eco2_flag_n_far`` on M3), ``_37545_``
+   * - 3
+     - 13
+     - 4
+     - ``_23238_``, ``_24450_``
+   * - 4
+     - 15
+     - 0
+     -
+
+The fourth round leaves only release 1.2's 637 markers. Each round took about five and a half minutes on 8 threads, and the stage 24 minutes with the edit and the release check. The splice comparison found all 44 spliced nets equal and the antenna check found no violation. On the ECO's final database sign-off's routing, drc and frozen checks passed (``signoff run signoff/dxu_eco2.toml --only routing,drc,frozen``). The second round's marker between ``_23627_`` and ``_23694_``, two released nets, was also on release 1.2's database, and before release 1.2's markers were written apart it stopped the stage as a marker between spliced nets only.
+
+``make ECO=eco2 eco-layers`` lists every net whose wires differ between release 1.2's final database and the ECO's, layer by layer, with vias counted on their cut and on both metals:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - count
+     - layers changed
+   * - the script's new nets
+     - 11
+     - M1 to M6 and V1 to V5
+   * - the script's existing nets and tie nets
+     - 18
+     - M1 to M6 and V1 to V5
+   * - released neighbours whose wires changed
+     - 6
+     - ``_24291_`` M1 to M6 and V1 to V5, ``_23694_`` M4 to M6 and V5, ``_24689_`` and ``_37090_`` M3, ``_29290_`` M2, ``_24450_`` its wire's encoding only, with the same shapes
+   * - any other net, and every clock net
+     - 0
+     -
+
+Of the 15 released nets the router left nine as they were. Shapes changed on M1 to M6 and V1 to V5 only, no clock net is among the 35, and ``[frozen] layers`` stays at M7, M8, M9, V6, V7 and V8. The bound on rerouted nets keeps its rule, the script's nets and one and a half times the neighbours that the router may move: ``signoff/dxu_eco2.toml`` holds ``nets_rerouted`` to 29 + 1.5 x 15, rounded up to 52. The in-place trial counted 74 with a bound of 97, and the first trial's mapping 77 with a bound of 100, by the same rule.
+
+Before the rounds we made five held routings that released neighbours by name, each built with ``make ECO=eco2 synth final`` on 8 threads:
 
 .. list-table::
    :header-rows: 1
@@ -68,67 +119,34 @@ We made three held routings, each built with ``make ECO=eco2 synth final`` on 8 
    * - held routing
      - commit
      - nets that differ from release 1.2
-     - drc, default draw
-     - drc, seed 98345
+     - what sign-off found
    * - every other net held, vias held as via objects
      - 016a539
      - 29
-     - M3.S.6 at (153.03, 19.61) and (114.44, 17.85)
-     - M3.S.6 at (114.44, 17.85)
+     - drc M3.S.6 at (153.03, 19.61) and (114.44, 17.85) in the default draw, (114.44, 17.85) at seed 98345
    * - the same with vias held as the plain rectangles of their metals and cut (not committed)
      -
      - 29
-     - M3.S.6 at (114.44, 17.85)
-     - M3.S.6 at (114.44, 17.85), M2.S.6 at (96.44, 17.14), (101.64, 17.65) and (94.98, 17.95)
-   * - vias as objects, with ``_24689_`` and ``_24291_`` released
+     - drc M3.S.6 at (114.44, 17.85), and three M2.S.6 at seed 98345
+   * - ``_24689_`` and ``_24291_`` released
      - 54a6a84
      - 31
-     - passed
-     - M3.S.6 at (100.07, 17.76)
-   * - and the seven neighbours that sign-off's routing check named on the third
+     - routing: seven corner-spacing violations on M2, M3 and M5 in the whole sign-off (run record Release 1.3); drc M3.S.6 at (100.07, 17.76) at seed 98345
+   * - and the seven neighbours that those named
      - 3c41990
      - 34
-     - not run
-     - not run
-   * - and ``_24558_``, named on the fourth
+     - routing: one, ``_24558_`` against ``eco2_flag_n_far`` on M3 at (135.351, 17.454)
+   * - and ``_24558_``
      - e9998ad
      - 34
-     - not run
-     - not run
+     - routing: four, ``_24450_`` on M2 and end-of-line keep-out against ``_23238_`` on M4
 
-Every marker is M3.S.6 or M2.S.6, the corner-to-corner spacing of 20 nm between two shapes, and the router's own report was empty in each run. In the first routing the M3 corner of ``eco2_flag_n_far``'s VIA34 lay 18 nm across and 14 nm up from the corner of a VIA23 of the held net ``_24689_``, and the via of ``net8651`` as close to a VIA34 of the held ``_24291_``. The detailed router keeps a new wire clear of a held shape by its spacing rules, as every run shows, but did not keep these corners clear, where on regular nets, as in release 1.2's routing and the in-place trial, the same rule left no marker in any window. Held as plain rectangles, the vias gave more markers, not fewer, so the cause lies in how the router judges corners against special wiring, not in the via objects. The third routing releases the two held nets named by the markers, as regular nets that the router may move, under ``ECO_RELEASED_NETS`` in the Makefile. It cleared both markers, and the router then moved ``eco2_flag_n_far`` beside a VIA23 of the held ``_37213_``, where seed 98345 finds the next M3 corner at 18 nm across and 20 nm up. The whole sign-off of the third routing (run record Release 1.3) passed every check but routing: sign-off's routing check, the router's own check on the whole database with every net regular, found seven corner-to-corner violations on M2, M3 and M5, each between a net of the change and a held neighbour, the one at ``_37213_`` among them. Released as well, those seven left one violation at the fourth routing's check (``_24558_`` against ``eco2_flag_n_far`` on M3), and with ``_24558_`` released too the fifth left four (``_24450_`` on M2, and end-of-line keep-out against ``_23238_`` on M4), all against ``eco2_flag_n_far``. The flow keeps the fourth routing's nine released nets. The figures below are those of the third routing's database (MD5 d9a04308c6d36483bdba2505bd43af40), the last one signed off in full, and the violations that remain are listed under Open.
-
-On that database the held routing took 3.4 minutes on 8 threads with no marker in the router's report, the splice comparison found all 31 nets equal and the antenna check found no violation. ``make ECO=eco2 eco-layers`` lists every net whose wires differ between release 1.2's final database and the ECO's, layer by layer, with vias counted on their cut and on both metals:
-
-.. list-table::
-   :header-rows: 1
-
-   * - nets
-     - count
-     - highest layer changed
-   * - the script's new nets
-     - 11
-     - M6 (1, ``eco2_flag_n_far``), M4 (8), M3 (1), M2 (1)
-   * - the script's existing nets and tie nets
-     - 18
-     - M6 (2, ``net8651`` and ``_00135_``), M5 (3), M4 (11), M3 (2)
-   * - released neighbours
-     - 2
-     - M6 (``_24291_``), M3 (``_24689_``)
-   * - any other net
-     - 0
-     -
-
-Shapes changed on M1 to M6 and V1 to V5 only. Every clock net keeps release 1.2's wires. The changed masks are M1 to M6 and V1 to V5, as in the in-place trial, and ``[frozen] layers`` stays at M7, M8, M9, V6, V7 and V8.
-
-The bound on rerouted nets keeps its rule: the script's nets and one and a half times the neighbours that the router moves. With the two released neighbours of the third routing that was 29 + 1.5 x 2 = 32, and sign-off counted 31. With the nine of the present flow ``signoff/dxu_eco2.toml`` holds ``nets_rerouted`` to 29 + 1.5 x 9, rounded up to 43. The first held routing counted 29 at sign-off's frozen check, the in-place trial 74 with a bound of 97, and the first trial's mapping 77 with a bound of 100, all by the same rule.
-
-``make ECO=eco2 eco-held-faults`` shows the two steps failing on planted faults. A copy of the routed nets' DEF with one point moved by one database unit fails the splice comparison on ``scan_spare_g9_flop0``, and a list of nets to route that adds ``clk``, which has its wires, stops the scratch session with ``net clk to route still has wires``.
+Held as plain rectangles, the vias gave more markers, not fewer, so the cause lies in how the router judges corners against special wiring, not in the via objects. Released one sign-off at a time, the neighbours led the long net ``eco2_flag_n_far`` beside other held nets each time; the rounds reach the same nets, ``_24558_``, ``_24450_`` and ``_23238_`` among them, and release them together.
 
 Timing
 ------
 
-From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in-place trial, the held column from the ECO's database, the third held routing:
+From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in-place trial, the held column from the ECO's database of 9c9e96d:
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +158,7 @@ From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in
    * - setup, func and mbist at SS (ps)
      - +53.9
      - +53.9
-     - +54.1
+     - +52.0
    * - setup, shift at SS (ps)
      - +1001.1
      - +1000.2
@@ -152,39 +170,38 @@ From ``make ECO=eco2 final`` (routed, extracted), against release 1.2 and the in
    * - hold at SS (ps)
      - +27.7
      - +27.9
-     - +27.7
+     - +29.8
    * - bank B1 ``rclk`` against the registers' mean at SS (ps)
      - -24.6
      - -25.0
-     - -24.6
+     - -23.9
    * - cells, cell area (um2)
      - 46,025, 6,069.9
      - 46,025, 6,069.9
      - 46,025, 6,069.9
-   * - nets rerouted (sign-off's frozen check)
+   * - nets whose wires differ (``make eco-layers``)
      -
-     - 74
-     - 31
+     - 75
+     - 35
    * - router markers after the ECO
      - 0
      - 0
      - 0
 
-With the clock nets held, the hold figure at FF is release 1.2's endpoint again, ``acc_sum[1][7]`` at +10.0 ps, and the multiplier's scan link from ``low[32]`` to ``low[36]`` reads +10.3 ps as in release 1.2. The worst setup path at SS, from the core reset synchronizer to ``iss_ready[1]``, runs through ``net8651``, which gained the flag's NOR2 as a load and was routed again. It reads +54.1 ps against release 1.2's +53.9.
+With the clock nets held, the hold figure at FF is release 1.2's endpoint again, ``acc_sum[1][7]`` at +10.0 ps, and the multiplier's scan link from ``low[32]`` to ``low[36]`` reads +10.3 ps as in release 1.2.
 
-``make ECO=eco2 eco-timing`` times the worst setup and hold path through each of the 26 signal nets that the script routed, in each mode at both corners, and each scan input that such a net drives on its own. The least hold through a changed net is +18.5 ps at FF, on the flag's own scan link, from ``spare_g9_flop0`` QN to the SI of ``u_result_buffer.skid_data[0][128]``, which gained the AO22 and the buffer as loads. The same link has +45.9 ps at SS, and its setup in shift is +9,865.2 ps at SS. The flag's D has +99.9 ps of hold at SS, and ``access_rdata[3]`` +118.6 ps. The least setup through a changed net, +64.7 ps at SS in func and mbist, runs through ``net8651`` to ``stq_valid`` and is not a new path. Among the new nets, setup at SS in func keeps over 580 ps, so no path needed a delay buffer.
+No clock net is rewritten, yet the registers' mean clock arrival at SS moved from 257.9 to 258.2 ps and bank B1's ``rclk`` from 233.3 to 234.3 ps, so that B1 lies 23.9 ps before the mean instead of 24.6. The cause is coupling in extraction, not a moved wire: in the ECO's SPEF the tree's trunk ``clk_trunk8745`` carries 42.80 fF against release 1.2's 42.10 (+0.70 fF), and ``clknet_leaf_18_clk_east8748`` 3.43 against 3.19 fF, since new and moved signal wires now run beside the held clock wires. 18 of the 502 clock nets changed their total capacitance, none by more than those two. We did not trace the setup figure's 1.9 ps against release 1.2.
 
-``make ECO=eco2 clock-skew`` passed on the ECO's database: bank B1's ``rclk`` lies 24.6 ps before the registers' mean at SS, as in release 1.2, and every SRAM clock pin is within the check's 25 ps.
+``make ECO=eco2 eco-timing`` times the worst setup and hold path through each of the 26 signal nets that the script routed, in each mode at both corners, and each scan input that such a net drives on its own. The least hold through a changed net is +19.1 ps at FF, on the flag's own scan link, from ``spare_g9_flop0`` QN to the SI of ``u_result_buffer.skid_data[0][128]``, which gained the AO22 and the buffer as loads. The same link has +46.9 ps at SS, and its setup in shift is +9,863.6 ps at SS. The least setup through a changed net, +61.8 ps at SS in func and mbist, runs through ``net8651`` to ``stq_valid`` and is not a new path; the next, through ``_00134_``, has +428.3 ps. No path needed a delay buffer.
+
+``make ECO=eco2 clock-skew`` passed on the ECO's database: bank B1's ``rclk`` lies 23.9 ps before the registers' mean at SS, within the check's 25 ps, and every SRAM clock pin is within it.
 
 Checks
 ------
 
-The whole sign-off and the project checks of the third held routing's database, and the routing checks of the fourth and fifth, are in the run record Release 1.3.
+The whole sign-off and the project checks of the ECO's database are in the run record Release 1.3, with those of the earlier held routings.
 
-Open
-----
-
-The held routing of the present flow (3c41990, nine neighbours released) left one corner-to-corner violation at sign-off's routing check, on M3 between ``eco2_flag_n_far`` and the held ``_24558_`` at (135.351, 17.454), in both checks made of it, the second on its database built again (MD5 f2b558725faa7f314776c5aef8cb4d4c, 34 nets changed, the script's 29 and five of the nine released), and its whole sign-off has not been run. The cause is the router's, in the scratch session, which does not keep new wires' corners clear of held special wiring. Releasing the named neighbours one round at a time moves the long net ``eco2_flag_n_far`` beside other held nets each time. The next attempt releases at once every held signal net within a few tracks of the change's first routes, so that the router judges every corner near the change against regular nets, and then runs sign-off's routing and drc checks on the whole database before the whole sign-off.
+``make ECO=eco2 eco-held-faults`` shows three steps failing on planted faults. A copy of the routed nets' DEF with one point moved by one database unit fails the splice comparison on ``scan_spare_g9_flop0``; a list of nets to route that adds ``clk``, which has its wires, stops the scratch session with ``net clk to route still has wires``; and the reading of the router's check (``drc_neighbours`` in ``flow/eco_wires.tcl``) handles seven planted reports (``tests/cases/eco_neighbour_reports.tcl``): it names the held signal net of a new marker, leaves alone the same marker when release 1.2's report holds it, returns as not curable a marker beside a clock net, one between spliced nets only and a new one with no spliced net, and stops on an unparsed line and on a marker without its sources.
 
 Trials that failed
 ------------------

@@ -62,10 +62,10 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
-| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so. Where `flow/NAME.tcl` exists, the ECO is instead that metal-only script on the release's spare cells, as ECO 2 is: the nets that it touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`), and their wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release |
+| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so. Where `flow/NAME.tcl` exists, the ECO is instead that metal-only script on the release's spare cells, as ECO 2 is: the nets that it touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`), and their wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); the router's own check then runs on the whole database, and each held neighbour that a new marker names is released and the change routed again, round by round, until the check finds only release 1.2's own markers; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release |
 | `make eco-timing ECO=NAME` | worst setup and hold through each net that a metal-only ECO routed, and to each scan input that such a net drives, in each mode at both corners |
 | `make eco-layers ECO=NAME` | every net whose wires differ between the release's and the ECO's final database, with its layers before and after and the layers whose shapes changed |
-| `make eco-held-faults ECO=NAME` | the held routing's two planted faults: a spliced net with a moved point fails the comparison, and a net to route that still has wires stops the scratch session |
+| `make eco-held-faults ECO=NAME` | the held routing's planted faults: a spliced net with a moved point fails the comparison, a net to route that still has wires stops the scratch session, and the reading of the router's check handles seven planted reports |
 | `make hold-loss LOSS_DB=... LOSS_VIEW=...` | hold slack at FF of every endpoint of a database in one repair stage's view, for `scripts/hold_loss.py`, which gives the loss against sign-off by class of endpoint |
 | `make hold-buffers` | hold buffers in all and on scan links at FF on the final database, against the bounds of 2,500 and 1,000; `make hold-buffers-fault` shows it failing on 1,001 planted buffers |
 | `make floorplan-final` | the floorplan and scan check on the final database: outline, pins, keep-outs, chains, signal layers, and every register within 20 um of a spare of each kind; with `SPARES_USED=FILE`, an ECO's list of the spares that it used, those are judged as used and left out of the reach; `make floorplan-final-fault` shows it failing on a signal wire on M8, and `make floorplan-final-used-fault` on a used spare left off the list |
