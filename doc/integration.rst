@@ -511,14 +511,14 @@ Release 1.3
 
 Release 1.3 is release 1.2 with one change of function, made in metal only on release 1.2's spare cells (ECO 2, ``runs/eco2.rst``). A start of the memory BIST that the engine ignores, because a run is pending or running, now sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted (see Memory BIST). Release 1.2 ignores the same starts and reads 0 in bit 3. Nothing else that the ports show has changed.
 
-Release 1.3 is not signed off yet (run record Release 1.3). These notes describe its ECO database, on which the change's nets were routed with every other net held but for a few released neighbours (``runs/eco2.rst``).
+Release 1.3 is signed off (run record Release 1.3). These notes describe its final database, on which the change's nets were routed with every other net held but for neighbours that the router's check named beside the change (``runs/eco2.rst``).
 
 For the chip team:
 
 - The boundary is release 1.2's. The die, the core, the pins, the bumps, the grid and every cell keep their places, and ``make pin-check`` found the pin table of release 1.3's final database equal to the one above.
 - The change uses 12 spares in groups 9, 11 and 0: the scan flop of group 9 holds the flag, and ten gates and a buffer make its next state and the read term (table below). The flag's flop keeps its chain position, so the chains, their lengths and the chain report are release 1.2's. In capture the flop now loads the flag's next state instead of 0.
 - The masks that changed are M1 to M6 and V1 to V5. The base layers and every mask from V6 up, M7, M8 and M9 included, are release 1.2's, as sign-off's frozen check on release 1.3 confirms.
-- The change's 29 nets are routed again with every other net held, but for signal neighbours that lay too close to the change's new wires, which are released and routed with it (ten in the present flow, ``runs/eco2.rst``). Every clock net keeps release 1.2's wires, and the tree's cells and sinks did not move. On the last database signed off in full (two neighbours released), hold at FF is +10.0 ps on release 1.2's endpoint, and setup at SS is +54.1 ps, on the reset path through the net that gained the flag's NOR2.
+- The change's 29 nets are routed again with every other net held, but for 15 signal neighbours that the router's check named beside the change's new wires, which were released and routed with it; the router moved six of them. 35 nets differ from release 1.2, and no clock net is among them: every clock net keeps release 1.2's wires, and the tree's cells and sinks did not move. Hold at FF is +10.0 ps on release 1.2's endpoint, and setup at SS is +52.0 ps. The new wires beside the clock trunk add 0.7 fF of coupling to it, and bank B1's SRAM clock now lies 23.9 ps before the registers' mean at SS, where release 1.2's lay 24.6 ps before it.
 - After the change, the reach of the spares left from any register is up to 31.0 um for the AND3, NOR2, inverter, AO22, buffer and flop, around groups 9 and 11, and 22.7 um for the OR2, against the 20 um for which the spares were placed. A later change near the MBIST engine or the register port takes its spares from the groups next to those.
 - The hand-off of release 1.3 comes from ``make handoff ECO=eco2`` into ``build/eco2/handoff``, with the same files as release 1.2. The database, the GDS, the netlist, the SPEF and the Liberty views are new. ``make check-views ECO=eco2`` holds the views to release 1.3's database.
 
@@ -528,6 +528,6 @@ Known limits
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
-- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode. Setup has +53.9 ps at SS in func and mbist. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
-- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
+- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode. Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
+- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``), and the same draws did so on release 1.3's GDS (``make drc-seeds ECO=eco2``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

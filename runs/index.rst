@@ -241,21 +241,30 @@ Runs
      - 6,070 (8,410 with macros)
    * - `ECO 2 <eco2.rst>`_, held routing
      - 016a539 to e9998ad
-     - the change's nets routed with every other net held: 29 nets, no clock net moved, clock check passes; sign-off's drc and routing find corner-to-corner spacing violations against held neighbours, which are released in turn (2, 9, 10)
+     - the change's nets routed with every other net held: 29 nets, no clock net moved, clock check passes; sign-off's drc and routing find corner-to-corner spacing violations against held neighbours, which are released by name (2, 9, 10)
      - +54.1
      - 0
      - +10.0 (FF)
      - 0
      - 0 router markers; 7 corner-spacing violations at sign-off's routing check with 2 released, 1 with 9
      - 6,070 (8,410 with macros)
-   * - `Release 1.3 <release_1_3.rst>`_ (not signed off)
-     - 016a539 and 3c4c6e2
-     - clean make signoff of 016a539, release part: SIGNOFF PASS at ``dxu``, final database release 1.2's to the byte; ECO part at 3c4c6e2: SIGNOFF FAIL at ``dxu_eco2`` on routing alone, every project check passes
-     - +54.1
+   * - `ECO 2 <eco2.rst>`_, held routing in rounds
+     - 9c9e96d
+     - the router's check on the whole database names held neighbours beside the change, which are released round by round: clean in four rounds with 15 released; 35 nets differ from release 1.2, no clock net; clock check passes (B1 23.9 ps)
+     - +52.0
      - 0
      - +10.0 (FF)
      - 0
-     - 7 corner-spacing violations (routing); drc default draw passes, seed 98345 fails
+     - 0 router markers; sign-off routing, drc and frozen pass
+     - 6,070 (8,410 with macros)
+   * - `Release 1.3 <release_1_3.rst>`_
+     - 9c9e96d
+     - clean make signoff (ECO part run again after a stop for memory): SIGNOFF PASS at ``dxu`` and ``dxu_eco2``, pending list empty, every project check passes; ``--release`` passes on both
+     - +52.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0 router markers; 0 DRC violations (all 168 windows with layout, ``make drc-seeds ECO=eco2``)
      - 6,070 (8,410 with macros)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.

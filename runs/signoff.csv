@@ -37,3 +37,22 @@ dxu_eco1,setup_slack_ns,0.028976
 dxu_eco1,synth_cells,40520
 dxu_eco1,timed_endpoints,42746
 dxu_eco1,wire_length_um,359686
+dxu_eco2,bench_add_interval_cycles,1
+dxu_eco2,bench_add_latency_cycles,8
+dxu_eco2,bench_mul_busy_cycles,24
+dxu_eco2,bench_virus_cycles,20000
+dxu_eco2,bench_virus_end_ns,24067.4
+dxu_eco2,bench_virus_start_ns,547.428
+dxu_eco2,cell_area_um2,6069.89
+dxu_eco2,core_area_um2,17854.7
+dxu_eco2,die_area_um2,18453
+dxu_eco2,excepted_endpoints,198
+dxu_eco2,exceptions,15
+dxu_eco2,hold_slack_ns,0.009995
+dxu_eco2,max_delays_ns,1.176
+dxu_eco2,period_ns,1.176
+dxu_eco2,power_mw,47.958
+dxu_eco2,setup_slack_ns,0.052031
+dxu_eco2,synth_cells,40539
+dxu_eco2,timed_endpoints,42977
+dxu_eco2,wire_length_um,343447

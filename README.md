@@ -4,9 +4,9 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is release 1.3's routed database, ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.2 is signed off. Release 1.3, which adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on its spare cells (ECO 2, `runs/eco2.rst`), is not signed off (run record Release 1.3). Its change is now routed with every other net held, in a scratch session, so that no clock net moves: the clock check passes (bank B1 24.6 ps early on the last database signed off in full, 23.9 ps on the present flow's), and hold at FF is release 1.2's +10.0 ps. In the scratch session the router does not keep new wires' corners clear of held wiring, so sign-off's routing check, run on the whole database, found corner-to-corner spacing violations between the change and its neighbours, and each neighbour that it names is released and routed with the change. On the last full sign-off of the ECO, with two neighbours released, every check passed but routing (seven such violations), and every project check passed. Eight more neighbours are released in the present flow, whose full sign-off has not been run, so `signoff/pending` holds no row for it. A clean `make signoff` of 016a539 built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`; its ECO part was stopped, and ran later at 3c4c6e2 on the same release database.
+**Status.** Release 1.3 is signed off. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -16,25 +16,27 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +53.9 ps at SS in func and mbist, +1001.1 ps in shift; hold +10.0 ps at FF in every mode | release 1.2 run |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,520 synthesized; 46,025 standard cells after port buffers, tie cells, spares, the tree and repair | release 1.2 run |
-| hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,409, 43 on scan links (release 1.1: 6,410 and 4,909) | release 1.2 run, `make hold-buffers` |
-| spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; farthest register 19.1 um from an inverter | release 1.2 run, `make floorplan-final` |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.2 run |
-| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.2 run |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.2 run |
-| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 47.96 mW at TT (release 1.1: 48.40 mW) | bench `virus`, sign-off power, release 1.2 run |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.2 run, sign-off ir and `make ir-maps` |
-| SLVT share | at most 28% of cells | 15.2% of 46,025 standard cells | release 1.2 run, `make slvt` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +52.0 ps at SS in func and mbist (release 1.2: +53.9), +1000.3 ps in shift; hold +10.0 ps at FF in every mode | release 1.3 run |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,539 synthesized from the patched RTL (release 1.2: 40,520); 46,025 standard cells after port buffers, tie cells, spares, the tree and repair, none added by ECO 2 | release 1.3 run |
+| hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,409, 43 on scan links (release 1.1: 6,410 and 4,909) | release 1.3 run, `make hold-buffers` |
+| spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; 19.1 um at release 1.2; after ECO 2's 12 spares, up to 31.0 um to the spares left (`doc/integration_spares.rst`) | release 1.2 and 1.3 runs, `make floorplan-final` |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.3 run |
+| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.3 run |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.3 run |
+| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 47.96 mW at TT (release 1.1: 48.40 mW) | bench `virus`, sign-off power, release 1.3 run |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.3 run, sign-off ir and `make ir-maps` |
+| SLVT share | at most 28% of cells | 15.2% of 46,025 standard cells | release 1.3 run, `make slvt` |
 | utilization | 53% of the L-shaped core | 52.9% at floorplan; 57.5% routed (cells and macros over the L-shaped core) | release 1.2 run, floorplan log and `make floorplan-final` |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; no router marker, open or short; no DRC violation in any of the die's 168 windows with layout | release 1.2 run, sign-off routing and drc, `make drc-seeds` |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.2 run, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.2 run, `make scan-sim` |
-| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event`, release 1.2 run |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7, and ECO 2 changed M1 to M6 and V1 to V5 only; no router marker, open or short; no DRC violation in any of the die's 168 windows with layout | release 1.3 run, sign-off routing, drc and frozen, `make drc-seeds ECO=eco2` |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.3 run, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.3 run, `make scan-sim` |
+| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event`, release 1.3 run |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
+
+`make handoff ECO=eco2` collects release 1.3's hand-off in `build/eco2/handoff`, with the same files as release 1.2's below, made from release 1.3's database; `make check-views ECO=eco2` holds its views to that database.
 
 `make handoff` collects release 1.2's hand-off in `build/handoff`: the routed database, GDS, abstract LEF, late and early Liberty views of func and shift at SS and FF, netlist, SPEF, the SDC of each mode, the scan chain report, the IR maps and the virus activity, with a manifest of commit, target and checksum. `doc/integration.rst` holds the integration notes, with what release 1.2 changed for the chip team: nothing at the boundary, the new views and the spare cells. It also gives the outline, pins, bumps and grid, the IR budget left to the levels above, clocks and resets, timing views, test access and known limits.
 
@@ -96,10 +98,11 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 `signoff/pending` is empty. What sign-off does not judge, or judges only in part:
 
-- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
+- DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
+- Release 1.3's clean run is one `make signoff` of 9c9e96d whose ECO part was run again in the same build folder after the kernel stopped it for memory (run record Release 1.3). The router's check in the ECO stage takes about 45 GB, so nothing else may run beside that stage on this machine's 47 GB.
+- Release 1.3's clock check passes with bank B1's SRAM clock 23.9 ps before the registers' mean at SS, within 1.1 ps of the check's 25 ps; the coupling of the change's wires to the held clock trunk moved it by 0.7 ps from release 1.2's 24.6 (`runs/eco2.rst`, Timing). Setup at SS fell from +53.9 to +52.0 ps, which we did not trace.
 - SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 - The IR budget left to the levels above is 1.8 mV on VDD at 1.25 times the virus power (integration notes, IR drop budget).
 - Two findings of the review of release 1.2 stand without a change: the global-route hold margin lies below the ECO's, so the ECO buffers some endpoints again, and a group's single inverter serves either the multiplexer's select or a change's own inverter, with the NAND2 or NOR2 standing in for the other (design review, Review of release 1.2).
 - The bench covers a clearing write to another counter for the next counter only (5 of 20 pairs) and a saturated clear with an event for `ERR_FILL` only. No run of release 1.2's bench places a clearing write in the first cycle after `rst_n` or under `cfg_rst_n`. Release 1.3's bench adds one (counter_resets), which runs on the patched sources only (design review, release 1.1's counter rule).
-- Release 1.3 is open (run record Release 1.3, Open). Its routing check, the whole sign-off of its final held routing, the `--release` runs, `make ECO=eco2 drc-seeds` and the hand-off views are to be run on the present flow. On the last database judged in full, seed 98345 of sign-off's drc found one corner-to-corner violation on M3, and sign-off's routing check seven.
 - No test reaches the register port's branch in which `cfg_req` falls while an access waits for the core's acknowledge (`requester_left` in `rtl/dxu_cfg_port.sv`), so that the access completes in the core without `cfg_ack` rising. By the interface's rule the requester holds `cfg_req` until `cfg_ack` is high (interface, Register port), so the branch serves only a handshake caught by a core reset: `cfg_ack` fell after the requester had seen it high, and the requester lowers `cfg_req` before the repeated access is acknowledged (interface, Resets, Handshake caught by a core reset). The repeated access is then made but not shown, and the port returns to idle once the core's acknowledge falls.
