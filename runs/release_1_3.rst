@@ -122,7 +122,12 @@ The following ran on a build of 9c9e96d in the working tree, whose release datab
 - ``make ECO=eco2 spare-table``: ``doc/integration_spares.rst`` came out unchanged, since the mapping and the used spares are the same.
 - ``make ECO=eco2 picture``: ``runs/routed.png`` drawn again from release 1.3's database.
 
-In the clean run's clone, after the ECO part: ``make ECO=eco2 check-views`` passed on release 1.3's views (``VIEWS CHECK PASSED`` for the layout abstract and each of the eight Liberty views), ``make ECO=eco2 virus`` wrote the virus activity of the patched RTL, and ``make ECO=eco2 handoff`` collected the hand-off, with its manifest naming the records' commit and a clean tree (below).
+In the clean run's clone, after the ECO part: ``make ECO=eco2 check-views`` passed on release 1.3's views (``VIEWS CHECK PASSED`` for the layout abstract and each of the eight Liberty views), ``make ECO=eco2 virus`` wrote the virus activity of the patched RTL, and ``make ECO=eco2 handoff`` collected the hand-off, with its manifest naming the records' commit and a clean tree: 24 files, ``commit 3c88fbef277a2ba44c17716422a5fd2336de1b8a``, ``tree clean``. The clone had taken that commit, which adds only records and notes to 9c9e96d, before the hand-off, and no stage ran again.
+
+CI
+--
+
+``.ci/run`` of 3c88fbe, from a fresh clone with an empty HOME (``env -i``) and nothing else running on the machine, passed 7 of 7 in 639 s (10.7 minutes). Since b7f0831, ``make ci`` runs the function checks (model, unit benches, four-state check, sign-off's function checks on the RTL and on ECO 2's patched sources) beside the layout checks (the flow through global placement, its checks and ``signoff run --early``), with ``make -j 2``; before, with the two in a row, CI took 27.3 and 28.8 minutes on a loaded machine and 1,730 s in the landing check of 6516fd3. b7f0831 took 8.4 minutes with the clean run of 6516fd3 beside it. Part of the gain is the machine's, not the change's: on the machine of these runs release 1.2's flow to its final database took 59 minutes, against about 110 before, so the two figures are not one comparison. We did not time the serial ``make ci`` on this machine.
 
 
 Earlier runs towards release 1.3
