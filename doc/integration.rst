@@ -167,7 +167,7 @@ Each clock domain has its own active-low reset. ``rst_n`` resets the core domain
 
 - At power-up, assert both resets while the clocks start. Assertion needs no clock edge.
 - Release them in either order, with the clocks running. The synchronizer of each domain releases its logic two edges of its clock after the pin rises.
-- ``iss_ready`` and ``fil_ready`` rise within four ``clk`` cycles of the release of ``rst_n``, and a transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
+- ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
 - Every ready and valid output of a domain falls as soon as its reset asserts, about 100 ps after the pin, without a clock edge. An edge within that delay can still see a ready or valid high.
 - A ``rst_n`` pulse must last at least two ``cfg_clk`` periods, so that a register-port handshake caught by it ends as the interface specifies.
 - With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets like data inputs.

@@ -338,9 +338,9 @@ A specification, data or divide exception suppresses the result: nothing is writ
 Issue
 -----
 
-Each thread has its own lane, made of an input register, a capture register and a four-entry queue, so up to six accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle and hold the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge. A queue entry freed by a selection takes the capture register's instruction at the next edge, and the input register's instruction moves up at that edge, so a full lane whose head is selected in cycle n accepts again at edge n + 1.
+Each thread has its own lane, made of an input register, a capture register and a four-entry queue, so up to six accepted instructions can wait in one thread. The issue unit may raise ``iss_valid[t]`` in any cycle, and then holds it and the fields until the transfer. ``iss_ready[t]`` is low while the lane is full, during either phase of an MBIST run, and while ``rst_n`` is asserted. Both lanes can transfer at one edge. While a queue drains at one instruction per cycle its ready stays high, so one thread can issue an add at every edge. A queue entry freed by a selection takes the capture register's instruction at the next edge, and the input register's instruction moves up at that edge, so a full lane whose head is selected in cycle n accepts again at edge n + 1.
 
-Within a thread, instructions leave the queue in issue order. The head of a queue is selected when every half that its fields touch is valid and its execution unit is free: the add pipeline for AP, SP, ZAP, CP and RELEASE, the multiplier for MP, the divider for DP. RELEASE and instructions with a specification exception need no valid half, and an MP or DP with a specification exception does not wait for its unit but completes through the add pipeline. When both heads can go, the thread that lost the last contest wins, and the other waits one cycle. MP and DP hold only their own unit, so later adds of the same thread are selected while they run, and completion order can differ from issue order within a thread. ``cmp_tag`` identifies the instruction.
+Within a thread, instructions leave the queue in issue order. The head of a queue is selected when every half that its fields touch is valid and its execution unit is free: the add pipeline for AP, SP, ZAP, CP and RELEASE, the multiplier for MP, the divider for DP. RELEASE and instructions with a specification exception need no valid half, and an MP or DP with a specification exception does not wait for its unit but completes through the add pipeline. When both heads can go, the thread that lost the last contest wins, and the other waits one cycle. Thread 0 wins the first contest after reset. MP and DP hold only their own unit, so later adds of the same thread are selected while they run, and completion order can differ from issue order within a thread. ``cmp_tag`` identifies the instruction.
 
 With its operands resident and no contention, an AP, SP, ZAP, CP or RELEASE issued at edge 0 completes with ``cmp_valid`` high at edge 8, and any instruction completes within 10 cycles of issue apart from MP and DP. An MP holds the multiplier for 8 + ceil(31/d) cycles, where d is ``DIGITS_PER_CYCLE`` (24 cycles at the default d = 2), so MPs issued back to back complete 24 cycles apart. A DP takes at most 10 cycles per quotient digit, and completes within 330 cycles of its issue when nothing else is running.
 
@@ -351,7 +351,7 @@ Operand buffers and fill
 
 Each operand buffer holds a valid bit for each half of each of its 64 slots. After reset all are clear.
 
-A fill beat writes one half. It is accepted at the edge where ``fil_valid`` and ``fil_ready`` are high, written into the buffer one cycle later, and its valid bit is seen by the select stage in the cycle after that. An instruction whose field touches that half can therefore be selected two cycles after the fill transfer at the earliest. ``fil_ready`` is high except while ``rst_n`` is asserted and during the MBIST drain and run described below, so a fill beat can be taken at every edge.
+A fill beat writes one half. It is accepted at the edge where ``fil_valid`` and ``fil_ready`` are high, written into the buffer one cycle later, and its valid bit is seen by the select stage in the cycle after that. An instruction whose field touches that half can therefore be selected two cycles after the fill transfer at the earliest. ``fil_ready`` is high except while ``rst_n`` is asserted and during the MBIST drain and run described below, so a fill beat can be taken at every edge. The L1 holds ``fil_valid`` and the fill fields until the transfer.
 
 A half is released, and its valid bit cleared, when an instruction with ``rel1`` (or ``rel2``) set is selected, for the halves of operand 1 (or 2) that its field touches, and by RELEASE in the same way. A field touches half 0 when ``off`` is below 16 and half 1 when off + L is above 16. RELEASE reads nothing, so a RELEASE field with off + L > 32 is no exception and touches half 1. A read without its release bit leaves the halves valid, so resident operands can be reused. A read with a specification exception releases nothing.
 
@@ -359,7 +359,7 @@ The issue unit keeps these rules:
 
 - It refills a half only after the instruction that released it has completed.
 - It releases a half only when no other issued, uncompleted instruction reads it.
-- It issues a read of a half only when a fill of that half has been sent and not released since.
+- It issues a read of a half only when a fill of that half, sent before, at or after the read's issue edge, follows the half's last release, reset or MBIST run. The read waits at its queue head until the half is valid.
 - It issues a RELEASE of a half only two cycles or more after that half's fill transfer, when the fill has been written.
 
 A fill of a half whose valid bit is set is a protocol error. The data is written all the same, the bit stays set, and ``ERR_FILL`` counts the event.
@@ -374,7 +374,7 @@ A result is written into its result slot in the cycle before its completion. Eve
 Register port
 -------------
 
-The register port is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high. It then lowers ``cfg_req`` and waits for ``cfg_ack`` to fall before the next request. The access is made in the core domain, so ``cfg_ack`` rises a few ``cfg_clk`` cycles after the request, not at a fixed time. For a read, ``cfg_rdata`` holds the value while ``cfg_ack`` is high. It is 0 after a write and while ``cfg_ack`` is low. Unmapped addresses, and bits of a register that the table does not list, read 0 and ignore writes.
+The register port is a four-phase handshake on ``cfg_clk``. The requester raises ``cfg_req`` with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` and holds all four until ``cfg_ack`` is high. It then lowers ``cfg_req`` and waits for ``cfg_ack`` to fall before the next request. The access is made in the core domain, so ``cfg_ack`` rises a few ``cfg_clk`` cycles after the request, not at a fixed time. ``cfg_clk`` may stop at any time, also inside a handshake, which then completes once the clock runs again. For a read, ``cfg_rdata`` holds the value while ``cfg_ack`` is high. It is 0 after a write and while ``cfg_ack`` is low. Unmapped addresses, and bits of a register that the table does not list, read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -433,7 +433,7 @@ A start is a write of ``MBIST_CTRL`` with bit 0 set. It reaches the MBIST engine
 
 The engine leaves idle when it takes a start and returns to it at the edge at which ``done`` is set, or at ``rst_n``. Two boundaries follow from that:
 
-- A start that reaches the engine in the last cycle of a run, at whose end ``done`` is set, is ignored. The run ends normally, and ``MBIST_CTRL`` then reads ``done`` and ``ignored`` both set. A start that reaches the engine one cycle later is taken.
+- A start that reaches the engine in the last cycle of a run, at whose end ``done`` is set, is ignored. The run ends normally, and ``MBIST_CTRL`` then reads ``done`` and ``ignored`` both set. A start that reaches the engine one cycle later is taken. ``iss_ready`` is then high at exactly one edge between the two runs.
 - A start that reaches the engine in the last cycle of the drain, at whose end the run begins, is ignored, and the run goes on to its end.
 
 The requester cannot place a start in a given core cycle, so a start made near the end of a run may go either way, and ``ignored`` shows which.
@@ -441,7 +441,7 @@ The requester cannot place a start in a given core cycle, so a start made near t
 Memory BIST
 -----------
 
-A start (a write of 1 to ``MBIST_CTRL[0]``) taken while the engine is idle makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, the last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
+A start (a write of 1 to ``MBIST_CTRL[0]``) taken while the engine is idle makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, three cycles after the select cycle of the last accepted instruction and no sooner than four cycles after ``iss_ready``. The last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
 
 The run applies March C- to the ten macros in parallel, with all-zero and all-one words. Each macro has a read and a write port, so the read and the write of one element at one address take one cycle together. A macro whose read data ever differ from the expected word sets its fail bit. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set, and ``iss_ready`` and ``fil_ready`` rise again. March C- is ten operations per word, 640 per macro in 384 cycles. On an idle block ``fil_ready`` falls four cycles after ``iss_ready``, stays low for 392 cycles, and rises at the same edge as ``iss_ready``.
 
@@ -451,10 +451,10 @@ Resets
 Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer.
 
 ``rst_n`` alone
-   Clears the whole core domain: the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and all registers of the register map, which return to their reset values. Instructions, fills and results in flight are lost, and no completion or store beat is sent for them. ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` fall as soon as ``rst_n`` falls, so no transfer is accepted or offered while the core is in reset. An edge that comes less than the reset-to-output delay after ``rst_n`` falls (about 100 ps) can still see a ready or valid high. They return within four cycles of the release of ``rst_n``, and a transfer offered in the first cycle in which a ready is high is taken normally. The ``cfg_clk`` side of the register port is not reset.
+   Clears the whole core domain: the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and all registers of the register map, which return to their reset values. Instructions, fills and results in flight are lost, and no completion or store beat is sent for them. ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` fall as soon as ``rst_n`` falls, so no transfer is accepted or offered while the core is in reset. An edge that comes less than the reset-to-output delay after ``rst_n`` falls (about 100 ps) can still see a ready or valid high. ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The ``cfg_clk`` side of the register port is not reset.
 
 ``cfg_rst_n`` alone
-   Clears only the ``cfg_clk`` flops of the register port. ``cfg_ack`` falls at once and ``cfg_req`` is ignored while ``cfg_rst_n`` is asserted. The registers of the register map, which live in the core domain, keep their values, and the core's traffic goes on. A handshake caught by the reset is abandoned, and a write that was under way may or may not have taken effect. The first request after the release is served normally.
+   Clears only the ``cfg_clk`` flops of the register port. ``cfg_ack`` falls at once and ``cfg_req`` is ignored while ``cfg_rst_n`` is asserted. The registers of the register map, which live in the core domain, keep their values, and the core's traffic goes on. A handshake caught by the reset is abandoned, and a write that was under way may or may not have taken effect. The first request after the release is served normally. A pulse of any length acts so, and a request still held at the release is served as that first request.
 
 Register access during a core reset
    A request made while ``rst_n`` is asserted is not acknowledged until the core has left reset. The access is then made and acknowledged, a read giving the value after reset.

@@ -189,7 +189,7 @@ In the cycle in which the held instruction moves into the capture register, whic
 
 Every input is registered before any decision is taken from it, with two exceptions. ``stq_ready`` drives the store port's load enables (see Result buffer and store), and ``iss_valid[t]`` joins the ready register in the next value of ``iss_ready[t]``, as in any registered-ready handshake without a skid entry. An earlier version looked the valid bits up straight from the ``iss_*`` pins at the transfer. That path through the 2 x 64 x 2 lookup was the worst setup path of the block and failed sign-off by 5.6 ps at SS in the second clean make signoff, so the input register was added. It costs one cycle of add latency.
 
-The select stage picks at most one queue head per cycle. A head can go when every half that its fields read is valid, when its unit is free and when no gap is booked for the cycle. The add pipeline is free in every cycle without a gap. The multiplier and divider report one cycle ahead whether an instruction selected now will find them free. When both heads can go, the thread that lost the last contest wins. An MP or DP holds only its own unit, so later adds of the same thread go ahead of it.
+The select stage picks at most one queue head per cycle. A head can go when every half that its fields read is valid, when its unit is free and when no gap is booked for the cycle. The add pipeline is free in every cycle without a gap. The multiplier and divider report one cycle ahead whether an instruction selected now will find them free. When both heads can go, the thread that lost the last contest wins. Thread 0 wins the first contest after reset. An MP or DP holds only its own unit, so later adds of the same thread go ahead of it.
 
 The bank read enables do not wait for the valid bits. A buffer is read whenever a head that is otherwise eligible reads it, at the slot of the preferred head unless that head cannot go, and a read that is not selected is dropped. At the first placement the path from the head's flops to the read address of B3 has 204 ps of slack.
 
@@ -205,7 +205,7 @@ The block trusts the issue unit to keep these rules. The bench, acting as the is
 
 - A half is refilled only after the instruction that released it has completed.
 - A half is released only when no other issued, uncompleted instruction reads it.
-- A read of a half is issued only when a fill of that half has been sent and not released since.
+- A read of a half is issued only when a fill of that half, sent before, at or after the read's issue edge, follows the half's last release, reset or MBIST run. The read waits at its queue head until the half is valid.
 - A RELEASE of a half is issued two cycles or more after that half's fill transfer, when the fill has been written.
 - A result slot stays allocated from issue until the transfer of its store beat, or until completion for an instruction that writes no result. No other instruction is issued with that ``rslot`` in the meantime.
 
@@ -503,7 +503,7 @@ Resets
 Each domain has its own reset, ``rst_n`` for the core and ``cfg_rst_n`` for the register port, both active low. A ``dxu_reset_sync`` per domain asserts its output at once and releases it two edges after the pin. Functional flops use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The same output also gates the domain's ready and valid outputs (``iss_ready``, ``fil_ready``, ``cmp_valid``, ``stq_valid`` for the core, ``cfg_ack`` for the register port), so they fall without waiting for an edge. With ``test_mode`` high both synchronizers are bypassed, so the functional flops follow ``rst_n`` and ``cfg_rst_n`` directly in scan test.
 
 ``rst_n`` alone
-   The whole core domain returns to its reset state. That covers the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and every register of the register map. Instructions, fills and results in flight are lost, and no completion or store beat follows for them. The ``cfg_clk`` flops of the register port are not reset. The ready outputs return within four cycles of the release, and a transfer in the first cycle with ready high is taken normally.
+   The whole core domain returns to its reset state. That covers the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and every register of the register map. Instructions, fills and results in flight are lost, and no completion or store beat follows for them. The ``cfg_clk`` flops of the register port are not reset. ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer in the first cycle with ready high is taken normally.
 
 ``cfg_rst_n`` alone
    Only the ``cfg_clk`` flops of the register port are cleared. ``cfg_ack`` falls at once and ``cfg_req`` is ignored while the reset is asserted. The registers keep their values and the core's traffic goes on.
