@@ -19,10 +19,19 @@ set scan_enable_budget [expr {0.4 * $clk_period}]
 
 source [file join [file dirname [info script]] dxu_interfaces.sdc]
 
+# CROSSING HOLD
+# cfg_clk and clk are asynchronous here, so hold between their registers is
+# meaningless
+set_false_path -hold -from $cfg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
+
 # RESETS
 # Both resets assert asynchronously and are released through their own
 # synchronizers, so one core period bounds every path from them and their hold
-# checks are meaningless.
+# checks are meaningless. Each reset clears its domain's gated outputs through
+# the synchronizer's asynchronous clear, which the timer follows only with
+# preset and clear arcs enabled.
+set sta_preset_clear_arcs_enabled 1
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

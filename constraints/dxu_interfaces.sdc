@@ -81,14 +81,13 @@ set_output_delay {*}$register_port -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
-# The register port crosses between the asynchronous cfg_clk and clk only
-# through two-flop synchronizers on request and acknowledge, and through
-# address, write data and read data registers held stable while the
-# synchronized handshake qualifies them. One core period bounds each
-# register-to-register crossing, and their hold checks are meaningless.
+# The register port crosses between cfg_clk and clk only through two-flop
+# synchronizers on request and acknowledge, and through address, write data
+# and read data registers held stable while the synchronized handshake
+# qualifies them. One core period bounds each register-to-register crossing.
+# Hold between the two clocks is waived only by the modes in which they are
+# asynchronous.
 set cfg_registers [all_registers -clock cfg_clk]
 set core_registers [all_registers -clock clk]
 set_max_delay 1176 -ignore_clock_latency -from $cfg_registers -to $core_registers
 set_max_delay 1176 -ignore_clock_latency -from $core_registers -to $cfg_registers
-set_false_path -hold -from $cfg_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $cfg_registers

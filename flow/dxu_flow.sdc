@@ -20,6 +20,12 @@ set scan_enable_budget 4000
 
 source [file join [file dirname [info script]] .. constraints dxu_interfaces.sdc]
 
+# CROSSING HOLD
+# cfg_clk and clk are asynchronous here, so hold between their registers is
+# meaningless
+set_false_path -hold -from $cfg_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $cfg_registers
+
 # RESETS
 # Both resets assert asynchronously and are released through their own
 # synchronizers, so one core period bounds every path from them. Their hold
