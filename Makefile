@@ -14,16 +14,24 @@ NUM_CORES ?= 8
 # applied to a copy of the RTL, model and bench in build/NAME/src, its
 # synthesis, and the ECO's database and views in build/NAME/flow, made from
 # the release's final database in build/flow and signed off by
-# signoff/dxu_NAME.toml. Release 1.1 was made so from release 1.0.
+# signoff/dxu_NAME.toml. Release 1.1 was made so from release 1.0. An ECO
+# with a base (ECO_BASE_NAME) starts from that ECO's final database instead,
+# and its sources take the base's patches first.
 RELEASE_BUILD := build/flow
 ECO ?=
 SOURCE_DIR := .
+ECO_BASE_eco3 := eco2
 ifneq ($(ECO),)
+ECO_BASE := $(ECO_BASE_$(ECO))
+ECO_PATCHES := $(foreach eco,$(ECO_BASE_$(ECO_BASE)) $(ECO_BASE) $(ECO),eco/$(eco).patch)
+ifneq ($(ECO_BASE),)
+override RELEASE_BUILD := build/$(ECO_BASE)/flow
+endif
 ECO_SRC := build/$(ECO)/src
 override BUILD := build/$(ECO)/flow
 override SOURCE_DIR := $(ECO_SRC)
 override CHECK_OUT := build/$(ECO)/checks
-override SCAN_CHAINS := $(RELEASE_BUILD)/reports/scan_chains.rpt
+override SCAN_CHAINS := build/flow/reports/scan_chains.rpt
 override IR_DIR := build/signoff/dxu_$(ECO)/ir
 override IR_CONFIG := signoff/dxu_$(ECO).toml
 override SIGNOFF_CONFIG := signoff/dxu_$(ECO).toml
@@ -151,14 +159,15 @@ $(BUILD)/6_route.odb: $(BUILD)/route.hash
 # Repair on the extracted routed database, then incremental routing
 eco: $(BUILD)/6_eco.odb
 ifneq ($(ECO),)
-# The patch's change on the release's final database: the fan-in cones of the
-# registers whose next state changed, from the patched RTL's synthesis, placed
-# and routed with every release cell in place
+# The patch's change, made by flow/NAME.tcl on the release's final database.
+# Release 1.1's ECO copied the changed registers' fan-in cones from the
+# patched RTL's synthesis (flow/eco_patch_nets.tcl, scripts/eco_cones.py,
+# flow/eco_patch.tcl), which this build no longer runs.
 ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-ECO_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz))))
+# A change written by hand: eco2 in metal only on the release's spare cells,
+# eco3 with new cells legalized among the locked release cells.
 ifneq ($(wildcard flow/$(ECO).tcl),)
-# A metal-only change written by hand on the release's spare cells
 # The edit, then the touched nets routed in a scratch session in which every
 # other net holds its wires, then their wiring spliced into the database and
 # compared with the scratch session's. The touched nets keep to M2 to M6, so
@@ -178,11 +187,14 @@ ECO_CLOCK_LAYERS := M5-M6
 # first round and is empty: every released net is one that the check named.
 ECO_RELEASED_NETS :=
 ECO_ROUNDS := 8
-$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_release_drc.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS) $(ECO_ROUNDS)))
+# eco3 repairs hold in the shift mode on the release's extracted wires
+ECO_INPUTS_eco3 := constraints/dxu_shift.sdc constraints/dxu_interfaces.sdc $(RELEASE_BUILD)/6_final.spef $(RELEASE_BUILD)/spares_used.txt
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(ECO_INPUTS_$(ECO)) $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_release_drc.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS) $(ECO_ROUNDS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
-	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
+	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_START_SPEF=$(abspath $(RELEASE_BUILD))/6_final.spef \
+	  $(RUN_ENV) $(OPENROAD_RUN) flow/$(ECO).tcl 2>&1 | tee $(BUILD)/logs/6_eco_spares.log
 	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb $(RUN_ENV) $(OPENROAD_RUN) flow/eco_release_drc.tcl 2>&1 | tee $(BUILD)/logs/6_eco_release_drc.log
 	: > $(BUILD)/logs/6_eco_held_route.log
 	: > $(BUILD)/logs/6_eco_splice.log
@@ -207,17 +219,7 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	test -f $(BUILD)/6_eco.odb || { echo "the router's check still names held neighbours after $(ECO_ROUNDS) rounds"; exit 1; }
 	$(PYTHON) scripts/eco_splice_nets.py compare $(BUILD)/eco/routed_nets.def $(BUILD)/eco/6_eco_spliced.def $(BUILD)/eco/spliced_nets.txt
 else
-$(eval $(call stamp,eco_patch,$(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(FLOW_SDC) $(POST_PLACE_TCL) flow/eco_patch_nets.tcl flow/eco_patch.tcl scripts/eco_cones.py $(SRAM_LIB),$(ECO)))
-$(BUILD)/6_eco.odb: $(BUILD)/eco_patch.hash
-	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/cones
-	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
-	ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_NETS=$(BUILD)/release_nets.tsv \
-	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco_patch_nets.tcl > $(BUILD)/logs/6_eco_nets.log 2>&1
-	$(PYTHON) scripts/eco_cones.py $(RELEASE_BUILD)/1_synth.v $(BUILD)/1_synth.v $(BUILD)/release_nets.tsv $(ECO_LEFS) \
-	  --lib $(ECO_LIBS) --plan $(BUILD)/eco_plan.tcl --report $(BUILD)/reports/eco_cones.txt --work $(BUILD)/cones \
-	  2>&1 | tee $(BUILD)/logs/6_eco_cones.log
-	ECO_NAME=$(ECO) ECO_START_DB=$(abspath $(RELEASE_BUILD))/6_final.odb ECO_PLAN=$(abspath $(BUILD))/eco_plan.tcl \
-	  $(RUN_ENV) $(OPENROAD_RUN) flow/eco_patch.tcl 2>&1 | tee $(BUILD)/logs/6_eco_patch.log
+$(error flow/$(ECO).tcl, the script of ECO $(ECO), is missing)
 endif
 else
 $(BUILD)/6_eco.odb: $(BUILD)/eco.hash
@@ -239,12 +241,14 @@ endif
 # PATCHED SOURCES
 # The ECO's patch applied to a copy of the RTL, model and bench
 .PHONY: eco-src eco-build
-$(eval $(call stamp,eco_src,eco/$(ECO).patch $(FROZEN_SOURCES)))
+$(eval $(call stamp,eco_src,$(ECO_PATCHES) $(FROZEN_SOURCES)))
 eco-src: $(ECO_SRC)/patched
 $(ECO_SRC)/patched: $(BUILD)/eco_src.hash
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl model tb $(ECO_SRC)/
-	patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < eco/$(ECO).patch
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --forward --no-backup-if-mismatch -d $(ECO_SRC) < $$patch; \
+	done
 	touch $@
 
 # The ECO's database and views, after the release's: make eco-build ECO=NAME
@@ -397,7 +401,7 @@ ci:
 	@echo "7 passed, 0 failed"
 ci-layout: ci-flow early
 ci-function: model-check unit xcheck bench
-	$(MAKE) --no-print-directory ECO=eco2 eco-bench
+	$(MAKE) --no-print-directory ECO=eco3 eco-bench
 
 # PROJECT CHECKS
 # Targets that the sign-off command does not measure. They read the final
@@ -685,7 +689,7 @@ SIGNOFF_FLAGS ?=
 # corner on one thread for most of its time.
 # After the release, each ECO of RELEASE_ECOS is built on its final database
 # and signed off by its own configuration with the same project checks.
-RELEASE_ECOS := eco2
+RELEASE_ECOS := eco2 eco3
 signoff: final bumps-check
 	$(MAKE) --no-print-directory -j 4 NUM_CORES=2 views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu $(SIGNOFF_FLAGS) || status=$$?; \
