@@ -187,9 +187,15 @@ ECO_CLOCK_LAYERS := M5-M6
 # first round and is empty: every released net is one that the check named.
 ECO_RELEASED_NETS :=
 ECO_ROUNDS := 8
+# Where the scratch session's router leaves markers against held nets, as
+# eco3's new cells do under held M2 wires, those nets lose their wires and
+# are routed with the change, and the round starts again. Released with
+# their wires kept, the router left the same shorts in eco3's trial. Its router stops after ten passes there, since it
+# cannot clear such a marker, which took it past 30 passes in eco3's trial.
+ECO_SCRATCH_ITERATIONS_eco3 := --end-iter 10
 # eco3 repairs hold in the shift mode on the release's extracted wires
 ECO_INPUTS_eco3 := constraints/dxu_shift.sdc constraints/dxu_interfaces.sdc $(RELEASE_BUILD)/6_final.spef $(RELEASE_BUILD)/spares_used.txt
-$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(ECO_INPUTS_$(ECO)) $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_release_drc.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py $(SRAM_LIB),$(ECO) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS) $(ECO_ROUNDS)))
+$(eval $(call stamp,eco_spares,$(RELEASE_BUILD)/6_final.odb $(ECO_INPUTS_$(ECO)) $(FLOW_SDC) $(POST_PLACE_TCL) flow/spares.tcl flow/$(ECO).tcl flow/eco_wires.tcl flow/eco_release_drc.tcl flow/eco_splice.tcl scripts/eco_held_route.py scripts/eco_splice_nets.py scripts/eco_scratch_neighbours.py $(SRAM_LIB),$(ECO) $(ECO_SCRATCH_ITERATIONS_$(ECO)) $(ECO_SIGNAL_LAYERS) $(ECO_CLOCK_LAYERS) $(ECO_RELEASED_NETS) $(ECO_ROUNDS)))
 $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	mkdir -p $(BUILD)/logs $(BUILD)/reports $(BUILD)/eco
 	md5sum $(RELEASE_BUILD)/6_final.odb | tee $(BUILD)/reports/release_odb.md5
@@ -199,14 +205,24 @@ $(BUILD)/6_eco.odb: $(BUILD)/eco_spares.hash
 	: > $(BUILD)/logs/6_eco_held_route.log
 	: > $(BUILD)/logs/6_eco_splice.log
 	: > $(BUILD)/reports/eco_rounds.txt
-	released="$(ECO_RELEASED_NETS)"; \
+	released="$(ECO_RELEASED_NETS)"; rerouted=""; \
 	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  echo "round $$round released $$(echo $$released | wc -w): $$released" | tee -a $(BUILD)/reports/eco_rounds.txt; \
-	  $(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) \
+	  echo "round $$round released $$(echo $$released | wc -w): $$released; rerouted $$(echo $$rerouted | wc -w): $$rerouted" | tee -a $(BUILD)/reports/eco_rounds.txt; \
+	  status=0; $(OPENROAD_RUN) -python scripts/eco_held_route.py --threads $(NUM_CORES) $(ECO_SCRATCH_ITERATIONS_$(ECO)) \
 	    --signal-layers $(ECO_SIGNAL_LAYERS) --clock-layers $(ECO_CLOCK_LAYERS) --def $(BUILD)/eco/6_eco_edit.def --nets $(BUILD)/eco/routed_nets.txt \
-	    --release $$released --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
-	    2>&1 | tee -a $(BUILD)/logs/6_eco_held_route.log; \
-	  { cat $(BUILD)/eco/routed_nets.txt; for net in $$released; do echo $$net; done; } > $(BUILD)/eco/spliced_nets.txt; \
+	    --release $$released --reroute $$rerouted --out $(BUILD)/eco/routed.def --drc $(BUILD)/reports/eco_drc.rpt --lef $(ECO_TECH_LEF) $(ECO_LEFS) \
+	    2>&1 | tee -a $(BUILD)/logs/6_eco_held_route.log || status=$$?; \
+	  if [ $$status -ne 0 ]; then \
+	    test -s $(BUILD)/reports/eco_drc.rpt || exit 1; \
+	    cp $(BUILD)/reports/eco_drc.rpt $(BUILD)/reports/eco_scratch_drc_$$round.rpt; \
+	    $(PYTHON) scripts/eco_scratch_neighbours.py $(BUILD)/reports/eco_drc.rpt $(BUILD)/eco/routed.def \
+	      $(BUILD)/eco/routed_nets.txt $(BUILD)/eco/scratch_neighbours.txt $$released $$rerouted || exit 1; \
+	    echo "round $$round scratch session names: $$(tr '\t\n' ': ' < $(BUILD)/eco/scratch_neighbours.txt)" | tee -a $(BUILD)/reports/eco_rounds.txt; \
+	    test -s $(BUILD)/eco/scratch_neighbours.txt || { echo "the scratch session's markers name no held net"; exit 1; }; \
+	    rerouted="$$rerouted $$(cut -f1 $(BUILD)/eco/scratch_neighbours.txt | tr '\n' ' ')"; \
+	    continue; \
+	  fi; \
+	  { cat $(BUILD)/eco/routed_nets.txt; for net in $$released $$rerouted; do echo $$net; done; } > $(BUILD)/eco/spliced_nets.txt; \
 	  $(PYTHON) scripts/eco_splice_nets.py extract $(BUILD)/eco/routed.def $(BUILD)/eco/6_eco_edit.def $(BUILD)/eco/spliced_nets.txt $(BUILD)/eco/routed_nets.def; \
 	  rm -f $(BUILD)/eco/neighbours.txt $(BUILD)/6_eco.odb; \
 	  status=0; $(RUN_ENV) $(OPENROAD_RUN) flow/eco_splice.tcl 2>&1 | tee -a $(BUILD)/logs/6_eco_splice.log || status=$$?; \

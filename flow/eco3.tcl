@@ -169,6 +169,81 @@ $reset_buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [ll
 $reset_buffer setPlacementStatus PLACED
 puts $record "added\t[$reset_buffer getName]\tBUFx4f_ASAP7_75t_R"
 
+# CORE RESET TO THE GATED OUTPUTS
+# With the synchronizers' clear timed, rst_n reaches iss_ready, fil_ready,
+# cmp_valid and stq_valid through the whole reset tree of the core, and
+# release 1.2 missed the bound by up to 93 ps at SS. The synchronizer's
+# output meets test_mode in an OAI21, which gives core_rst_n, and in an OA21
+# beside it, which gives the reset asserted high. Each output gate takes its
+# reset from a buffer of its own at that root instead of from a leaf.
+proc tree_nets {root} {
+  set nets [list $root]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+set stage_net [[[register "u_reset_core.stages\[1\]"] findITerm QN] getNet]
+set roots {}
+foreach iterm [$stage_net getITerms] {
+  set inst [$iterm getInst]
+  set inputs [lmap net [input_nets $inst] {$net getName}]
+  if {"test_mode" ni $inputs} continue
+  switch -glob [[$inst getMaster] getName] {
+    OAI21* { dict set roots low [[$inst findITerm Y] getNet] }
+    OA21* { dict set roots high [[$inst findITerm Y] getNet] }
+  }
+}
+if {[dict size $roots] != 2} {
+  error "the core reset synchronizer's output meets test_mode in [dict size $roots] known gates, not in an OAI21 and an OA21"
+}
+set trees {}
+dict for {polarity root} $roots {
+  dict set trees $polarity [tree_nets $root]
+}
+set output_gates {}
+foreach port {iss_ready[0] iss_ready[1] fil_ready cmp_valid stq_valid} {
+  set gate [port_gate $port]
+  set found {}
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    dict for {polarity nets} $trees {
+      if {[$iterm getNet] in $nets} {
+        lappend found [list $polarity $iterm]
+      }
+    }
+  }
+  if {[llength $found] != 1} {
+    error "the gate [$gate getName] of $port takes the core reset on [llength $found] pins"
+  }
+  dict lappend output_gates [lindex $found 0 0] [lindex $found 0 1]
+}
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+dict for {polarity pins} $output_gates {
+  set root [dict get $roots $polarity]
+  set net [odb::dbNet_create $block eco3_core_reset_$polarity]
+  set buffer [odb::dbInst_create $block $buffer_master eco3_core_reset_${polarity}_buffer]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[[driver $root] getLocation]
+  $buffer setPlacementStatus PLACED
+  touch $root
+  touch $net
+  foreach iterm $pins {
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts $record "added\t[$buffer getName]\tBUFx4f_ASAP7_75t_R"
+  puts "ECO: core reset asserted $polarity from [$root getName] to [join [lmap iterm $pins {[$iterm getInst] getName}] {, }]"
+}
+
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -1,7 +1,7 @@
 """Route an ECO's nets with every other net held, in a scratch session.
 
 Run as: openroad -python scripts/eco_held_route.py --threads N --def EDIT.def --nets NETS.txt
-        --out ROUTED.def --drc DRC.rpt --lef LEF... [--release NET...]
+        --out ROUTED.def --drc DRC.rpt --lef LEF... [--release NET...] [--reroute NET...] [--end-iter N]
 
 The session reads the ECO's edited DEF, in which the nets to route have no
 wires. Every other signal and clock net becomes a special net whose shapes,
@@ -60,6 +60,8 @@ def main():
     parser.add_argument("--clock-layers", required=True)
     parser.add_argument("--release", nargs="*", default=[])
     parser.add_argument("--threads", type=int, required=True)
+    parser.add_argument("--end-iter", type=int, default=None)
+    parser.add_argument("--reroute", nargs="*", default=[])
     args = parser.parse_args()
 
     with open(args.nets) as handle:
@@ -83,6 +85,18 @@ def main():
         if block.findNet(name).getWire() is not None:
             sys.exit("eco_held_route: net " + name + " to route still has wires")
 
+    # A net named by --reroute loses its wires and is routed with the listed
+    # nets, for a neighbour that the router would not move off a new pin
+    for name in args.reroute:
+        net = block.findNet(name)
+        if net is None:
+            sys.exit("eco_held_route: net to reroute not in the DEF: " + name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        if name not in routed:
+            names.append(name)
+            routed.add(name)
+
     held = []
     shapes = 0
     for net in block.getNets():
@@ -103,7 +117,8 @@ def main():
         "set_global_routing_layer_adjustment M4 0.25",
         "set_global_routing_layer_adjustment M5-M7 0.1",
         "global_route -verbose",
-        "detailed_route -output_drc %s -verbose 1" % args.drc,
+        "detailed_route -output_drc %s -verbose 1%s" % (
+            args.drc, "" if args.end_iter is None else " -droute_end_iter %d" % args.end_iter),
     ):
         print("eco_held_route: " + command)
         design.evalTclString(command)
