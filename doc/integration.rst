@@ -125,7 +125,7 @@ The block has two clock inputs, each with its own tree inside the block.
      - 35 ps setup, 8 ps hold
      - asynchronous to ``clk``
 
-The block's timing spends the uncertainty above on each clock, so the clock that the top delivers must have no more jitter than that. ``clk`` and ``cfg_clk`` need no phase relation. The only crossing between them is the register port, whose request and acknowledge pass through two-flop synchronizers inside the block, with address and data held stable while the synchronized handshake qualifies them. The block's constraints bound each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with ``set_false_path -hold``. The top needs no exception of its own for these paths, and in flat timing it must keep the block's.
+The block's timing spends the uncertainty above on each clock, so the clock that the top delivers must have no more jitter than that. ``clk`` and ``cfg_clk`` need no phase relation. The only crossing between them is the register port, whose request and acknowledge pass through two-flop synchronizers inside the block, with address and data held stable while the synchronized handshake qualifies them. The block's constraints bound each crossing by ``set_max_delay -ignore_clock_latency`` of one core period, with ``set_false_path -hold`` in func and mbist. In shift the tester pulses both clocks as one test clock, so there the crossing is timed for hold, and from release 1.4 it meets it. The top needs no exception of its own for these paths, and in flat timing it must keep the block's.
 
 The insertion delay below runs from the ideal clock edge at the pin, with the specification's ``BUFx2_ASAP7_75t_R`` driving it, to the clock pins of the registers, at the sign-off corners with 5% derates. The mean is sign-off timing's clock arrival figure. The minimum and maximum of ``clk`` come from the project's clock report (``make clock-skew``) over all 5,656 registers, and those of ``cfg_clk`` over the 38 registers of the ``cfg_*`` ports, since that report lists ``cfg_clk`` for its port registers only.
 
@@ -168,11 +168,11 @@ Each clock domain has its own active-low reset. ``rst_n`` resets the core domain
 - At power-up, assert both resets while the clocks start. Assertion needs no clock edge.
 - Release them in either order, with the clocks running. The synchronizer of each domain releases its logic two edges of its clock after the pin rises.
 - ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
-- Every ready and valid output of a domain falls as soon as its reset asserts, about 100 ps after the pin, without a clock edge. An edge within that delay can still see a ready or valid high.
+- Every ready and valid output of a domain, and the register port's read data, fall as soon as the domain's reset asserts, without a clock edge: at most 517.6 ps after ``rst_n`` at SS for the core's outputs and 458.5 ps after ``cfg_rst_n`` for ``cfg_ack`` and ``cfg_rdata`` (ECO 3's timing of release 1.4's database, ``runs/eco3.rst``). An edge within that delay can still see a ready or valid high.
 - A ``rst_n`` pulse must last at least two ``cfg_clk`` periods, so that a register-port handshake caught by it ends as the interface specifies.
 - With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets like data inputs.
 
-The reset pins are timed in func and mbist by a ``set_max_delay`` of one core period, with no hold check, and in shift as inputs on their own clocks.
+The reset pins are timed in func and mbist by a ``set_max_delay`` of one core period, through the synchronizers' clear to the gated outputs with each output's budget counted, with no hold check, and in shift as inputs on their own clocks. The register port's outputs cannot meet that bound, because their 4 ns budget alone exceeds the core period, and the miss stands open in ``signoff/pending``.
 
 Timing views
 ------------
@@ -290,7 +290,7 @@ The views leave out:
 - The input transition. The arcs are timed from undriven pins and do not change with the slew that the top's drivers give.
 - ``test_mode``. Case analysis holds it at 0 in func and at 1 in shift, so it has no arc in any view, and the top must hold it steady within a mode.
 - The mbist mode, which has no view. BIST paths need flat timing.
-- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. Inside the block the bound leaves over 1 ns at SS, and the top can treat both pins as asynchronous inputs in func.
+- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. In ECO 3's timing of release 1.4's database the bound leaves at least 68.4 ps at SS on the core's gated outputs, with their budgets counted, and the top can treat both pins as asynchronous inputs in func.
 - Ports with no timing in func. ``cfg_rdata[31:16]`` and ``stq_mask[0]`` are driven by constants, and ``cfg_wdata[31:4]`` drive nothing, since no register takes more than the low four bits of a write (see Camaqua-DXU interface, section Register port).
 
 ``make check-views`` holds the views to the design (see Checks).
@@ -328,7 +328,7 @@ The block has full scan in eight chains, stitched after global placement along t
      - even
 
 - ``test_mode`` must be 1 throughout scan test. It bypasses both reset synchronizers, whose four flops stay off the chains.
-- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode.
+- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode, the register port's paths from ``cfg_clk`` to ``clk`` registers included. Release 1.3 misses hold on those 12 paths by up to 101.8 ps at FF and 148.6 ps at SS (ECO 3's timing of its extracted database), so there a capture that pulses both clocks together can corrupt them.
 - The 13 clock gates are ``ICGx*_ASAP7_75t_R`` cells with their test enable on ``scan_en``, so every gated flop shifts. In capture, with ``scan_en`` at 0, each gate follows its functional enable.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 
@@ -521,6 +521,13 @@ For the chip team:
 - The change's 29 nets are routed again with every other net held, but for 15 signal neighbours that the router's check named beside the change's new wires, which were released and routed with it; the router moved six of them. 35 nets differ from release 1.2, and no clock net is among them: every clock net keeps release 1.2's wires, and the tree's cells and sinks did not move. Hold at FF is +10.0 ps on release 1.2's endpoint, and setup at SS is +52.0 ps. The new wires beside the clock trunk add 0.7 fF of coupling to it, and bank B1's SRAM clock now lies 23.9 ps before the registers' mean at SS, where release 1.2's lay 24.6 ps before it.
 - After the change, the reach of the spares left from any register is up to 31.0 um for the AND3, NOR2, inverter, AO22, buffer and flop, around groups 9 and 11, and 22.7 um for the OR2, against the 20 um for which the spares were placed. A later change near the MBIST engine or the register port takes its spares from the groups next to those.
 - The hand-off of release 1.3 comes from ``make handoff ECO=eco2`` into ``build/eco2/handoff``, with the same files as release 1.2. The database, the GDS, the netlist, the SPEF and the Liberty views are new. ``make check-views ECO=eco2`` holds the views to release 1.3's database.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with one change at the ports: ``cfg_rdata`` is 0 from the moment ``cfg_rst_n`` falls, where release 1.3 cleared it only at the next ``cfg_clk`` edge (Camaqua-DXU interface, section Resets). It is made as ECO 3 on release 1.3's final database with new cells among the locked release cells (``runs/eco3.rst``). The same change gives the gated core outputs their own reset buffers and buffers the register port's crossing for hold in shift, which the corrected constraints time.
+
+Release 1.4 is not signed off (README, Status). Its final database was built and timed by the ECO's own sessions, and sign-off was not run on it.
 
 Known limits
 ------------

@@ -463,7 +463,8 @@ Clocks and modes
 - Uncertainty is 35 ps for setup and 8 ps for hold on every clock in every mode, with 5% derates on cells and nets and 10% on the SRAM.
 - In shift we leave ``scan_en`` free, so that shift, capture and the ``scan_en`` net itself are all timed. The flow's own SDC leaves it free too, so that shift paths get hold repair.
 - Func and mbist differ only in the BIST select, which is a register inside the block. Between them they time both inputs of every bank multiplexer at the core period.
-- Each crossing of the register port and each asynchronous reset input gets ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns) and ``set_false_path -hold``. The bound keeps the synchronizer's settling time, and hold has no meaning between asynchronous clocks.
+- Each crossing of the register port and each asynchronous reset input gets ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns). The bound keeps the synchronizer's settling time. In func and mbist, where ``clk`` and ``cfg_clk`` are asynchronous, the crossing and the resets also get ``set_false_path -hold``. In shift the two clocks are one test clock, so the crossing is timed for hold like any other path.
+- Each reset reaches its domain's gated outputs only through its synchronizer's asynchronous clear. OpenSTA follows preset and clear arcs only with ``sta_preset_clear_arcs_enabled`` set, and the func and mbist SDCs set it, so the one-period bound covers the path from each reset pin to those outputs, with each output's budget counted.
 
 Port budgets are external delays against the mean clock arrival at the port registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
@@ -500,16 +501,16 @@ In shift every port gets 40% of the 10 ns period, and the two reset pins are tim
 Resets
 ------
 
-Each domain has its own reset, ``rst_n`` for the core and ``cfg_rst_n`` for the register port, both active low. A ``dxu_reset_sync`` per domain asserts its output at once and releases it two edges after the pin. Functional flops use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The same output also gates the domain's ready and valid outputs (``iss_ready``, ``fil_ready``, ``cmp_valid``, ``stq_valid`` for the core, ``cfg_ack`` for the register port), so they fall without waiting for an edge. With ``test_mode`` high both synchronizers are bypassed, so the functional flops follow ``rst_n`` and ``cfg_rst_n`` directly in scan test.
+Each domain has its own reset, ``rst_n`` for the core and ``cfg_rst_n`` for the register port, both active low. A ``dxu_reset_sync`` per domain asserts its output at once and releases it two edges after the pin. Functional flops use the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous reset. The same output also gates the domain's ready and valid outputs and the register port's read data (``iss_ready``, ``fil_ready``, ``cmp_valid``, ``stq_valid`` for the core, ``cfg_ack`` and ``cfg_rdata`` for the register port), so they fall without waiting for an edge. With ``test_mode`` high both synchronizers are bypassed, so the functional flops follow ``rst_n`` and ``cfg_rst_n`` directly in scan test.
 
 ``rst_n`` alone
    The whole core domain returns to its reset state. That covers the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and every register of the register map. Instructions, fills and results in flight are lost, and no completion or store beat follows for them. The ``cfg_clk`` flops of the register port are not reset. ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer in the first cycle with ready high is taken normally.
 
 ``cfg_rst_n`` alone
-   Only the ``cfg_clk`` flops of the register port are cleared. ``cfg_ack`` falls at once and ``cfg_req`` is ignored while the reset is asserted. The registers keep their values and the core's traffic goes on.
+   Only the ``cfg_clk`` flops of the register port are cleared. ``cfg_ack`` and ``cfg_rdata`` fall to 0 at once and ``cfg_req`` is ignored while the reset is asserted. The registers keep their values and the core's traffic goes on.
 
 A transfer caught by ``rst_n``
-   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the synchronizer's clear and the output gate, which sign-off bounds by one core period. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
+   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the pin's buffers, the synchronizer's clear, the reset's buffers and the output gate. Sign-off bounds it by one core period with each output's budget counted, and ECO 3's timing of release 1.4's database measured at most 517.6 ps at SS, to ``iss_ready[1]``. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
 
 A register-port handshake caught by ``rst_n``
    A request that arrives during the reset waits, and the core serves it after the release. A request that the core has served but the requester has not yet withdrawn is served again after the release, because the core's record of it is cleared while the synchronized request is still high. ``cfg_ack`` falls and rises again in that case, a write is repeated and a read returns the value after reset.
@@ -517,7 +518,7 @@ A register-port handshake caught by ``rst_n``
 A register-port handshake caught by ``cfg_rst_n``
    The handshake is abandoned. The request level to the core falls at the first ``cfg_clk`` edge in reset, and the core then finishes its side and lowers its acknowledge. A write that the core had already seen takes effect, otherwise it does not. The synchronizer keeps the ``cfg_clk`` side in reset for at least one more ``cfg_clk`` period, about eight core cycles. That is ample for the core to see the request fall and lower its acknowledge, so a stale acknowledge never ends the first request after the release.
 
-The resets run tests each reset alone in mid-traffic, asserted in the middle of a cycle with both handshakes high, with a register-port handshake caught half way, and with an access in the first cycle after it ends.
+The resets run tests each reset alone in mid-traffic, asserted in the middle of a cycle with both handshakes high, with a register-port handshake caught half way, and with an access in the first cycle after it ends. From release 1.4 the registers run also holds an acknowledged read across a ``cfg_rst_n`` pulse of 3 ns and across one of five ``cfg_clk`` periods, and the bench checks ``cfg_rdata`` at every ``cfg_clk`` edge with ``cfg_ack`` low, in reset too.
 
 Scan and clock gating
 ---------------------
@@ -820,6 +821,17 @@ Release 1.3 is release 1.2 with the ignored-start flag of ``MBIST_CTRL[3]`` (Mem
 The read data register ``access_rdata`` is loaded only in the cycle of an access, loads 0 for a write, and holds its value until the next access while the ``cfg_clk`` side samples it. For a read of ``MBIST_CTRL`` release 1.2's next state of bit 3 is 0, so the read term puts the flag there and leaves every other access and every held cycle as it was. A term of ``(address == 0x08) & mbist_ignored`` alone would set bit 3 two cycles after a write of ``MBIST_CTRL`` that set the flag. The write's acknowledge would then carry a 1 where the write's data must read 0, and the held data would change while the ``cfg_clk`` side samples it.
 
 The flop keeps its clock on ``clk``, its SE on ``scan_en`` and its SI in its chain. Its D is rewired, and its QN, which drives the next flop's SI, gains the new loads, so that scan link is routed and timed again.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is release 1.3 with ``cfg_rdata`` gated by the register-port reset and with two sets of paths timed that the constraints had left out (Timing). The change adds cells, so unlike release 1.3 it is not metal-only:
+
+- Each inverter from a ``cfg_rdata[15:0]`` register's QN becomes NOR2 of that QN and the register-port reset asserted high, which a new buffer takes from the net of ``cfg_ack``'s gate.
+- The gates of ``iss_ready[1:0]``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` take the core reset from two new buffers at the roots of its tree, the OAI21 that gives ``core_rst_n`` and the OA21 that gives the reset asserted high, instead of from its leaves. Through the leaves ``rst_n`` reached ``iss_ready[1]`` 93.1 ps after the bound at SS.
+- Hold buffers on the 12 paths from ``cfg_clk`` to ``clk`` registers of the register port's crossing, which shift times for hold.
+
+Every other cell of release 1.3 keeps its place and master, and the new cells are placed among them.
 
 Power grid
 ----------

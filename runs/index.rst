@@ -266,6 +266,15 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (all 168 windows with layout, ``make drc-seeds ECO=eco2``)
      - 6,070 (8,410 with macros)
+   * - `ECO 3 <eco3.rst>`_
+     - 045ca23
+     - base-layer ECO on release 1.3's database: 129 cells added, 16 removed, held routing clean in four rounds; not signed off
+     - reset bound +68.4 (own timing)
+     -
+     - +8.7 (FF, shift crossing)
+     - 0
+     - 0 router markers
+     - not measured
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

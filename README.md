@@ -6,7 +6,9 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is release 1.3's routed database, ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.3 is signed off. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
+**Status.** Release 1.4 is not signed off. It is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. Under these corrected constraints releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs by up to 93.1 ps at SS and the crossing's hold in shift by up to 101.8 ps at FF, so they are not signed off either; their configurations were not run again. ECO 3's final database was built (`make ECO=eco3 build/eco3/flow/6_final.odb` at 045ca23): 129 cells added and 16 removed, 193 nets differ from release 1.3, on M1 to M7 (one net on M7, so `[frozen] layers` of `signoff/dxu_eco3.toml`, which holds M7, will fail until that net is traced), the held routing clean after four rounds. Its own timing on the extracted database gives +68.4 ps at SS on the reset bound to the core's outputs and +8.7 ps at FF on the crossing's hold in shift, and the clock check passes (bank B1 24.6 ps before the mean at SS). `signoff run signoff/dxu_eco3.toml` has not been run on it.
+
+Release 1.3 was signed off under the constraints before 30f7d7c. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -48,7 +50,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: reference-model check, unit benches, the four-state reset check, `signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants`, the same on ECO 2's patched sources (`make eco-bench ECO=eco2`), the flow through global placement with its floorplan, bump and planted-fault checks, and `signoff run --early` on the placed database |
+| `make ci` | the test command: reference-model check, unit benches, the four-state reset check, `signoff run signoff/dxu.toml --only lock,design,bench,coverage,mutants`, the same on ECO 3's patched sources, which carry ECO 2's change too (`make eco-bench ECO=eco3`), the flow through global placement with its floorplan, bump and planted-fault checks, and `signoff run --early` on the placed database |
 | `make synth` | ORFS synthesis at WC, netlist in `build/flow/1_synth.v` |
 | `make place timing` | floorplan, power grid, scan stitching, placement, and timing reports of the three modes |
 | `make picture` | the layout picture above, from the final database; with `ECO=NAME`, from the ECO's, with the spares that it used as green markers |
@@ -64,7 +66,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make pin-table` | the pin table of the integration notes, `doc/integration_pins.rst`, from the final database |
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
-| `make eco-build ECO=NAME` | an ECO on the release's final database: applies `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, copies the fan-in cones of the changed registers into the database (`scripts/eco_cones.py`, `flow/eco_patch.tcl`), and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. Release 1.1 was made so. Where `flow/NAME.tcl` exists, the ECO is instead that metal-only script on the release's spare cells, as ECO 2 is: the nets that it touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`), and their wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); the router's own check then runs on the whole database, and each held neighbour that a new marker names is released and the change routed again, round by round, until the check finds only release 1.2's own markers; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release |
+| `make eco-build ECO=NAME` | an ECO on the release's final database, or on the final database of the ECO that `ECO_BASE_NAME` names (ECO 3 on ECO 2): applies the base's patches and `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, runs `flow/NAME.tcl` on the database, and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. ECO 2 is metal-only on release 1.2's spare cells, ECO 3 places new cells among release 1.3's locked cells. The nets that the script touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`); a held net that the scratch router leaves a marker against is routed again from no wires with the change (`scripts/eco_scratch_neighbours.py`). The wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); the router's own check then runs on the whole database, and each held neighbour that a new marker names is released and the change routed again, round by round, until the check finds only the start database's own markers; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release. Release 1.1's ECO, which copied the changed registers' fan-in cones into release 1.0's database (`flow/eco_patch_nets.tcl`, `scripts/eco_cones.py`, `flow/eco_patch.tcl`), is no longer part of the build; it runs at commit 46610ea |
 | `make eco-timing ECO=NAME` | worst setup and hold through each net that a metal-only ECO routed, and to each scan input that such a net drives, in each mode at both corners |
 | `make eco-layers ECO=NAME` | every net whose wires differ between the release's and the ECO's final database, with its layers before and after and the layers whose shapes changed |
 | `make eco-held-faults ECO=NAME` | the held routing's planted faults: a spliced net with a moved point fails the comparison, a net to route that still has wires stops the scratch session, and the reading of the router's check handles seven planted reports |
@@ -96,7 +98,15 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 ## Open items
 
-`signoff/pending` is empty. What sign-off does not judge, or judges only in part:
+`signoff/pending` lists what the corrected constraints show, with its figures:
+
+- The bound from `cfg_rst_n` through its synchronizer's clear to `cfg_ack` and `cfg_rdata` cannot be met in any release. The register port's outputs carry the specification's 4 ns budget on `cfg_clk`, and the locked limits hold every `set_max_delay` to one core period, 1.176 ns, so the required time is -2824 ps however fast the path (375.0 ps from the pin to `cfg_ack` at SS in release 1.2's final timing).
+- Releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs (up to 93.1 ps at SS) and the crossing's hold in shift (up to 101.8 ps at FF). Release 1.4 mends both. The configurations `dxu` and `dxu_eco2` were not run under the new constraints, so the item names of their rows follow sign-off's naming and are not yet confirmed by a run.
+
+What ECO 3 left open, and what sign-off does not judge or judges only in part:
+
+- The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, two clock leaves among them (`runs/eco3.rst`).
+- ECO 3 had no independent review in the design review, and release 1.4's views, hand-off and `--release` runs were not made.
 
 - DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - Release 1.3's clean run is one `make signoff` of 9c9e96d whose ECO part was run again in the same build folder after the kernel stopped it for memory (run record Release 1.3). The router's check in the ECO stage takes about 45 GB, so nothing else may run beside that stage on this machine's 47 GB.
