@@ -84,7 +84,10 @@ proc flat_arcs {slots corner spef} {
         dict set axes $port $axis
       }
       combinational {
-        dict set paths $port $clock 1
+        if {![regexp {^(?:cell_)?(rise|fall)(?:_transition)?$} $table -> rf]} {
+          error "table $table of the combinational arc $clock to $port has no edge"
+        }
+        dict set paths $port $clock $rf 1
         dict set axes $port $axis
       }
       min_clock_tree_path - max_clock_tree_path {}
@@ -130,17 +133,32 @@ proc flat_arcs {slots corner spef} {
       }
     }
 
-    # Input to output, both delays at 0 on one clock
+    # Input to output, both delays at 0 on one clock. A reset reaches its
+    # gated outputs through the synchronizer's clear, which only lowers them,
+    # so such an arc has a fall table alone and only the edges that the
+    # model wrote are timed. The timer follows a clear arc on late paths
+    # only, and the reset's hold is waived, so such an arc's early value is
+    # its late one.
     set clock [get_full_name [lindex [all_clocks] 0]]
     dict for {port froms} $paths {
       set_output_delay 0 -clock $clock [get_ports $port]
-      foreach from [dict keys $froms] {
+      dict for {from edges} $froms {
         set_input_delay 0 -clock $clock [get_ports $from]
-        foreach rf {rise fall} {
-          foreach edge {late early} min_max {max min} {
-            dict lappend values "$edge $port $from combinational cell_$rf" [output_arrival [get_ports $from] $port $rf $min_max]
-            dict lappend values "$edge $port $from combinational ${rf}_transition" [get_property [get_ports $port] slew_${min_max}_$rf]
+        foreach rf [dict keys $edges] {
+          set arrival [output_arrival [get_ports $from] $port $rf max]
+          set slew [get_property [get_ports $port] slew_max_$rf]
+          dict lappend values "late $port $from combinational cell_$rf" $arrival
+          dict lappend values "late $port $from combinational ${rf}_transition" $slew
+          if {[llength [find_timing_paths -from [get_ports $from] -${rf}_to [get_ports $port] -path_delay min]] > 0} {
+            set arrival [output_arrival [get_ports $from] $port $rf min]
+            set slew [get_property [get_ports $port] slew_min_$rf]
+          } elseif {$from ni {rst_n cfg_rst_n}} {
+            error "no flat min path from $from to $port ($rf)"
+          } elseif {$load == 0} {
+            puts "View: the early arc $from to $port ($rf) takes the late values"
           }
+          dict lappend values "early $port $from combinational cell_$rf" $arrival
+          dict lappend values "early $port $from combinational ${rf}_transition" $slew
         }
         unset_input_delay -clock $clock [get_ports $from]
       }
