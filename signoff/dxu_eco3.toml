@@ -15,10 +15,12 @@ gds = "$layout.gds"
 [frozen]
 start = "build/eco2/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-# The change's nets are routed on M2 to M6 with every other net held, so no
-# shape changes on M7 or V6 and above (make eco-layers ECO=eco3), and every
-# mask from V6 up is reused
-layers = ["M7", "M8", "M9", "V6", "V7", "V8"]
+# The change's nets are routed on M2 to M6 with every other net held. One
+# leaf of the core reset tree, _18342_, reached the output gates at the west
+# edge on M6 and M7; those gates now take the reset from their own buffers,
+# so that net loses its M7 and V6 wires (make eco-layers ECO=eco3). No other
+# M7 shape changes, and every mask from V7 up is reused.
+layers = ["M8", "M9", "V7", "V8"]
 
 # ECO SIZE
 [[goal]]
