@@ -459,6 +459,23 @@ clock-skew-fault:
 	  echo "clock-skew passed a database with bank A0 clocked late"; exit 1; fi
 	grep '^FAIL .*u_bank_a0' $(CLOCK_OUT)/bad.log
 
+# RESET ORDER
+# cfg_ack and cfg_rdata[15:0] falling from cfg_rst_n in func and mbist at both
+# corners, each read-data bit at least 10 ps ahead of cfg_ack. Release 1.4
+# gates cfg_rdata, so the check runs on ECO 3 and later.
+ORDER_DB ?= $(BUILD)/6_final.odb
+ORDER_SPEF ?= $(BUILD)/6_final.spef
+ORDER_OUT := $(CHECK_OUT)/reset_order
+.PHONY: reset-order
+reset-order:
+	mkdir -p $(ORDER_OUT)
+	status=0; for mode in func mbist; do for corner in $(CORNERS); do \
+	  DXU_MODE=$$mode DXU_CORNER=$$corner ORDER_DB=$(ORDER_DB) ORDER_SPEF=$(ORDER_SPEF) $(RUN_ENV) \
+	    $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/reset_order.tcl > $(ORDER_OUT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|RESET ORDER|func|mbist)' $(ORDER_OUT)/$${mode}_$$corner.log | grep -v '^[a-z]* *[a-z]* *cfg_rdata' || status=1; \
+	  grep -q '^RESET ORDER CHECK PASSED' $(ORDER_OUT)/$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
 # HOLD BUFFERS
 # Hold buffers in all and on scan links, counted on the final database at FF
 # and held to release 1.2's bounds
@@ -700,6 +717,7 @@ handoff: views
 # the sign-off figures, whatever the verdict, and the target fails if either
 # failed. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 PROJECT_CHECKS := scan-sim xcheck slvt clock-skew ir-maps hold-buffers pin-check floorplan-final
+PROJECT_CHECKS_eco3 := reset-order
 SIGNOFF_FLAGS ?=
 # The four view sessions run side by side, since each times one mode and
 # corner on one thread for most of its time.
@@ -721,7 +739,7 @@ signoff-eco:
 	$(MAKE) --no-print-directory ECO=$(ECO) synth final
 	$(MAKE) --no-print-directory -j 4 NUM_CORES=2 ECO=$(ECO) views
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out build/signoff/dxu_$(ECO) $(SIGNOFF_FLAGS) || status=$$?; \
-	$(MAKE) --no-print-directory ECO=$(ECO) -k $(PROJECT_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory ECO=$(ECO) -k $(PROJECT_CHECKS) $(PROJECT_CHECKS_$(ECO)) || status=1; \
 	exit $$status
 
 clean-flow:

@@ -103,8 +103,8 @@ report_checks -path_delay min -corner fast -group_path_count 40 -format end > $b
 
 # REGISTER PORT RESET
 # cfg_ack is NOR2(QN of the acknowledge register, the register-port reset
-# asserted high). The read data gates take that reset from a buffer of its
-# own, so that the acknowledge gate's net keeps its load.
+# asserted high). The read data gates take that reset from a buffer of their
+# own.
 set ack_gate [port_gate cfg_ack]
 set ack_n [[[register u_cfg_port.cfg_ack] findITerm QN] getNet]
 if {![string match NOR2* [[$ack_gate getMaster] getName]] || $ack_n ni [input_nets $ack_gate]} {
@@ -168,6 +168,33 @@ foreach gate $gates {
 $reset_buffer setLocation [expr {$sum_x / [llength $gates]}] [expr {$sum_y / [llength $gates]}]
 $reset_buffer setPlacementStatus PLACED
 puts $record "added\t[$reset_buffer getName]\tBUFx4f_ASAP7_75t_R"
+
+# ACKNOWLEDGE AFTER THE READ DATA
+# cfg_rdata must be 0 at every cfg_clk edge at which cfg_ack is low, so
+# cfg_ack must fall after the last read-data bit when cfg_rst_n asserts. Its
+# gate takes the reset behind the read data's buffer and two more
+# (make reset-order).
+set ack_reset_pin ""
+foreach iterm [$ack_gate getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq $reset} {
+    set ack_reset_pin $iterm
+  }
+}
+set previous $reset_net
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach stage {0 1} {
+  set net [odb::dbNet_create $block eco3_ack_reset$stage]
+  set buffer [odb::dbInst_create $block $buffer_master eco3_ack_reset_buffer$stage]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$ack_gate getLocation]
+  $buffer setPlacementStatus PLACED
+  touch $net
+  puts $record "added\t[$buffer getName]\tBUFx2_ASAP7_75t_R"
+  set previous $net
+}
+$ack_reset_pin disconnect
+$ack_reset_pin connect $previous
 
 # CORE RESET TO THE GATED OUTPUTS
 # With the synchronizers' clear timed, rst_n reaches iss_ready, fil_ready,
