@@ -360,3 +360,40 @@ The reviewer was given the ECO 2 patch to the RTL, model and testbench, the chan
    * - Plan review item 6. Smaller points (the flop's QN net and scan link routed and timed again, dont_touch cleared before reconnecting, reset from ``core_rst_n``).
      - minor
      - ``make scan-sim``, sign-off ``crossings`` and ``equiv`` on the ECO's netlist
+
+Review of ECO 3
+---------------
+
+The reviewer was given the ECO 3 patch to the RTL and testbench, the changed constraints, the ECO script ``flow/eco3.tcl``, the sign-off configuration of ``dxu_eco3``, the changed sections of the interface (Register port, Resets), the specification (Resets, Release 1.4) and the integration notes (Resets, Scan, Liberty views, Release 1.4), the ECO's first final database and its timing reports. It built the patched RTL and ran the bench run rdata_reset and a directed bench of its own on it, traced the final netlist by script, and read the sign-off help. The first four rows are the faults found, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 10 30
+
+   * - finding
+     - severity
+     - covered by
+   * - The rows of ``signoff/pending`` for the bound from ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata`` name sign-off's items ``output_setup/func/*`` and ``output_setup/mbist/*``, which cover every output port, so a later miss on another output would stand as open and not fail. The bound itself cannot be met, since the 4 ns output budget exceeds the locked one-period bound. No change to the limits or the constraints was made. The rows now give sign-off's count of missing endpoints, 17 of 194, which is exactly ``cfg_ack`` and ``cfg_rdata[15:0]``, and a change in that count shows another miss.
+     - serious
+     - sign-off slack of ``dxu_eco3``, ``output_setup`` in func and mbist at SS, TT and FF (17 of 194 endpoints)
+   * - ``cfg_ack`` fell before ``cfg_rdata``. On the first database ``cfg_ack`` fell 384.2 ps after ``cfg_rst_n`` at SS and the read-data bits 431.3 to 458.5 ps after it, because only the data gates took the reset through the new buffer. A requester edge in that window saw ``cfg_ack`` low and the read value on ``cfg_rdata``. ``cfg_ack``'s gate now takes the reset from two more buffers behind the data gates' buffer.
+     - moderate
+     - ``make reset-order ECO=eco3``, which failed on the first database (``cfg_ack`` 74.3 ps ahead at SS, 34.9 ps at FF)
+   * - ``[frozen] layers`` of ``dxu_eco3`` held M7 and V6, but the core reset leaf ``_18342_``, whose wire reached the west output gates on M6 and M7, loses those loads to the new buffers, so its M7 and V6 wires go. The held layers are now M8, M9, V7 and V8, and the net is named in the configuration.
+     - moderate
+     - sign-off frozen of ``dxu_eco3``, ``make eco-layers ECO=eco3``
+   * - The documents gave 517.6 ps as the largest delay from ``rst_n`` to the core's gated outputs, where the record's own table gave 519.9 ps to ``stq_valid``, and the pending row quoted release 1.2's delay to ``cfg_ack``. The figures now come from the final database of release 1.4 and name the port and the run.
+     - minor
+     - reading only
+   * - ``cfg_rst_n`` pulses of 0.05 to 25 ns at six phases to ``cfg_clk`` under a held read. No fault found. No edge and no instant showed ``cfg_ack`` low with ``cfg_rdata`` nonzero on the patched RTL, and the read was served again after 10 to 13 edges.
+     - none
+     - bench run rdata_reset
+   * - The NOR2 gates' polarity and test mode. No fault found. Each gate takes its register's QN and the reset asserted high, so it gives the value gated by the synchronized reset. With ``test_mode`` high the reset net follows the pin through the bypass, as in the RTL, and each QN keeps its scan load.
+     - none
+     - equiv, ``make scan-sim``
+   * - The core reset buffers. No fault found. The three AND2s take the buffer of ``core_rst_n`` and the two NOR2s that of the reset asserted high, the same polarities as before.
+     - none
+     - equiv, sign-off slack in func and mbist
+   * - The moved hold waiver. No fault found. func, mbist and the flow's SDC waive the crossing's hold and shift times it, and nothing is waived twice. The hold buffers cost no setup in shift or func.
+     - none
+     - sign-off slack and exceptions of ``dxu_eco3``
