@@ -42,7 +42,9 @@ proc port_slack {port min_max} {
       error "[get_full_name $port] reaches $::straight_limit outputs or more, which hide its registers"
     }
   } else {
-    set ends [find_timing_paths -to $port -path_delay $min_max -group_path_count 1]
+    # Only clocked launches: the resets reach their gated outputs unclocked,
+    # through the synchronizers' clear, under a bound that no view carries
+    set ends [find_timing_paths -from [all_clocks] -to $port -path_delay $min_max -group_path_count 1]
   }
   set slack INF
   foreach end $ends {

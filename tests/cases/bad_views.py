@@ -47,13 +47,16 @@ lib = (good / early).read_text()
 arc = re.search(r'pin\("cmp_valid"\) \{.*?timing_type : rising_edge;.*?\n      \}\n', lib, re.S)
 if not arc:
     sys.exit(f"{early} has no clock-to-output arc on cmp_valid")
-tables = re.findall(r" *cell_(?:rise|fall)\(\w+\) \{\n.*?\n.*?\n *\}\n", arc.group(0))
+# From release 1.4 the pin also has the reset's combinational arc ahead of
+# its clock-to-output, so the tables are taken from the rising_edge group alone
+group = arc.group(0)[arc.group(0).rindex("timing()", 0, arc.group(0).index("timing_type : rising_edge")):]
+tables = re.findall(r" *cell_(?:rise|fall)\(\w+\) \{\n.*?\n.*?\n *\}\n", group)
 if len(tables) != 2:
     sys.exit(f"the clock-to-output of cmp_valid in {early} has {len(tables)} delay tables, not two")
-output = arc.group(0)
+output = group
 for table in tables:
     output = shifted(output, table, 1, 20.0)
-(bad / early).write_text(lib.replace(arc.group(0), output))
+(bad / early).write_text(lib.replace(group, output))
 
 print(f"views with cfg_ack moved 0.48 um, the setup of fil_valid 20 ps short in {late}"
       f" and the clock-to-output of cmp_valid 20 ps late in {early} written to {bad}")
