@@ -168,7 +168,7 @@ Each clock domain has its own active-low reset. ``rst_n`` resets the core domain
 - At power-up, assert both resets while the clocks start. Assertion needs no clock edge.
 - Release them in either order, with the clocks running. The synchronizer of each domain releases its logic two edges of its clock after the pin rises.
 - ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
-- Every ready and valid output of a domain, and the register port's read data, fall as soon as the domain's reset asserts, without a clock edge: at most 517.6 ps after ``rst_n`` at SS for the core's outputs and 458.5 ps after ``cfg_rst_n`` for ``cfg_ack`` and ``cfg_rdata`` (ECO 3's timing of release 1.4's database, ``runs/eco3.rst``). An edge within that delay can still see a ready or valid high.
+- Every ready and valid output of a domain, and the register port's read data, fall as soon as the domain's reset asserts, without a clock edge: at most 519.9 ps after ``rst_n`` at SS for the core's outputs (``stq_valid``) and 510.0 ps after ``cfg_rst_n`` for ``cfg_ack``, with every ``cfg_rdata`` bit at least 51.2 ps earlier (the timing of release 1.4's final database and ``make reset-order ECO=eco3``, ``runs/eco3.rst``). An edge within that delay can still see a ready or valid high.
 - A ``rst_n`` pulse must last at least two ``cfg_clk`` periods, so that a register-port handshake caught by it ends as the interface specifies.
 - With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets like data inputs.
 
@@ -290,7 +290,7 @@ The views leave out:
 - The input transition. The arcs are timed from undriven pins and do not change with the slew that the top's drivers give.
 - ``test_mode``. Case analysis holds it at 0 in func and at 1 in shift, so it has no arc in any view, and the top must hold it steady within a mode.
 - The mbist mode, which has no view. BIST paths need flat timing.
-- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. In ECO 3's timing of release 1.4's database the bound leaves at least 68.4 ps at SS on the core's gated outputs, with their budgets counted, and the top can treat both pins as asynchronous inputs in func.
+- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. From release 1.4 they also carry each reset's fall arc through its synchronizer's clear to the outputs that it gates (``rst_n`` to ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid``, ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata[15:0]``). The timer gives those paths as late paths only, so the early views carry the late values there. ``make check-views`` does not time these arcs either. In the timing of release 1.4's final database the bound leaves at least 68.4 ps at SS on the core's gated outputs (``iss_ready[1]``), with their budgets counted. The top can treat both pins as asynchronous inputs in func.
 - Ports with no timing in func. ``cfg_rdata[31:16]`` and ``stq_mask[0]`` are driven by constants, and ``cfg_wdata[31:4]`` drive nothing, since no register takes more than the low four bits of a write (see Camaqua-DXU interface, section Register port).
 
 ``make check-views`` holds the views to the design (see Checks).
@@ -328,7 +328,7 @@ The block has full scan in eight chains, stitched after global placement along t
      - even
 
 - ``test_mode`` must be 1 throughout scan test. It bypasses both reset synchronizers, whose four flops stay off the chains.
-- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode, the register port's paths from ``cfg_clk`` to ``clk`` registers included. Release 1.3 misses hold on those 12 paths by up to 101.8 ps at FF and 148.6 ps at SS (ECO 3's timing of its extracted database), so there a capture that pulses both clocks together can corrupt them.
+- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode, the register port's paths from ``cfg_clk`` to ``clk`` registers included. Release 1.3 misses hold on those 12 paths by up to 101.8 ps at FF and 148.6 ps at SS (its sign-off timing under the present constraints), so there a capture that pulses both clocks together can corrupt them. Release 1.4 buffers them and holds them at +8.7 ps or more at FF.
 - The 13 clock gates are ``ICGx*_ASAP7_75t_R`` cells with their test enable on ``scan_en``, so every gated flop shifts. In capture, with ``scan_en`` at 0, each gate follows its functional enable.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 
@@ -525,9 +525,15 @@ For the chip team:
 Release 1.4
 -----------
 
-Release 1.4 is release 1.3 with one change at the ports: ``cfg_rdata`` is 0 from the moment ``cfg_rst_n`` falls, where release 1.3 cleared it only at the next ``cfg_clk`` edge (Camaqua-DXU interface, section Resets). It is made as ECO 3 on release 1.3's final database with new cells among the locked release cells (``runs/eco3.rst``). The same change gives the gated core outputs their own reset buffers and buffers the register port's crossing for hold in shift, which the corrected constraints time.
+Release 1.4 is release 1.3 with one change at the ports: ``cfg_rdata`` is 0 from the moment ``cfg_rst_n`` falls, and falls ahead of ``cfg_ack``, where release 1.3 cleared it only at the next ``cfg_clk`` edge (Camaqua-DXU interface, section Resets). It is made as ECO 3 on release 1.3's final database with new cells among the locked release cells (``runs/eco3.rst``). The same change gives the gated core outputs their own reset buffers and buffers the register port's crossing for hold in shift, which the corrected constraints time.
 
-Release 1.4 is not signed off (README, Status). Its final database was built and timed by the ECO's own sessions, and sign-off was not run on it.
+Release 1.4 is not signed off (README, Status). Sign-off of its final database passes every check but slack, whose only misses are the bound from ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata[15:0]``, which no layout can meet under the register port's 4 ns output budget. For the top:
+
+- The pins, the outline, the bumps and the grid are release 1.3's, and the pin table is unchanged.
+- The masks that changed are the base layers, M1 to M6 and V1 to V5, and M7 and V6 on one net of the core reset. M8, M9, V7 and V8 are release 1.3's.
+- 131 cells were added and 16 removed among release 1.3's cells, none of which moved, and no spare cell was used, so the spare table of release 1.3 stands.
+- Hold at FF is +8.6 ps in shift, on the register port's crossing, and +10.0 ps in func and mbist. The virus power and the IR drop are release 1.3's to the figure given (47.96 mW, VDD 2.20%, VSS 2.17%).
+- The func Liberty views now carry the resets' fall arcs (see Liberty views). ``make check-views ECO=eco3`` holds the views to release 1.4's database.
 
 Known limits
 ------------
@@ -535,6 +541,6 @@ Known limits
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
-- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode. Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
+- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode, and in release 1.4 +8.6 ps on the register port's crossing in shift. Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
 - Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``), and the same draws did so on release 1.3's GDS (``make drc-seeds ECO=eco2``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

@@ -510,7 +510,7 @@ Each domain has its own reset, ``rst_n`` for the core and ``cfg_rst_n`` for the 
    Only the ``cfg_clk`` flops of the register port are cleared. ``cfg_ack`` and ``cfg_rdata`` fall to 0 at once and ``cfg_req`` is ignored while the reset is asserted. The registers keep their values and the core's traffic goes on.
 
 A transfer caught by ``rst_n``
-   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the pin's buffers, the synchronizer's clear, the reset's buffers and the output gate. Sign-off bounds it by one core period with each output's budget counted, and ECO 3's timing of release 1.4's database measured at most 517.6 ps at SS, to ``iss_ready[1]``. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
+   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the pin's buffers, the synchronizer's clear, the reset's buffers and the output gate. Sign-off bounds it by one core period with each output's budget counted. In the timing of release 1.4's final database at SS (``runs/eco3.rst``) it takes up to 519.9 ps (``stq_valid``), and the tightest output, ``iss_ready[1]``, takes 517.6 ps against 586.0 ps, +68.4 ps. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
 
 A register-port handshake caught by ``rst_n``
    A request that arrives during the reset waits, and the core serves it after the release. A request that the core has served but the requester has not yet withdrawn is served again after the release, because the core's record of it is cleared while the synchronized request is still high. ``cfg_ack`` falls and rises again in that case, a write is repeated and a read returns the value after reset.
@@ -828,6 +828,7 @@ Release 1.4
 Release 1.4 is release 1.3 with ``cfg_rdata`` gated by the register-port reset and with two sets of paths timed that the constraints had left out (Timing). The change adds cells, so unlike release 1.3 it is not metal-only:
 
 - Each inverter from a ``cfg_rdata[15:0]`` register's QN becomes NOR2 of that QN and the register-port reset asserted high, which a new buffer takes from the net of ``cfg_ack``'s gate.
+- ``cfg_ack``'s gate takes that reset from two further buffers behind the read data's buffer, so that every read-data bit falls ahead of ``cfg_ack`` when ``cfg_rst_n`` asserts (Camaqua-DXU interface, section Resets).
 - The gates of ``iss_ready[1:0]``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` take the core reset from two new buffers at the roots of its tree, the OAI21 that gives ``core_rst_n`` and the OA21 that gives the reset asserted high, instead of from its leaves. Through the leaves ``rst_n`` reached ``iss_ready[1]`` 93.1 ps after the bound at SS.
 - Hold buffers on the 12 paths from ``cfg_clk`` to ``clk`` registers of the register port's crossing, which shift times for hold.
 

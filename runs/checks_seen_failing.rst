@@ -42,6 +42,9 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``drc_neighbours`` in ``flow/eco_wires.tcl``, the reading of the router's check in ECO 2's splice session
      - ``tests/cases/eco_neighbour_reports.tcl``: seven planted reports on ECO 2's database, a new marker beside a held signal net, the same marker in release 1.2's report, new markers beside a clock net, between spliced nets only and with no spliced net, an unparsed line, and a marker without its sources
      - the held net named; the marker counted as release 1.2's; three markers returned as not curable (the splice session then stops); ``unparsed line`` and ``a marker without its sources`` errors. Seen at 9c9e96d. The stage's stop on a marker that no release cures was also seen on the real database, before release 1.2's markers were written apart: ``markers that no release can cure: Corner Spacing between spliced nets only, net:_23627_ net:_23694_``
+   * - ``scripts/reset_order.tcl`` (``make reset-order ECO=eco3``)
+     - ECO 3's first final database (commit 045ca23), in which ``cfg_ack``'s gate took the register-port reset ahead of the read-data gates' buffer
+     - ``FAIL func slow: cfg_ack falls -74.3 ps after cfg_rdata[0], less than 10.0 ps`` and the same in mbist, -34.9 ps at FF, ``RESET ORDER CHECK FAILED``, exit 1 in all four sessions
 
 ``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the three cases of the held routing on the ECO's build, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
 

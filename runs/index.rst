@@ -266,15 +266,24 @@ Runs
      - 0
      - 0 router markers; 0 DRC violations (all 168 windows with layout, ``make drc-seeds ECO=eco2``)
      - 6,070 (8,410 with macros)
-   * - `ECO 3 <eco3.rst>`_
+   * - `ECO 3 <eco3.rst>`_, first database
      - 045ca23
-     - base-layer ECO on release 1.3's database: 129 cells added, 16 removed, held routing clean in four rounds; not signed off
-     - reset bound +68.4 (own timing)
+     - base-layer ECO on release 1.3's database: 129 cells added, 16 removed, held routing clean in four rounds; sign-off OPEN on the ``cfg_rst_n`` bound, ``cfg_ack`` falling ahead of ``cfg_rdata`` (``make reset-order`` fails)
+     - +68.4 but the ``cfg_rst_n`` bound, -3282.5
      -
      - +8.7 (FF, shift crossing)
      - 0
-     - 0 router markers
-     - not measured
+     - 0 router markers; sign-off routing and drc pass
+     - 6,079.1 (sign-off)
+   * - `ECO 3 <eco3.rst>`_, release 1.4
+     - d41996c
+     - the same with ``cfg_ack`` behind two more buffers: 131 cells added, 16 removed, clean in four rounds; SIGNOFF OPEN at ``dxu_eco3``, only the ``cfg_rst_n`` bound open, every project check passes
+     - +68.4 but the ``cfg_rst_n`` bound, -3334.0
+     -
+     - +8.6 (FF, shift crossing)
+     - 0
+     - 0 router markers; sign-off routing, drc and frozen pass
+     - 6,079.1 (sign-off)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

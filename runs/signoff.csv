@@ -56,3 +56,22 @@ dxu_eco2,setup_slack_ns,0.052031
 dxu_eco2,synth_cells,40539
 dxu_eco2,timed_endpoints,42977
 dxu_eco2,wire_length_um,343447
+dxu_eco3,bench_add_interval_cycles,1
+dxu_eco3,bench_add_latency_cycles,8
+dxu_eco3,bench_mul_busy_cycles,24
+dxu_eco3,bench_virus_cycles,20000
+dxu_eco3,bench_virus_end_ns,24067.4
+dxu_eco3,bench_virus_start_ns,547.428
+dxu_eco3,cell_area_um2,6079.1
+dxu_eco3,core_area_um2,17854.7
+dxu_eco3,die_area_um2,18453
+dxu_eco3,excepted_endpoints,2477
+dxu_eco3,exceptions,17
+dxu_eco3,hold_slack_ns,0.008632
+dxu_eco3,max_delays_ns,1.176
+dxu_eco3,period_ns,1.176
+dxu_eco3,power_mw,47.958
+dxu_eco3,setup_slack_ns,-3.33405
+dxu_eco3,synth_cells,41569
+dxu_eco3,timed_endpoints,42977
+dxu_eco3,wire_length_um,343717

@@ -4,11 +4,13 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 ![Routed layout](runs/routed.png)
 
-The picture is release 1.3's routed database, ECO 2 on release 1.2 (`make picture ECO=eco2`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
+The picture is release 1.4's routed database, ECO 3 on release 1.3 (`make picture ECO=eco3`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.4 is not signed off. It is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. Under these corrected constraints releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs by up to 93.1 ps at SS and the crossing's hold in shift by up to 101.8 ps at FF, so they are not signed off either; their configurations were not run again. ECO 3's final database was built (`make ECO=eco3 build/eco3/flow/6_final.odb` at 045ca23): 129 cells added and 16 removed, 193 nets differ from release 1.3, on M1 to M7 (one net on M7, so `[frozen] layers` of `signoff/dxu_eco3.toml`, which holds M7, will fail until that net is traced), the held routing clean after four rounds. Its own timing on the extracted database gives +68.4 ps at SS on the reset bound to the core's outputs and +8.7 ps at FF on the crossing's hold in shift, and the clock check passes (bank B1 24.6 ps before the mean at SS). `signoff run signoff/dxu_eco3.toml` has not been run on it.
+**Status.** Release 1.4 is not signed off. It is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is and falls ahead of it, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. `signoff run signoff/dxu_eco3.toml` on ECO 3's final database at d41996c gives SIGNOFF OPEN: every check passes but slack, whose only misses are the bound from `cfg_rst_n` to `cfg_ack` and `cfg_rdata[15:0]` in func and mbist. That bound cannot be met by any layout, since the register port's 4 ns output budget alone exceeds the locked one-period bound, and it stands open in `signoff/pending` (Open items). The bound from `rst_n` to the core's gated outputs is met with +68.4 ps at SS, and the crossing's hold in shift with +8.6 ps at FF. Every project check passes on that database, `make reset-order ECO=eco3` included. It was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff` from an empty one, and `--release` was not run.
 
-Release 1.3 was signed off under the constraints before 30f7d7c. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
+Under the present constraints releases 1.2 and 1.3 are not signed off either. `signoff run --only slack` on `dxu` and `dxu_eco2` gives the same `cfg_rst_n` miss, the bound from `rst_n` to the core's gated outputs missed by up to 93.2 ps at SS, and the crossing's hold in shift missed by up to 101.8 ps at FF.
+
+Release 1.3 was signed off under the constraints before 30f7d7c, which time the three items above. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -18,25 +20,28 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +52.0 ps at SS in func and mbist (release 1.2: +53.9), +1000.3 ps in shift; hold +10.0 ps at FF in every mode | release 1.3 run |
-| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 40,539 synthesized from the patched RTL (release 1.2: 40,520); 46,025 standard cells after port buffers, tie cells, spares, the tree and repair, none added by ECO 2 | release 1.3 run |
-| hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,409, 43 on scan links (release 1.1: 6,410 and 4,909) | release 1.3 run, `make hold-buffers` |
-| spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; 19.1 um at release 1.2; after ECO 2's 12 spares, up to 31.0 um to the spares left (`doc/integration_spares.rst`) | release 1.2 and 1.3 runs, `make floorplan-final` |
-| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.3 run |
-| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.3 run |
-| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.3 run |
-| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 47.96 mW at TT (release 1.1: 48.40 mW) | bench `virus`, sign-off power, release 1.3 run |
-| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.3 run, sign-off ir and `make ir-maps` |
-| SLVT share | at most 28% of cells | 15.2% of 46,025 standard cells | release 1.3 run, `make slvt` |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +68.4 ps at SS in func and mbist (the bound from `rst_n` to `iss_ready[1]`; release 1.3: +52.0 ps before the bound timed the synchronizer's clear), but the bound from `cfg_rst_n` to the register port's outputs, -3334.0 ps against a required time of -2824 ps (open); hold +8.6 ps at FF in shift (the register port's crossing), +10.0 ps in func and mbist | release 1.4 run |
+| cells | about 50,000 (estimate); sign-off ceiling 100,050 | 41,569 synthesized from the patched RTL (release 1.3: 40,539); 46,140 standard cells after port buffers, tie cells, spares, the tree, repair and ECO 3's 131 cells less 16 | release 1.4 run |
+| hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,519, 43 on scan links (release 1.3: 1,409; release 1.1: 6,410 and 4,909) | release 1.4 run, `make hold-buffers` |
+| spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; 19.1 um at release 1.2; after ECO 2's 12 spares, up to 31.0 um to the spares left (`doc/integration_spares.rst`); ECO 3 used none | release 1.2, 1.3 and 1.4 runs, `make floorplan-final` |
+| add rate | one add per cycle | 1.0 cycle per add | bench `add_stream`, release 1.4 run |
+| add latency | at most 10 cycles | 8 cycles | bench `add_latency`, release 1.4 run |
+| multiply | 8 + ceil(31/d), 24 at d = 2 | 24 cycles | bench `mul_div`, release 1.4 run |
+| power virus | 20,000 cycles | 20,000 cycles on the final netlist, 47.96 mW at TT (release 1.1: 48.40 mW) | bench `virus`, sign-off power, release 1.4 run |
+| IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.4 run, sign-off ir and `make ir-maps` |
+| SLVT share | at most 28% of cells | 15.1% of 46,140 standard cells | release 1.4 run, `make slvt` |
 | utilization | 53% of the L-shaped core | 52.9% at floorplan; 57.5% routed (cells and macros over the L-shaped core) | release 1.2 run, floorplan log and `make floorplan-final` |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7, and ECO 2 changed M1 to M6 and V1 to V5 only; no router marker, open or short; no DRC violation in any of the die's 168 windows with layout | release 1.3 run, sign-off routing, drc and frozen, `make drc-seeds ECO=eco2` |
-| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.3 run, sign-off gatesim |
-| scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.3 run, `make scan-sim` |
-| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event`, release 1.3 run |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; ECO 3 changed M1 to M6 and V1 to V5, and M7 and V6 on one net; no router marker, open or short; sign-off's DRC passes on its default draw of 40 windows | release 1.4 run, sign-off routing, drc and frozen |
+| memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.4 run, sign-off gatesim |
+| scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.4 run, `make scan-sim` |
+| counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event,counter_resets,rdata_reset`, release 1.4 run |
+| register-port reset | `cfg_rdata` 0 while `cfg_ack` is low, from the moment `cfg_rst_n` falls | on the RTL and the final netlist; in the layout every read-data bit falls at least 51.2 ps (SS) and 25.9 ps (FF) ahead of `cfg_ack` | bench `rdata_reset`, `make reset-order ECO=eco3`, release 1.4 run |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.4 run is `signoff run signoff/dxu_eco3.toml` and the project checks on ECO 3's final database at commit d41996c (`runs/eco3.rst`). The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
+
+`make handoff ECO=eco3` collects release 1.4's hand-off in `build/eco3/handoff`, with the same files as release 1.2's below, made from release 1.4's database and the patched RTL's virus run (`make virus ECO=eco3`); `make check-views ECO=eco3` holds its views to that database, and passed on it. Its func views also carry the resets' fall arcs to the outputs that they gate (integration notes, Liberty views).
 
 `make handoff ECO=eco2` collects release 1.3's hand-off in `build/eco2/handoff`, with the same files as release 1.2's below, made from release 1.3's database; `make check-views ECO=eco2` holds its views to that database.
 
@@ -67,6 +72,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make eco-build ECO=NAME` | an ECO on the release's final database, or on the final database of the ECO that `ECO_BASE_NAME` names (ECO 3 on ECO 2): applies the base's patches and `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, runs `flow/NAME.tcl` on the database, and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. ECO 2 is metal-only on release 1.2's spare cells, ECO 3 places new cells among release 1.3's locked cells. The nets that the script touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`); a held net that the scratch router leaves a marker against is routed again from no wires with the change (`scripts/eco_scratch_neighbours.py`). The wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); the router's own check then runs on the whole database, and each held neighbour that a new marker names is released and the change routed again, round by round, until the check finds only the start database's own markers; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release. Release 1.1's ECO, which copied the changed registers' fan-in cones into release 1.0's database (`flow/eco_patch_nets.tcl`, `scripts/eco_cones.py`, `flow/eco_patch.tcl`), is no longer part of the build; it runs at commit 46610ea |
+| `make reset-order ECO=eco3` | the fall of `cfg_ack` and of each `cfg_rdata` bit from `cfg_rst_n` in func and mbist at both corners, every read-data bit at least 10 ps ahead of `cfg_ack`; `make signoff-eco ECO=eco3` runs it with the other project checks |
 | `make eco-timing ECO=NAME` | worst setup and hold through each net that a metal-only ECO routed, and to each scan input that such a net drives, in each mode at both corners |
 | `make eco-layers ECO=NAME` | every net whose wires differ between the release's and the ECO's final database, with its layers before and after and the layers whose shapes changed |
 | `make eco-held-faults ECO=NAME` | the held routing's planted faults: a spliced net with a moved point fails the comparison, a net to route that still has wires stops the scratch session, and the reading of the router's check handles seven planted reports |
@@ -100,13 +106,14 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 `signoff/pending` lists what the corrected constraints show, with its figures:
 
-- The bound from `cfg_rst_n` through its synchronizer's clear to `cfg_ack` and `cfg_rdata` cannot be met in any release. The register port's outputs carry the specification's 4 ns budget on `cfg_clk`, and the locked limits hold every `set_max_delay` to one core period, 1.176 ns, so the required time is -2824 ps however fast the path (375.0 ps from the pin to `cfg_ack` at SS in release 1.2's final timing).
-- Releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs (up to 93.1 ps at SS) and the crossing's hold in shift (up to 101.8 ps at FF). Release 1.4 mends both. The configurations `dxu` and `dxu_eco2` were not run under the new constraints, so the item names of their rows follow sign-off's naming and are not yet confirmed by a run.
+- The bound from `cfg_rst_n` through its synchronizer's clear to `cfg_ack` and `cfg_rdata[15:0]` cannot be met in any release. The register port's outputs carry the specification's 4 ns budget on `cfg_clk`, and the locked limits hold every `set_max_delay` to one core period, 1.176 ns, so the required time is -2824 ps however fast the path (510.0 ps from the pin to `cfg_ack` at SS in release 1.4). We take this as a limit that misstates the requirement for an asynchronous reset's path to an output, and changed neither the limits nor the constraints. Sign-off names its misses by mode and corner only, so the open rows `output_setup/func/*` and `output_setup/mbist/*` would also cover a miss on another output. In release 1.4 sign-off counts 17 of 194 output endpoints missing, exactly the 17 ports that the bound reaches, so no other output misses; a larger count means another miss.
+- Releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs (up to 93.2 ps at SS) and the crossing's hold in shift (up to 101.8 ps at FF), by `signoff run --only slack` on `dxu` and `dxu_eco2`. Release 1.4 mends both. Their other checks were not run again under the present constraints.
 
 What ECO 3 left open, and what sign-off does not judge or judges only in part:
 
-- The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, two clock leaves among them (`runs/eco3.rst`).
-- ECO 3 had no independent review in the design review, and release 1.4's views, hand-off and `--release` runs were not made.
+- The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, one clock leaf among them (`runs/eco3.rst`).
+- Release 1.4 was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff`, and its `--release` runs, whose bar fails on an open item, were not run. `make drc-seeds ECO=eco3` was not run.
+- The hold of the register port's crossing in shift is +8.6 ps at FF, below the 10 ps margin that the ECO's repair aimed at on its estimated wires.
 
 - DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - Release 1.3's clean run is one `make signoff` of 9c9e96d whose ECO part was run again in the same build folder after the kernel stopped it for memory (run record Release 1.3). The router's check in the ECO stage takes about 45 GB, so nothing else may run beside that stage on this machine's 47 GB.
