@@ -194,4 +194,4 @@ Before and after
 Not run
 -------
 
-Release 1.4 is not signed off, since the bound from ``cfg_rst_n`` to the register port's outputs cannot be met under the locked limits (``signoff/pending``). ``signoff run --release`` was not run, since it fails on an open item. No clean ``make signoff`` of the release commit from an empty build folder was run: the second ECO stage started from release 1.3's database of the first build, and sign-off and the project checks ran on its result in the same build folder. ``make drc-seeds ECO=eco3`` was not run, so sign-off's DRC judged its default draw of 40 windows only. ``dxu`` and ``dxu_eco2`` were run for slack alone.
+Release 1.4 is not signed off, since the bound from ``cfg_rst_n`` to the register port's outputs cannot be met under the locked limits (``signoff/pending``). ``signoff run --release`` was not run, since it fails on an open item. No clean ``make signoff`` of the release commit from an empty build folder was run: the second ECO stage started from release 1.3's database of the first build, and sign-off and the project checks ran on its result in the same build folder. ``make drc-seeds ECO=eco3`` at commit ea93866 was stopped for time after 9 of its 15 draws (the default and seeds 98345, 127941, 18117, 4303, 143013, 84, 13314 and 86974). Each of the 9 passed drc, and together they judged 151 of the 168 windows with layout; the 17 others (0/1 0/8 0/10 1/8 3/3 3/9 3/10 8/0 8/3 9/0 9/4 10/4 11/0 14/5 15/4 15/5 17/5 by ``scripts/drc_windows.py --cover``) were not judged on release 1.4's GDS. ``dxu`` and ``dxu_eco2`` were run for slack alone.

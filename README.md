@@ -31,7 +31,7 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 | IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.4 run, sign-off ir and `make ir-maps` |
 | SLVT share | at most 28% of cells | 15.1% of 46,140 standard cells | release 1.4 run, `make slvt` |
 | utilization | 53% of the L-shaped core | 52.9% at floorplan; 57.5% routed (cells and macros over the L-shaped core) | release 1.2 run, floorplan log and `make floorplan-final` |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; ECO 3 changed M1 to M6 and V1 to V5, and M7 and V6 on one net; no router marker, open or short; sign-off's DRC passes on its default draw of 40 windows | release 1.4 run, sign-off routing, drc and frozen |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; ECO 3 changed M1 to M6 and V1 to V5, and M7 and V6 on one net; no router marker, open or short; sign-off's DRC passes on its default draw, and 9 draws judged 151 of the 168 windows with layout with no violation | release 1.4 run, sign-off routing, drc and frozen |
 | memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.4 run, sign-off gatesim |
 | scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.4 run, `make scan-sim` |
 | counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event,counter_resets,rdata_reset`, release 1.4 run |
@@ -112,7 +112,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 What ECO 3 left open, and what sign-off does not judge or judges only in part:
 
 - The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, one clock leaf among them (`runs/eco3.rst`).
-- Release 1.4 was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff`, and its `--release` runs, whose bar fails on an open item, were not run. `make drc-seeds ECO=eco3` was not run.
+- Release 1.4 was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff`, and its `--release` runs, whose bar fails on an open item, were not run. `make drc-seeds ECO=eco3` was stopped for time after 9 of its 15 draws, which passed and judged 151 of the 168 windows with layout (`runs/eco3.rst`).
 - The hold of the register port's crossing in shift is +8.6 ps at FF, below the 10 ps margin that the ECO's repair aimed at on its estimated wires.
 
 - DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
