@@ -461,8 +461,9 @@ clock-skew-fault:
 
 # RESET ORDER
 # cfg_ack and cfg_rdata[15:0] falling from cfg_rst_n in func and mbist at both
-# corners, each read-data bit at least 10 ps ahead of cfg_ack. Release 1.4
-# gates cfg_rdata, so the check runs on ECO 3 and later.
+# corners, each within one core period from pin to pin and each read-data bit
+# at least 10 ps ahead of cfg_ack. Release 1.4 gates cfg_rdata, so the check
+# runs on ECO 3 and later.
 ORDER_DB ?= $(BUILD)/6_final.odb
 ORDER_SPEF ?= $(BUILD)/6_final.spef
 ORDER_OUT := $(CHECK_OUT)/reset_order
@@ -475,6 +476,18 @@ reset-order:
 	  grep -E '^(FAIL|RESET ORDER|func|mbist)' $(ORDER_OUT)/$${mode}_$$corner.log | grep -v '^[a-z]* *[a-z]* *cfg_rdata' || status=1; \
 	  grep -q '^RESET ORDER CHECK PASSED' $(ORDER_OUT)/$${mode}_$$corner.log || status=1; \
 	done; done; exit $$status
+
+# ... and on a copy of ORDER_DB with 24 delay cells ahead of cfg_ack's output
+# buffer, in func at SS
+.PHONY: reset-order-fault
+reset-order-fault:
+	mkdir -p $(ORDER_OUT)/fault
+	ORDER_DB=$(ORDER_DB) BAD_DB=$(ORDER_OUT)/fault/bad.odb $(RUN_ENV) $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	  tests/cases/slow_cfg_ack_reset.tcl > $(ORDER_OUT)/fault/plant.log 2>&1
+	if DXU_MODE=func DXU_CORNER=slow ORDER_DB=$(ORDER_OUT)/fault/bad.odb ORDER_SPEF=$(ORDER_SPEF) $(RUN_ENV) \
+	  $(OPENROAD) -threads 2 -no_init -no_splash -exit scripts/reset_order.tcl > $(ORDER_OUT)/fault/check.log 2>&1; then \
+	  echo "reset-order passed a database with cfg_ack's fall delayed by 24 cells"; exit 1; fi
+	grep '^FAIL cfg_ack falls .* above the bound' $(ORDER_OUT)/fault/check.log
 
 # HOLD BUFFERS
 # Hold buffers in all and on scan links, counted on the final database at FF

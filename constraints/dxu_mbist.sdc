@@ -35,3 +35,9 @@ set sta_preset_clear_arcs_enabled 1
 set reset_inputs [get_ports {rst_n cfg_rst_n}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
+
+# The fall of cfg_ack and cfg_rdata that cfg_rst_n causes is launched by no
+# cfg_clk edge, so the register port's output budget means nothing on it and
+# the bound above would subtract it. make reset-order holds each of these
+# paths to one core period from pin to pin instead.
+set_false_path -setup -from [get_ports cfg_rst_n] -fall_to [get_ports {cfg_ack cfg_rdata[*]}]

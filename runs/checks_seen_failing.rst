@@ -45,7 +45,10 @@ Every check that the project writes was run once on a bad input, to show that it
    * - ``scripts/reset_order.tcl`` (``make reset-order ECO=eco3``)
      - ECO 3's first final database (commit 045ca23), in which ``cfg_ack``'s gate took the register-port reset ahead of the read-data gates' buffer
      - ``FAIL func slow: cfg_ack falls -74.3 ps after cfg_rdata[0], less than 10.0 ps`` and the same in mbist, -34.9 ps at FF, ``RESET ORDER CHECK FAILED``, exit 1 in all four sessions
+   * - the same check's bound of one core period (``make reset-order-fault ECO=eco3``)
+     - ``tests/cases/slow_cfg_ack_reset.tcl``: release 1.4's final database with 24 delay cells ahead of ``cfg_ack``'s output buffer, timed in func at SS
+     - ``FAIL cfg_ack falls 3160.2 ps after cfg_rst_n, above the bound of 1176.0 ps`` and ``RESET ORDER CHECK FAILED: 1 faults``, exit 1
 
-``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the three cases of the held routing on the ECO's build, and ``make clock-skew-fault`` the clock case on any database with a clock tree, since CI stops before the tree is built.
+``make flow-faults`` repeats the floorplan and flow cases on every CI run. ``make virus-fault`` repeats the virus case, ``make eco-held-faults ECO=eco2`` the three cases of the held routing on the ECO's build, ``make clock-skew-fault`` the clock case on any database with a clock tree, and ``make reset-order-fault ECO=eco3`` the reset case on release 1.4's database, since CI stops before the tree is built.
 
 The bench is held to its own standard by the sign-off command's mutants: at commit 59147aa it caught 30 of 30 mutants over all modules and 19 of 20 in control logic. The one survivor is ``u_mbist.wait_count[1]`` stuck at 0 in ``rtl/dxu_mbist.sv``, which shortens the MBIST engine's settle and tail waits. No top-level run sees it, because every planted fault is found long before the final reads. The engine's unit bench run ``mbist_last`` plants a miscompare on the final read and catches it. An earlier survivor, the ``test_mode`` branch of the reset synchronizer, is now caught by the ``resets`` run, which releases the core reset with ``test_mode`` high.

@@ -12,6 +12,12 @@ read_sdc_checked [file join $root constraints dxu_$mode.sdc]
 set_propagated_clock [all_clocks]
 set corner [dict keys $corners]
 
+# The mode's constraints take these paths out of the reset bound, since the
+# port's output budget would count on them. Here they are timed again,
+# against one core period at the pins.
+unset_path_exceptions -setup -from [get_ports cfg_rst_n] -fall_to [get_ports {cfg_ack cfg_rdata[*]}]
+set bound [sta::time_sta_ui [[sta::find_clock clk] period]]
+
 # ARRIVALS FROM THE REGISTER-PORT RESET
 # cfg_rdata must read 0 at any cfg_clk edge at which cfg_ack is low, so each
 # read-data bit must fall ahead of cfg_ack when cfg_rst_n asserts. The timer
@@ -27,7 +33,12 @@ proc fall_arrival {port} {
     incr ::failures
     return ""
   }
-  return [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+  set arrival [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+  if {$arrival > $::bound} {
+    puts [format "FAIL %s falls %.1f ps after cfg_rst_n, above the bound of %.1f ps" $port $arrival $::bound]
+    incr ::failures
+  }
+  return $arrival
 }
 
 set ack [fall_arrival cfg_ack]
@@ -47,6 +58,8 @@ if {$ack ne ""} {
   puts [format "%-5s %-5s %-14s %8.1f ps" $mode $corner cfg_ack $ack]
 }
 if {$ack ne "" && $latest ne ""} {
+  puts [format "%s %s: the latest fall, %.1f ps, leaves %.1f ps of the bound of %.1f ps" $mode $corner \
+    [expr {max($ack, $latest)}] [expr {$bound - max($ack, $latest)}] $bound]
   set lead [expr {$ack - $latest}]
   if {$lead < $margin} {
     puts [format "FAIL %s %s: cfg_ack falls %.1f ps after %s, less than %.1f ps" $mode $corner $lead $latest_port $margin]
