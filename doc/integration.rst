@@ -168,11 +168,13 @@ Each clock domain has its own active-low reset. ``rst_n`` resets the core domain
 - At power-up, assert both resets while the clocks start. Assertion needs no clock edge.
 - Release them in either order, with the clocks running. The synchronizer of each domain releases its logic two edges of its clock after the pin rises.
 - ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The first register-port request after either release is served normally.
-- Every ready and valid output of a domain, and the register port's read data, fall as soon as the domain's reset asserts, without a clock edge: at most 519.9 ps after ``rst_n`` at SS for the core's outputs (``stq_valid``) and 510.0 ps after ``cfg_rst_n`` for ``cfg_ack``, with every ``cfg_rdata`` bit at least 51.2 ps earlier (the timing of release 1.4's final database and ``make reset-order ECO=eco3``, ``runs/eco3.rst``). An edge within that delay can still see a ready or valid high.
+- Every ready and valid output of a domain, and the register port's read data, fall as soon as the domain's reset asserts, without a clock edge, after the delays given below. An edge within that delay can still see a ready or valid high.
 - A ``rst_n`` pulse must last at least two ``cfg_clk`` periods, so that a register-port handshake caught by it ends as the interface specifies.
 - With ``test_mode`` high the synchronizers are bypassed and the tester drives both resets like data inputs.
 
-The reset pins are timed in func and mbist by a ``set_max_delay`` of one core period, through the synchronizers' clear to the gated outputs with each output's budget counted, with no hold check, and in shift as inputs on their own clocks. The register port's outputs cannot meet that bound, because their 4 ns budget alone exceeds the core period, and the miss stands open in ``signoff/pending``.
+The reset pins are timed in func and mbist by a ``set_max_delay`` of one core period through the synchronizers' clear to the gated outputs, with no hold check, and in shift as inputs on their own clocks. On the core's gated outputs the bound counts each output's budget. In the timing of release 1.4's final database at SS, ``rst_n`` reaches them in up to 519.9 ps (``stq_valid``), and the tightest, ``iss_ready[1]``, takes 517.6 ps against 586.0 ps, +68.4 ps.
+
+The fall of ``cfg_ack`` and ``cfg_rdata`` that ``cfg_rst_n`` causes is launched by no ``cfg_clk`` edge, so the register port's 4 ns output budget does not apply to it. The func and mbist SDCs take these 17 paths out of the bound with ``set_false_path -setup -from cfg_rst_n -fall_to``, and ``make reset-order`` times each of them against one core period from pin to pin, at SS and FF, in a session without that exception. In release 1.4 ``cfg_ack`` falls 510.0 ps after ``cfg_rst_n`` at SS and 250.9 ps at FF, and every ``cfg_rdata`` bit falls at least 51.2 ps ahead of it at SS and 25.9 ps at FF (``make reset-order ECO=eco3``, ``runs/release_1_4.rst``).
 
 Timing views
 ------------
@@ -290,7 +292,7 @@ The views leave out:
 - The input transition. The arcs are timed from undriven pins and do not change with the slew that the top's drivers give.
 - ``test_mode``. Case analysis holds it at 0 in func and at 1 in shift, so it has no arc in any view, and the top must hold it steady within a mode.
 - The mbist mode, which has no view. BIST paths need flat timing.
-- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. From release 1.4 they also carry each reset's fall arc through its synchronizer's clear to the outputs that it gates (``rst_n`` to ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid``, ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata[15:0]``). The timer gives those paths as late paths only, so the early views carry the late values there. ``make check-views`` does not time these arcs either. In the timing of release 1.4's final database the bound leaves at least 68.4 ps at SS on the core's gated outputs (``iss_ready[1]``), with their budgets counted. The top can treat both pins as asynchronous inputs in func.
+- The bound on the resets in func. The func SDC bounds ``rst_n`` and ``cfg_rst_n`` by ``set_max_delay`` of one core period alone, which no Liberty arc carries. The func views keep the setup arc that the timing model writes for the rising edge of each reset, which ``make check-views`` does not time, since the func SDC gives the resets no input delay. They also carry each reset's fall arc through its synchronizer's clear to the outputs that it gates (``rst_n`` to ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid``, ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata[15:0]``). The timer gives those paths as late paths only, so the early views carry the late values there. ``make check-views`` does not time these arcs either. The delays that the bound holds are given in Resets. The top can treat both pins as asynchronous inputs in func.
 - Ports with no timing in func. ``cfg_rdata[31:16]`` and ``stq_mask[0]`` are driven by constants, and ``cfg_wdata[31:4]`` drive nothing, since no register takes more than the low four bits of a write (see Camaqua-DXU interface, section Register port).
 
 ``make check-views`` holds the views to the design (see Checks).
@@ -328,7 +330,7 @@ The block has full scan in eight chains, stitched after global placement along t
      - even
 
 - ``test_mode`` must be 1 throughout scan test. It bypasses both reset synchronizers, whose four flops stay off the chains.
-- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode, the register port's paths from ``cfg_clk`` to ``clk`` registers included. Release 1.3 misses hold on those 12 paths by up to 101.8 ps at FF and 148.6 ps at SS (its sign-off timing under the present constraints), so there a capture that pulses both clocks together can corrupt them. Release 1.4 buffers them and holds them at +8.7 ps or more at FF.
+- ``scan_en`` at 1 shifts every chain. Shift runs at 10 ns on both clocks, and shift and capture are both signed off in the shift mode, the register port's 12 paths from ``cfg_clk`` to ``clk`` registers included. Their hold in shift is given in the release sections.
 - The 13 clock gates are ``ICGx*_ASAP7_75t_R`` cells with their test enable on ``scan_en``, so every gated flop shifts. In capture, with ``scan_en`` at 0, each gate follows its functional enable.
 - In functional use ``test_mode`` and ``scan_en`` must be held at 0.
 
@@ -511,7 +513,7 @@ Release 1.3
 
 Release 1.3 is release 1.2 with one change of function, made in metal only on release 1.2's spare cells (ECO 2, ``runs/eco2.rst``). A start of the memory BIST that the engine ignores, because a run is pending or running, now sets ``MBIST_CTRL[3]``, which stays set until a start is taken or ``rst_n`` is asserted (see Memory BIST). Release 1.2 ignores the same starts and reads 0 in bit 3. Nothing else that the ports show has changed.
 
-Release 1.3 is signed off (run record Release 1.3). These notes describe its final database, on which the change's nets were routed with every other net held but for neighbours that the router's check named beside the change (``runs/eco2.rst``).
+Release 1.3 was signed off under the constraints of its release (run record Release 1.3). Under the present constraints it misses two bounds, as release 1.2 does, and release 1.4 mends both (``signoff/pending``, ``runs/release_1_4.rst``). The bound from ``rst_n`` through the synchronizer's clear to the core's gated outputs misses at five outputs at SS, ``iss_ready[1]`` by 93.2 ps. Hold in shift on the register port's 12 paths from ``cfg_clk`` to ``clk`` registers misses by up to 101.8 ps at FF and 148.6 ps at SS, so a capture that pulses both clocks together can corrupt them. These notes describe its final database, on which the change's nets were routed with every other net held but for neighbours that the router's check named beside the change (``runs/eco2.rst``).
 
 For the chip team:
 
@@ -527,7 +529,7 @@ Release 1.4
 
 Release 1.4 is release 1.3 with one change at the ports: ``cfg_rdata`` is 0 from the moment ``cfg_rst_n`` falls, and falls ahead of ``cfg_ack``, where release 1.3 cleared it only at the next ``cfg_clk`` edge (Camaqua-DXU interface, section Resets). It is made as ECO 3 on release 1.3's final database with new cells among the locked release cells (``runs/eco3.rst``). The same change gives the gated core outputs their own reset buffers and buffers the register port's crossing for hold in shift, which the corrected constraints time.
 
-Release 1.4 is not signed off (README, Status). Sign-off of its final database passes every check but slack, whose only misses are the bound from ``cfg_rst_n`` to ``cfg_ack`` and ``cfg_rdata[15:0]``, which no layout can meet under the register port's 4 ns output budget. For the top:
+Sign-off of its final database passes every check, with the fall of ``cfg_ack`` and ``cfg_rdata`` from ``cfg_rst_n`` bounded at the pins (see Resets, ``runs/release_1_4.rst``). The README's Status says whether the release is signed off. For the top:
 
 - The pins, the outline, the bumps and the grid are release 1.3's, and the pin table is unchanged.
 - The masks that changed are the base layers, M1 to M6 and V1 to V5, and M7 and V6 on one net of the core reset. M8, M9, V7 and V8 are release 1.3's.
@@ -541,6 +543,6 @@ Known limits
 - The SRAM has a typical view only. Its timing carries a 10% derate in every corner, and every figure that involves an SRAM, the IR drop included, is an estimate.
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
-- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode, and in release 1.4 +8.6 ps on the register port's crossing in shift. Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
+- Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode, and in release 1.4 less on the register port's crossing in shift (see Release 1.4). Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
 - Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``), and the same draws did so on release 1.3's GDS (``make drc-seeds ECO=eco2``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

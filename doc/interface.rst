@@ -441,7 +441,7 @@ The requester cannot place a start in a given core cycle, so a start made near t
 Memory BIST
 -----------
 
-A start (a write of 1 to ``MBIST_CTRL[0]``) taken while the engine is idle makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, three cycles after the select cycle of the last accepted instruction and no sooner than four cycles after ``iss_ready``. The last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
+A start (a write of 1 to ``MBIST_CTRL[0]``) taken while the engine is idle makes a run pending. From then on ``iss_ready`` is low. Fills are still taken until both issue queues are empty, so instructions already accepted that wait for an operand can finish. Then ``fil_ready`` falls, three cycles after the last select cycle of the accepted instructions and no sooner than four cycles after ``iss_ready``. The last accepted fill is written, and the run waits until the pipeline, the multiplier, the divider and the drain queue are empty. The drain needs ``stq_ready``. Only then does the bank select switch and the run start.
 
 The run applies March C- to the ten macros in parallel, with all-zero and all-one words. Each macro has a read and a write port, so the read and the write of one element at one address take one cycle together. A macro whose read data ever differ from the expected word sets its fail bit. At the end every operand valid bit is cleared, the buffers' contents are lost, ``done`` is set, and ``iss_ready`` and ``fil_ready`` rise again. March C- is ten operations per word, 640 per macro in 384 cycles. On an idle block ``fil_ready`` falls four cycles after ``iss_ready``, stays low for 392 cycles, and rises at the same edge as ``iss_ready``.
 
@@ -451,10 +451,10 @@ Resets
 Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer.
 
 ``rst_n`` alone
-   Clears the whole core domain: the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and all registers of the register map, which return to their reset values. Instructions, fills and results in flight are lost, and no completion or store beat is sent for them. ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` fall as soon as ``rst_n`` falls, so no transfer is accepted or offered while the core is in reset. An edge that comes less than the reset-to-output delay after ``rst_n`` falls (up to 519.9 ps at SS, to ``stq_valid``, in the timing of release 1.4's final database) can still see a ready or valid high. ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The ``cfg_clk`` side of the register port is not reset.
+   Clears the whole core domain: the issue queues, every operand valid bit, the pipeline, the multiplier and divider, the drain queue, the MBIST engine and all registers of the register map, which return to their reset values. Instructions, fills and results in flight are lost, and no completion or store beat is sent for them. ``iss_ready``, ``fil_ready``, ``cmp_valid`` and ``stq_valid`` fall as soon as ``rst_n`` falls, so no transfer is accepted or offered while the core is in reset. An edge that comes less than the reset-to-output delay after ``rst_n`` falls (Camaqua-DXU integration notes, section Resets) can still see a ready or valid high. ``iss_ready`` and ``fil_ready`` are high at the fourth rising edge of ``clk`` after ``rst_n`` rises, or at the fifth when the rise falls within the synchronizer's setup and hold window of an edge. A transfer offered in the first cycle in which a ready is high is taken normally. The ``cfg_clk`` side of the register port is not reset.
 
 ``cfg_rst_n`` alone
-   Clears only the ``cfg_clk`` flops of the register port. ``cfg_ack`` and ``cfg_rdata`` are 0 from the moment ``cfg_rst_n`` falls, and ``cfg_req`` is ignored while it is asserted. In the netlist every ``cfg_rdata`` bit falls ahead of ``cfg_ack``, so an edge that sees ``cfg_ack`` low also sees ``cfg_rdata`` at 0. In release 1.4 ``cfg_ack`` falls 510.0 ps after the pin at SS, at least 51.2 ps after the last read-data bit, and 250.9 ps after it at FF, at least 25.9 ps after the last bit (``make reset-order ECO=eco3``). Release 1.3 and earlier clear ``cfg_rdata`` only at the first ``cfg_clk`` edge in reset, so a read still held when the reset falls shows its value at that edge with ``cfg_ack`` low. The registers of the register map, which live in the core domain, keep their values, and the core's traffic goes on. A handshake caught by the reset is abandoned, and a write that was under way may or may not have taken effect. The first request after the release is served normally. A pulse of any length acts so, and a request still held at the release is served as that first request.
+   Clears only the ``cfg_clk`` flops of the register port. ``cfg_ack`` and ``cfg_rdata`` are 0 from the moment ``cfg_rst_n`` falls, and ``cfg_req`` is ignored while it is asserted. In the netlist every ``cfg_rdata`` bit falls ahead of ``cfg_ack``, so an edge that sees ``cfg_ack`` low also sees ``cfg_rdata`` at 0. The delays of these falls are given in Camaqua-DXU integration notes, section Resets. The registers of the register map, which live in the core domain, keep their values, and the core's traffic goes on. A handshake caught by the reset is abandoned, and a write that was under way may or may not have taken effect. The first request after the release is served normally. A pulse of any length acts so, and a request still held at the release is served as that first request.
 
 Register access during a core reset
    A request made while ``rst_n`` is asserted is not acknowledged until the core has left reset. The access is then made and acknowledged, a read giving the value after reset.

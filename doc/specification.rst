@@ -464,7 +464,7 @@ Clocks and modes
 - In shift we leave ``scan_en`` free, so that shift, capture and the ``scan_en`` net itself are all timed. The flow's own SDC leaves it free too, so that shift paths get hold repair.
 - Func and mbist differ only in the BIST select, which is a register inside the block. Between them they time both inputs of every bank multiplexer at the core period.
 - Each crossing of the register port and each asynchronous reset input gets ``set_max_delay -ignore_clock_latency`` of one core period (1.176 ns). The bound keeps the synchronizer's settling time. In func and mbist, where ``clk`` and ``cfg_clk`` are asynchronous, the crossing and the resets also get ``set_false_path -hold``. In shift the two clocks are one test clock, so the crossing is timed for hold like any other path.
-- Each reset reaches its domain's gated outputs only through its synchronizer's asynchronous clear. OpenSTA follows preset and clear arcs only with ``sta_preset_clear_arcs_enabled`` set, and the func and mbist SDCs set it, so the one-period bound covers the path from each reset pin to those outputs, with each output's budget counted.
+- Each reset reaches its domain's gated outputs only through its synchronizer's asynchronous clear. OpenSTA follows preset and clear arcs only with ``sta_preset_clear_arcs_enabled`` set, and the func and mbist SDCs set it, so the one-period bound covers the path from each reset pin to those outputs. On the core's gated outputs the bound counts each output's budget. The fall of ``cfg_ack`` and ``cfg_rdata`` that ``cfg_rst_n`` causes is launched by no ``cfg_clk`` edge, so the register port's output budget does not apply to it. The SDCs take those 17 paths out of the bound, and ``make reset-order`` times each of them against one core period from pin to pin, at SS and FF in func and mbist. Release 1.4 meets both bounds (Camaqua-DXU integration notes, section Resets).
 
 Port budgets are external delays against the mean clock arrival at the port registers. Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
 
@@ -510,7 +510,7 @@ Each domain has its own reset, ``rst_n`` for the core and ``cfg_rst_n`` for the 
    Only the ``cfg_clk`` flops of the register port are cleared. ``cfg_ack`` and ``cfg_rdata`` fall to 0 at once and ``cfg_req`` is ignored while the reset is asserted. The registers keep their values and the core's traffic goes on.
 
 A transfer caught by ``rst_n``
-   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the pin's buffers, the synchronizer's clear, the reset's buffers and the output gate. Sign-off bounds it by one core period with each output's budget counted. In the timing of release 1.4's final database at SS (``runs/eco3.rst``) it takes up to 519.9 ps (``stq_valid``), and the tightest output, ``iss_ready[1]``, takes 517.6 ps against 586.0 ps, +68.4 ps. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
+   A transfer needs ready and valid high at an edge, and the gated outputs are low from the moment the synchronizer clears. In the netlist that fall trails the pin by the delay through the pin's buffers, the synchronizer's clear, the reset's buffers and the output gate. Sign-off bounds it by one core period with each output's budget counted, and Camaqua-DXU integration notes, section Resets, gives its delays. A reset that asserts less than that delay before an edge can still show a ready or valid high at that edge. Such a transfer counts as one made just before the reset. An issue or fill taken then is lost with the rest of the core state, and a store beat or completion sent then has already reached its receiver.
 
 A register-port handshake caught by ``rst_n``
    A request that arrives during the reset waits, and the core serves it after the release. A request that the core has served but the requester has not yet withdrawn is served again after the release, because the core's record of it is cleared while the synchronized request is still high. ``cfg_ack`` falls and rises again in that case, a write is repeated and a read returns the value after reset.
@@ -518,7 +518,7 @@ A register-port handshake caught by ``rst_n``
 A register-port handshake caught by ``cfg_rst_n``
    The handshake is abandoned. The request level to the core falls at the first ``cfg_clk`` edge in reset, and the core then finishes its side and lowers its acknowledge. A write that the core had already seen takes effect, otherwise it does not. The synchronizer keeps the ``cfg_clk`` side in reset for at least one more ``cfg_clk`` period, about eight core cycles. That is ample for the core to see the request fall and lower its acknowledge, so a stale acknowledge never ends the first request after the release.
 
-The resets run tests each reset alone in mid-traffic, asserted in the middle of a cycle with both handshakes high, with a register-port handshake caught half way, and with an access in the first cycle after it ends. From release 1.4 the registers run also holds an acknowledged read across a ``cfg_rst_n`` pulse of 3 ns and across one of five ``cfg_clk`` periods, and the bench checks ``cfg_rdata`` at every ``cfg_clk`` edge with ``cfg_ack`` low, in reset too.
+The resets run tests each reset alone in mid-traffic, asserted in the middle of a cycle with both handshakes high, with a register-port handshake caught half way, and with an access in the first cycle after it ends. The registers run also holds an acknowledged read across a ``cfg_rst_n`` pulse of 3 ns and across one of five ``cfg_clk`` periods, and the bench checks ``cfg_rdata`` at every ``cfg_clk`` edge with ``cfg_ack`` low, in reset too.
 
 Scan and clock gating
 ---------------------

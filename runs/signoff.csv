@@ -65,13 +65,13 @@ dxu_eco3,bench_virus_start_ns,547.428
 dxu_eco3,cell_area_um2,6079.1
 dxu_eco3,core_area_um2,17854.7
 dxu_eco3,die_area_um2,18453
-dxu_eco3,excepted_endpoints,2477
-dxu_eco3,exceptions,17
+dxu_eco3,excepted_endpoints,2511
+dxu_eco3,exceptions,19
 dxu_eco3,hold_slack_ns,0.008632
 dxu_eco3,max_delays_ns,1.176
 dxu_eco3,period_ns,1.176
 dxu_eco3,power_mw,47.958
-dxu_eco3,setup_slack_ns,-3.33405
+dxu_eco3,setup_slack_ns,0.06839
 dxu_eco3,synth_cells,41569
 dxu_eco3,timed_endpoints,42977
 dxu_eco3,wire_length_um,343717
