@@ -43,6 +43,12 @@ foreach command $left_out {
   rename ::$command {}
   rename ::sdc_$command ::$command
 }
+# The SDC takes the fall of the register port's outputs from cfg_rst_n out of
+# the reset bound, which make reset-order holds at the pins instead. The views
+# carry that arc like the other reset arcs, so it is timed here.
+if {$mode ne "shift"} {
+  unset_path_exceptions -setup -from [get_ports cfg_rst_n] -fall_to [get_ports {cfg_ack cfg_rdata[*]}]
+}
 set_propagated_clock [all_clocks]
 # The ports' loads are timed right only once the parasitics are read again
 read_spef -corner $corner $build/6_final.spef
