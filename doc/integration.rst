@@ -544,5 +544,5 @@ Known limits
 - Each macro is counted at the specified 3 mW. Sign-off reads a copy of the kit's Liberty with its internal and leakage power removed and adds the 3 mW, since the kit's view charges about 4.7 mW at 850 MHz. A macro that draws more takes the difference from the IR budget left above.
 - The Liberty views carry the block's derates, so the top must not derate their arcs again (see Liberty views). They do not follow the input transition that the top's drivers give, and in func they do not carry the ``set_max_delay`` bound on ``rst_n`` and ``cfg_rst_n``. ``test_mode`` has no arc and mbist has no view, so those paths need flat timing.
 - Timing margins of the final run are thin at the corner that binds hold: +10.0 ps at FF, the ECO's margin, in every mode, and in release 1.4 less on the register port's crossing in shift (see Release 1.4). Setup has +53.9 ps at SS in func and mbist in release 1.2 and +52.0 ps in release 1.3. Flat timing of the block inside the chip was not run, so its hold margin there is not known.
-- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``), and the same draws did so on release 1.3's GDS (``make drc-seeds ECO=eco2``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
+- Sign-off's DRC deck runs on 40 of the die's 198 windows, drawn by its seed. For release 1.2 the default draw and fourteen further seeds, chosen on its final database, judged every one of the 168 windows with layout at least once, with no violation (``make drc-seeds``), and the same draws did so on release 1.3's GDS (``make drc-seeds ECO=eco2``). On release 1.4's GDS they judged 166 of the 168, with no violation, and windows 8/0 and 15/5 (column and row from the southwest corner) are not judged (``runs/release_1_4.rst``). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
 - The hand-off SDCs name internal register pins as reference pins. They serve flat timing of the routed block and not a top that uses the Liberty views.

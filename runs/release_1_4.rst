@@ -85,8 +85,46 @@ Releases 1.2 and 1.3 under these constraints
 
 The five outputs are ``iss_ready[1]`` (-93.1 ps), ``iss_ready[0]`` (-90.9), ``stq_valid`` (-86.4), ``cmp_valid`` (-53.0) and ``fil_ready`` (-3.1) in release 1.2. Release 1.3 misses the same five, ``iss_ready[1]`` by 93.2 ps, and the crossing's hold by 148.6, 116.2 and 101.8 ps at SS, TT and FF. The rows of ``signoff/pending`` for both now name only these items, output setup at SS alone and hold in shift at every corner. No other check of theirs was run again.
 
+The release run
+---------------
+
+``signoff run signoff/dxu_eco3.toml --release -j 4`` on the same database, in the same tree with the record written above, took 81 minutes beside other runs::
+
+    PASS  faults       2 of 2 items passed, 1889 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS dxu_eco3: 31 passed; not applicable: antenna, rebuilt, levels
+
+DRC of the whole die
+--------------------
+
+ECO 3's record stopped ``make drc-seeds ECO=eco3`` after 9 of its 15 draws. The other six (seeds 135278, 12, 21548, 168340, 73 and 40620) ran here, two at a time on 4 threads, each in 14 to 17 minutes, and each passed (``PASS  drc  3 of 3 items passed``). The cover step over all fifteen::
+
+    windows with layout judged: 166 of 168, 30 windows lie in the notch
+    not judged: 8/0 15/5
+
+The same fifteen draws judged every window on release 1.3's GDS, so ECO 3's wiring has moved the draw's weights. To find a seed for the two windows we started the drc check for seeds 1 to 49, stopped each once its 40 clips were written (about two minutes each), and read the windows from the clips with ``scripts/drc_windows.py``, as for release 1.2's seeds. None of the 49 drew 8/0 or 15/5. Window 8/0 lies on the south edge at x = 76.3 to 85.9 um, and 15/5 reaches into the notch at its southern edge, so both hold little wiring. They stay unjudged on release 1.4's GDS, and ``make drc-seeds ECO=eco3`` fails on them.
+
+Views and hand-off
+------------------
+
+``make -j 4 NUM_CORES=2 ECO=eco3 views`` at cfad385 stopped in both func sessions::
+
+    Error: views.tcl, 65 no flat max path from cfg_rst_n to cfg_ack (fall)
+
+The func views carry the fall arc from ``cfg_rst_n`` to ``cfg_ack`` and fill it from flat timing, and the new exception had removed that path from the session. At 805ba39 ``flow/views.tcl`` removes the exception after reading the SDC, as ``make reset-order`` does. ``make ECO=eco3 check-views`` then passed: the abstract matches the database, and every Liberty view of func and shift at both corners lies within 5 ps of flat timing on every port check it times (func at SS: output setup within 2.3 ps on ``iss_ready[1]``). ``make handoff ECO=eco3`` at 0275e51, with the tree clean, wrote the 24 files of release 1.4's hand-off.
+
+The clean make signoff
+----------------------
+
+``make signoff NUM_CORES=8 SIGNOFF_FLAGS=--record`` started at 22:54 on a fresh clone of cfad385 with an empty build folder, in a folder where the locked limits are compared. Release 1.2's flow took 2 hours 48 minutes to its final database, which is byte for byte the release's::
+
+    9a37d54f3af9a898116fd2a045e397f3  build/flow/6_final.odb
+
+Its views would have stopped as above, so the clone was brought to 805ba39 at 01:21, before the run reached them. That commit changes ``flow/views.tcl`` alone among the files that the run reads, and no stage before the views reads it. The eight views were written at 805ba39's code. Sign-off at ``dxu`` then ran, and by 02:29 its slack was open on the five items that ``signoff/pending`` lists for release 1.2 and 25 other checks had passed. The run's later parts, the project checks of release 1.2 and the build and sign-off of ECO 2 and ECO 3, had not run when this record was made. From its stage times so far we estimate the whole run at about eight hours on this machine.
+
 Not run
 -------
 
-- ``make drc-seeds ECO=eco3`` and the release run, the views, the hand-off and the clean ``make signoff`` are recorded in the sections below as far as they went.
+- The clean ``make signoff`` did not finish (above), so release 1.4 is not signed off by the project's rule.
+- Windows 8/0 and 15/5 of release 1.4's GDS are not judged by sign-off's DRC.
 - The project checks other than ``make reset-order`` were not run again on this database. They passed on it in ECO 3's run, and the change of this record reaches none of them.

@@ -6,11 +6,11 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is release 1.4's routed database, ECO 3 on release 1.3 (`make picture ECO=eco3`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.4 is not signed off. It is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is and falls ahead of it, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. `signoff run signoff/dxu_eco3.toml` on ECO 3's final database at d41996c gives SIGNOFF OPEN: every check passes but slack, whose only misses are the bound from `cfg_rst_n` to `cfg_ack` and `cfg_rdata[15:0]` in func and mbist. That bound cannot be met by any layout, since the register port's 4 ns output budget alone exceeds the locked one-period bound, and it stands open in `signoff/pending` (Open items). The bound from `rst_n` to the core's gated outputs is met with +68.4 ps at SS, and the crossing's hold in shift with +8.6 ps at FF. Every project check passes on that database, `make reset-order ECO=eco3` included. It was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff` from an empty one, and `--release` was not run.
+**Status.** Release 1.4 is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is and falls ahead of it, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. The fall of `cfg_ack` and `cfg_rdata` that `cfg_rst_n` causes is launched by no clock edge, so the register port's output budget does not apply to it. The SDCs take those 17 paths out of the budgeted bound, and `make reset-order` holds each of them to one core period from pin to pin. `signoff run signoff/dxu_eco3.toml` on ECO 3's final database with the constraints of cfad385 gives SIGNOFF PASS, with no `dxu_eco3` row in `signoff/pending`, and `signoff run signoff/dxu_eco3.toml --release` passes on the same database (`runs/release_1_4.rst`). Release 1.4 is not signed off, because the project's rule asks for one clean `make signoff` from an empty build folder with SIGNOFF PASS and every project check passing. That run was started at cfad385 and had not finished when this record was made. It rebuilt release 1.2's final database byte for byte, and it wrote its views with the fix of 805ba39, which it took before it reached them (`runs/release_1_4.rst`).
 
-Under the present constraints releases 1.2 and 1.3 are not signed off either. `signoff run --only slack` on `dxu` and `dxu_eco2` gives the same `cfg_rst_n` miss, the bound from `rst_n` to the core's gated outputs missed by up to 93.2 ps at SS, and the crossing's hold in shift missed by up to 101.8 ps at FF.
+Releases 1.2 and 1.3 are open under the present constraints, on exactly what release 1.4 mends. `signoff run --only slack` on `dxu` and `dxu_eco2` finds the bound from `rst_n` to the core's gated outputs missed at five outputs at SS (`iss_ready[1]` by 93.1 and 93.2 ps) and the crossing's hold in shift missed by up to 100.9 and 101.8 ps at FF. `signoff/pending` lists these items alone.
 
-Release 1.3 was signed off under the constraints before 30f7d7c, which time the three items above. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
+Release 1.3 was signed off under the constraints before 30f7d7c, which did not time the two items above. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
 
 Release 1.2 is commit 08617b1: one `make signoff` from a clean checkout of it built the block from its RTL to GDS and gave SIGNOFF PASS at `dxu` with `signoff/pending` empty and the locked limits compared. Every project check passed, and `signoff run signoff/dxu.toml --release` gave SIGNOFF PASS (run record Release 1.2). Commit 08617b1 fails its own `.ci/run` on the register port's unit bench, which expected release 1.0's counter rule and was fixed in 5f7e425. Two changes followed the release commit and leave the flow as it was: the floorplan check on the final database (`make floorplan-final`), which passed on the release's database, and the unit bench of the register port, which now expects release 1.1's counter rule. Release 1.2 is a new implementation of release 1.1's function in release 1.1's outline, pins, bumps and grid. Its hold repair follows the measured loss of each stage, so it carries 1,409 hold buffers where release 1.1 carried 6,410, and 43 of them on scan links where release 1.1 had 4,909. It adds 57 groups of spare cells for metal-only changes, and its hand-off has late and early Liberty views of func and shift with the sign-off derates in their arcs.
 
@@ -20,7 +20,7 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +68.4 ps at SS in func and mbist (the bound from `rst_n` to `iss_ready[1]`; release 1.3: +52.0 ps before the bound timed the synchronizer's clear), but the bound from `cfg_rst_n` to the register port's outputs, -3334.0 ps against a required time of -2824 ps (open); hold +8.6 ps at FF in shift (the register port's crossing), +10.0 ps in func and mbist | release 1.4 run |
+| clock | 1.176 ns at SS in func and mbist, 10 ns in shift | routed, extracted: setup +68.4 ps at SS in func and mbist (the bound from `rst_n` to `iss_ready[1]`; release 1.3: +52.0 ps before the bound timed the synchronizer's clear); the fall of `cfg_ack` from `cfg_rst_n` 510.0 ps at SS against the bound of one core period at the pins, +666.0 ps; hold +8.6 ps at FF in shift (the register port's crossing), +10.0 ps in func and mbist | release 1.4 run |
 | cells | about 50,000 (estimate); sign-off ceiling 100,050 | 41,569 synthesized from the patched RTL (release 1.3: 40,539); 46,140 standard cells after port buffers, tie cells, spares, the tree, repair and ECO 3's 131 cells less 16 | release 1.4 run |
 | hold buffers | release 1.2: at most 2,500, at most 1,000 on scan links | 1,519, 43 on scan links (release 1.3: 1,409; release 1.1: 6,410 and 4,909) | release 1.4 run, `make hold-buffers` |
 | spare cells | every register within 20 um of a spare of each kind | 57 groups, 627 cells with their tie cells; 19.1 um at release 1.2; after ECO 2's 12 spares, up to 31.0 um to the spares left (`doc/integration_spares.rst`); ECO 3 used none | release 1.2, 1.3 and 1.4 runs, `make floorplan-final` |
@@ -31,13 +31,13 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 | IR drop | 3% per rail at 1.25 times virus power (2.4% at virus power) | VDD 2.20% (15.4 mV), VSS 2.17% (15.2 mV) at virus power, so 2.75% and 2.71% at 1.25 times | release 1.4 run, sign-off ir and `make ir-maps` |
 | SLVT share | at most 28% of cells | 15.1% of 46,140 standard cells | release 1.4 run, `make slvt` |
 | utilization | 53% of the L-shaped core | 52.9% at floorplan; 57.5% routed (cells and macros over the L-shaped core) | release 1.2 run, floorplan log and `make floorplan-final` |
-| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; ECO 3 changed M1 to M6 and V1 to V5, and M7 and V6 on one net; no router marker, open or short; sign-off's DRC passes on its default draw, and 9 draws judged 151 of the 168 windows with layout with no violation | release 1.4 run, sign-off routing, drc and frozen |
+| layers | signals M1 to M7, M8 and M9 power only | no signal wire above M7; ECO 3 changed M1 to M6 and V1 to V5, and M7 and V6 on one net; no router marker, open or short; sign-off's DRC passes on its default draw, and its 15 draws judged 166 of the 168 windows with layout with no violation (8/0 and 15/5 not judged) | release 1.4 run, sign-off routing, drc and frozen |
 | memory BIST | all ten macros, on the final netlist | `mbist` and `mbist_fault` pass on the final netlist from four seeds | release 1.4 run, sign-off gatesim |
 | scan | full scan, eight chains | seven chains of 807 or 808 `clk` flops, spare flops included, and one of 48 `cfg_clk` flops; all eight shift on the final netlist | release 1.4 run, `make scan-sim` |
 | counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event,counter_resets,rdata_reset`, release 1.4 run |
-| register-port reset | `cfg_rdata` 0 while `cfg_ack` is low, from the moment `cfg_rst_n` falls | on the RTL and the final netlist; in the layout every read-data bit falls at least 51.2 ps (SS) and 25.9 ps (FF) ahead of `cfg_ack` | bench `rdata_reset`, `make reset-order ECO=eco3`, release 1.4 run |
+| register-port reset | `cfg_rdata` 0 while `cfg_ack` is low, from the moment `cfg_rst_n` falls, within one core period | on the RTL and the final netlist; in the layout every read-data bit falls at least 51.2 ps (SS) and 25.9 ps (FF) ahead of `cfg_ack`, and `cfg_ack` 510.0 ps (SS) and 250.9 ps (FF) after the pin | bench `rdata_reset`, `make reset-order ECO=eco3`, release 1.4 run |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.4 run is `signoff run signoff/dxu_eco3.toml` and the project checks on ECO 3's final database at commit d41996c (`runs/eco3.rst`). The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.4 run is `signoff run signoff/dxu_eco3.toml` on ECO 3's final database at commit cfad385 (`runs/release_1_4.rst`) and the project checks on the same database at commit d41996c (`runs/eco3.rst`), `make reset-order` again at cfad385. The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
 
@@ -72,7 +72,7 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 | `make virus` | the 20,000-cycle virus run on the RTL, dumped as VCD over the power window into `build/virus/dxu_virus.vcd`, with its per-cycle rates and the adder's toggle count |
 | `make handoff` | the routed database, the views, the IR maps and the virus activity (`VIRUS_ACTIVITY`) in `build/handoff`, with a manifest |
 | `make eco-build ECO=NAME` | an ECO on the release's final database, or on the final database of the ECO that `ECO_BASE_NAME` names (ECO 3 on ECO 2): applies the base's patches and `eco/NAME.patch` to a copy of the RTL, model and bench, resynthesizes it, runs `flow/NAME.tcl` on the database, and writes its views, in `build/NAME/flow`; `make TARGET ECO=NAME` runs any target on it, and `signoff/dxu_NAME.toml` signs it off. ECO 2 is metal-only on release 1.2's spare cells, ECO 3 places new cells among release 1.3's locked cells. The nets that the script touched are routed on M2 to M6 in a scratch session in which every other net holds its wires (`scripts/eco_held_route.py`); a held net that the scratch router leaves a marker against is routed again from no wires with the change (`scripts/eco_scratch_neighbours.py`). The wiring is spliced into the database (`flow/eco_splice.tcl`) and compared with the scratch session's (`scripts/eco_splice_nets.py`); the router's own check then runs on the whole database, and each held neighbour that a new marker names is released and the change routed again, round by round, until the check finds only the start database's own markers; `make signoff-eco ECO=NAME` builds and signs it off, and `make signoff` does so for each ECO after the release. Release 1.1's ECO, which copied the changed registers' fan-in cones into release 1.0's database (`flow/eco_patch_nets.tcl`, `scripts/eco_cones.py`, `flow/eco_patch.tcl`), is no longer part of the build; it runs at commit 46610ea |
-| `make reset-order ECO=eco3` | the fall of `cfg_ack` and of each `cfg_rdata` bit from `cfg_rst_n` in func and mbist at both corners, every read-data bit at least 10 ps ahead of `cfg_ack`; `make signoff-eco ECO=eco3` runs it with the other project checks |
+| `make reset-order ECO=eco3` | the fall of `cfg_ack` and of each `cfg_rdata` bit from `cfg_rst_n` in func and mbist at both corners, each within one core period from pin to pin and every read-data bit at least 10 ps ahead of `cfg_ack`, timed without the SDCs' exception on these paths; `make reset-order-fault ECO=eco3` plants a slow `cfg_ack`; `make signoff-eco ECO=eco3` runs it with the other project checks |
 | `make eco-timing ECO=NAME` | worst setup and hold through each net that a metal-only ECO routed, and to each scan input that such a net drives, in each mode at both corners |
 | `make eco-layers ECO=NAME` | every net whose wires differ between the release's and the ECO's final database, with its layers before and after and the layers whose shapes changed |
 | `make eco-held-faults ECO=NAME` | the held routing's planted faults: a spliced net with a moved point fails the comparison, a net to route that still has wires stops the scratch session, and the reading of the router's check handles seven planted reports |
@@ -104,15 +104,12 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 ## Open items
 
-`signoff/pending` lists what the corrected constraints show, with its figures:
-
-- The bound from `cfg_rst_n` through its synchronizer's clear to `cfg_ack` and `cfg_rdata[15:0]` cannot be met in any release. The register port's outputs carry the specification's 4 ns budget on `cfg_clk`, and the locked limits hold every `set_max_delay` to one core period, 1.176 ns, so the required time is -2824 ps however fast the path (510.0 ps from the pin to `cfg_ack` at SS in release 1.4). We take this as a limit that misstates the requirement for an asynchronous reset's path to an output, and changed neither the limits nor the constraints. Sign-off names its misses by mode and corner only, so the open rows `output_setup/func/*` and `output_setup/mbist/*` would also cover a miss on another output. In release 1.4 sign-off counts 17 of 194 output endpoints missing, exactly the 17 ports that the bound reaches, so no other output misses; a larger count means another miss.
-- Releases 1.2 and 1.3 miss the bound from `rst_n` to the core's gated outputs (up to 93.2 ps at SS) and the crossing's hold in shift (up to 101.8 ps at FF), by `signoff run --only slack` on `dxu` and `dxu_eco2`. Release 1.4 mends both. Their other checks were not run again under the present constraints.
+`signoff/pending` lists what releases 1.2 and 1.3 miss under the present constraints, with its figures: the bound from `rst_n` to the core's gated outputs at SS (`dxu` and `dxu_eco2`, `output_setup/func/SS` and `output_setup/mbist/SS`) and the crossing's hold in shift at every corner (`hold/shift/*`). Release 1.4 mends both, and the rows name the two configurations alone. Their other checks were not run again under the present constraints.
 
 What ECO 3 left open, and what sign-off does not judge or judges only in part:
 
 - The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, one clock leaf among them (`runs/eco3.rst`).
-- Release 1.4 was built and signed off in one build folder from release 1.3's database, not by a clean `make signoff`, and its `--release` runs, whose bar fails on an open item, were not run. `make drc-seeds ECO=eco3` was stopped for time after 9 of its 15 draws, which passed and judged 151 of the 168 windows with layout (`runs/eco3.rst`).
+- The clean `make signoff` of release 1.4 has not finished (Status). `make drc-seeds ECO=eco3` ran all 15 draws on release 1.4's GDS. Each passed, and together they judged 166 of the 168 windows with layout. Windows 8/0 and 15/5 (column and row of the 9.54 by 9.77 um windows from the die's southwest corner) were drawn by none of them, nor by any of 49 further seeds whose clips we read, so they are not judged on this GDS. The fifteen draws judged both on release 1.3's GDS.
 - The hold of the register port's crossing in shift is +8.6 ps at FF, below the 10 ps margin that the ECO's repair aimed at on its estimated wires.
 
 - DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
