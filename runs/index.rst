@@ -293,6 +293,15 @@ Runs
      - 0
      - sign-off routing, drc and frozen pass
      - 6,079.1 (sign-off)
+   * - `Release 1.4 <release_1_4.rst>`_, clean make signoff
+     - cfad385, 805ba39, a5cfce3
+     - clean make signoff in two parts in one build folder: all three final databases rebuilt to the byte, SIGNOFF PASS at ``dxu_eco3``, ``dxu`` and ``dxu_eco2`` open only on the rows of ``signoff/pending``, every project check passes
+     - +68.4
+     - 0
+     - +8.6 (FF, shift crossing)
+     - 0
+     - sign-off routing, drc and frozen pass
+     - 6,079.1 (sign-off)
 
 WNS, TNS and hold are at SS unless a corner is named: the func mode with ideal clocks for the first placement, the flow's SDC on global routes for the route attempt, the sign-off run on the extracted final database for the first full pass and the clean make signoff runs, and the flow's SDC on global routes for the scan restitch and the bank row crossings. The first full pass's cell area is the sign-off placement figure, without fill, taps and macros.
 

@@ -8,13 +8,13 @@ dxu,bench_virus_start_ns,547.428
 dxu,cell_area_um2,6069.89
 dxu,core_area_um2,17854.7
 dxu,die_area_um2,18453
-dxu,excepted_endpoints,198
-dxu,exceptions,15
-dxu,hold_slack_ns,0.009995
+dxu,excepted_endpoints,2411
+dxu,exceptions,19
+dxu,hold_slack_ns,-0.147492
 dxu,max_delays_ns,1.176
 dxu,period_ns,1.176
 dxu,power_mw,47.957
-dxu,setup_slack_ns,0.053916
+dxu,setup_slack_ns,-0.093118
 dxu,synth_cells,40520
 dxu,timed_endpoints,42974
 dxu,wire_length_um,343254
@@ -46,13 +46,13 @@ dxu_eco2,bench_virus_start_ns,547.428
 dxu_eco2,cell_area_um2,6069.89
 dxu_eco2,core_area_um2,17854.7
 dxu_eco2,die_area_um2,18453
-dxu_eco2,excepted_endpoints,198
-dxu_eco2,exceptions,15
-dxu_eco2,hold_slack_ns,0.009995
+dxu_eco2,excepted_endpoints,2415
+dxu_eco2,exceptions,19
+dxu_eco2,hold_slack_ns,-0.148639
 dxu_eco2,max_delays_ns,1.176
 dxu_eco2,period_ns,1.176
 dxu_eco2,power_mw,47.958
-dxu_eco2,setup_slack_ns,0.052031
+dxu_eco2,setup_slack_ns,-0.093188
 dxu_eco2,synth_cells,40539
 dxu_eco2,timed_endpoints,42977
 dxu_eco2,wire_length_um,343447

@@ -6,9 +6,9 @@ Camaqua-DXU is the packed-decimal storage-to-storage execution unit of a server 
 
 The picture is release 1.4's routed database, ECO 3 on release 1.3 (`make picture ECO=eco3`), with the power grid left out. Cells are coloured by the unit they belong to, the 57 groups of spare cells show as magenta boxes, and the 12 spares that ECO 2 used as green markers in groups 9, 11 and 0. Flops carry their unit in their names, and each logic cell takes the unit of most of the cells it shares nets with. The L-shaped outline, frozen at 171.720 by 107.460 um, leaves the northeast corner to the fixed-point unit's register file. A0 to A3, R0 and R1 hang from the north edge of the short leg, B0 to B3 from the notch's south edge.
 
-**Status.** Release 1.4 is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is and falls ahead of it, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. The fall of `cfg_ack` and `cfg_rdata` that `cfg_rst_n` causes is launched by no clock edge, so the register port's output budget does not apply to it. The SDCs take those 17 paths out of the budgeted bound, and `make reset-order` holds each of them to one core period from pin to pin. `signoff run signoff/dxu_eco3.toml` on ECO 3's final database with the constraints of cfad385 gives SIGNOFF PASS, with no `dxu_eco3` row in `signoff/pending`, and `signoff run signoff/dxu_eco3.toml --release` passes on the same database (`runs/release_1_4.rst`). Release 1.4 is not signed off, because the project's rule asks for one clean `make signoff` from an empty build folder with SIGNOFF PASS and every project check passing. That run was started at cfad385 and had not finished when this record was made. It rebuilt release 1.2's final database byte for byte, and it wrote its views with the fix of 805ba39, which it took before it reached them (`runs/release_1_4.rst`).
+**Status.** Release 1.4 is signed off. It is ECO 3 on release 1.3 (`runs/eco3.rst`): `cfg_rdata` is gated by the register-port reset as `cfg_ack` is and falls ahead of it, the resets are timed through their synchronizers' clear to the gated outputs in func and mbist, and the register port's crossing is timed for hold in shift, where `clk` and `cfg_clk` are one test clock. The fall of `cfg_ack` and `cfg_rdata` that `cfg_rst_n` causes is launched by no clock edge, so the register port's output budget does not apply to it. The SDCs take those 17 paths out of the budgeted bound, and `make reset-order` holds each of them to one core period from pin to pin. One clean `make signoff` from an empty build folder, with the locked limits compared, rebuilt the final databases of releases 1.2, 1.3 and 1.4 byte for byte and gave SIGNOFF PASS at `dxu_eco3` with no `dxu_eco3` row in `signoff/pending`, and every project check passed on all three databases, `make reset-order` included. The run was made in two parts in the same build folder, the first at cfad385 and 805ba39 and the second at a5cfce3, which differ from 805ba39 only in files that the run does not read (`runs/release_1_4.rst`). `signoff run signoff/dxu_eco3.toml --release` passes on the same database.
 
-Releases 1.2 and 1.3 are open under the present constraints, on exactly what release 1.4 mends. `signoff run --only slack` on `dxu` and `dxu_eco2` finds the bound from `rst_n` to the core's gated outputs missed at five outputs at SS (`iss_ready[1]` by 93.1 and 93.2 ps) and the crossing's hold in shift missed by up to 100.9 and 101.8 ps at FF. `signoff/pending` lists these items alone.
+Releases 1.2 and 1.3 are open under the present constraints, on exactly what release 1.4 mends. In the same run, sign-off at `dxu` and `dxu_eco2` finds the bound from `rst_n` to the core's gated outputs missed at five outputs at SS (`iss_ready[1]` by 93.1 and 93.2 ps) and the crossing's hold in shift missed by up to 100.9 and 101.8 ps at FF. Every other check of theirs passed, and `signoff/pending` lists these items alone.
 
 Release 1.3 was signed off under the constraints before 30f7d7c, which did not time the two items above. It adds the ignored-start flag `MBIST_CTRL[3]` to release 1.2 in metal only on release 1.2's spare cells (ECO 2, `runs/eco2.rst`), and its flow is commit 9c9e96d. One `make signoff` from a clean checkout of 9c9e96d with an empty build folder built release 1.2 to the byte and gave SIGNOFF PASS at `dxu`. Its ECO part was stopped by the kernel for lack of memory when a `--release` run was started beside it, and ran again alone in the same build folder (`make ECO=eco2 signoff-eco`, the ECO part of `make signoff`), which gave SIGNOFF PASS at `dxu_eco2`. `signoff/pending` is empty and the locked limits were compared in both parts, every project check passed on release 1.3's database, and `signoff run --release` passed on `dxu` and `dxu_eco2` (run record Release 1.3). The change's 29 nets are routed in a scratch session with every other net held, but for 15 signal neighbours that the router's own check named beside the new wires, round by round, and that were released and routed with it. 35 nets differ from release 1.2 and no clock net is among them; hold at FF is release 1.2's +10.0 ps, and bank B1's SRAM clock lies 23.9 ps before the registers' mean at SS, against the check's 25 ps.
 
@@ -37,7 +37,7 @@ Release 1.1 is commit 46610ea, a base-layer ECO on release 1.0 that changed one 
 | counter rule | a clearing write in the cycle of an event leaves 1 | each counter cleared in the cycle of its event reads 1, with no event 0, on the RTL and the final netlist | bench `registers,clear_meets_event,counter_resets,rdata_reset`, release 1.4 run |
 | register-port reset | `cfg_rdata` 0 while `cfg_ack` is low, from the moment `cfg_rst_n` falls, within one core period | on the RTL and the final netlist; in the layout every read-data bit falls at least 51.2 ps (SS) and 25.9 ps (FF) ahead of `cfg_ack`, and `cfg_ack` 510.0 ps (SS) and 250.9 ps (FF) after the pin | bench `rdata_reset`, `make reset-order ECO=eco3`, release 1.4 run |
 
-The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.4 run is `signoff run signoff/dxu_eco3.toml` on ECO 3's final database at commit cfad385 (`runs/release_1_4.rst`) and the project checks on the same database at commit d41996c (`runs/eco3.rst`), `make reset-order` again at cfad385. The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
+The run records in `runs/` give the commit and the tool lines behind each figure. The release 1.4 run is the clean `make signoff` that ended at commit a5cfce3, with its sign-off of `dxu_eco3` and its project checks on ECO 3's final database (`runs/release_1_4.rst`). The release 1.3 run is the clean `make signoff` of commit 9c9e96d with its ECO part run again, and the `--release` runs on it (`runs/release_1_3.rst`). The release 1.2 run is the clean `make signoff` and the `--release` run of commit 08617b1 (`runs/release_1_2.rst`), which also gives the figures of release 1.1 beside it. The margins of the hold repair come from `runs/hold_margins.rst`. SRAM timing and power rest on the kit's typical-only model and on the specified 3 mW a macro, so every figure that involves an SRAM is an estimate.
 
 ## Hand-off
 
@@ -104,12 +104,12 @@ The project needs the installed tools only: OpenROAD and OpenROAD-flow-scripts (
 
 ## Open items
 
-`signoff/pending` lists what releases 1.2 and 1.3 miss under the present constraints, with its figures: the bound from `rst_n` to the core's gated outputs at SS (`dxu` and `dxu_eco2`, `output_setup/func/SS` and `output_setup/mbist/SS`) and the crossing's hold in shift at every corner (`hold/shift/*`). Release 1.4 mends both, and the rows name the two configurations alone. Their other checks were not run again under the present constraints.
+`signoff/pending` lists what releases 1.2 and 1.3 miss under the present constraints, with its figures: the bound from `rst_n` to the core's gated outputs at SS (`dxu` and `dxu_eco2`, `output_setup/func/SS` and `output_setup/mbist/SS`) and the crossing's hold in shift at every corner (`hold/shift/*`). Release 1.4 mends both, and the rows name the two configurations alone. Every other check of theirs passed in release 1.4's clean run.
 
 What ECO 3 left open, and what sign-off does not judge or judges only in part:
 
 - The held routing of ECO 3 reroutes, besides its own nets, each held net that its scratch router left a marker against, one clock leaf among them (`runs/eco3.rst`).
-- The clean `make signoff` of release 1.4 has not finished (Status). `make drc-seeds ECO=eco3` ran all 15 draws on release 1.4's GDS. Each passed, and together they judged 166 of the 168 windows with layout. Windows 8/0 and 15/5 (column and row of the 9.54 by 9.77 um windows from the die's southwest corner) were drawn by none of them, nor by any of 49 further seeds whose clips we read, so they are not judged on this GDS. The fifteen draws judged both on release 1.3's GDS.
+- `make drc-seeds ECO=eco3` ran all 15 draws on release 1.4's GDS. Each passed, and together they judged 166 of the 168 windows with layout. Windows 8/0 and 15/5 (column and row of the 9.54 by 9.77 um windows from the die's southwest corner) were drawn by none of them, nor by any of 49 further seeds whose clips we read, so they are not judged on this GDS. The fifteen draws judged both on release 1.3's GDS.
 - The hold of the register port's crossing in shift is +8.6 ps at FF, below the 10 ps margin that the ECO's repair aimed at on its estimated wires.
 
 - DRC: sign-off's deck draws 40 of the die's 198 windows. For release 1.2, fourteen further seeds, chosen again on its final database, and the default draw judged every one of the 168 windows with layout at least once, with no violation (`make drc-seeds`, run record Release 1.2), and the same fifteen draws did so on release 1.3's GDS (`make drc-seeds ECO=eco2`, run record Release 1.3). The 30 windows of the notch hold no layout. The markers in the 16 to 18 rules that stock blocks also break, as many as a draw holds, are not judged.
